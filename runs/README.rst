@@ -27,6 +27,11 @@ top_place_06     corr_top     placement            -1.006   -2.184   0.133      
 top_cts_01       corr_top     clock tree           -1.146   -6.116   -0.182                 7,555,482 (91%)
 top_cts_02       corr_top     clock tree           -1.365   -10.372  0.001                  7,559,536 (91%)
 top_route_01     corr_top     stopped in routing                               282,738
+channel_cts_01   corr_channel clock tree           -0.079   -0.408   0.022                  1,008,395 (62%)
+channel_cts_02   corr_channel clock tree           0.002    0.000    0.030                  975,159 (60%)
+channel_route_01 corr_channel detailed route       -0.422   -2.632   -0.012    0        0   988,842 (61%)
+channel_route_02 corr_channel detailed route       -0.481   -2.475   0.020     0        0   994,196 (61%)
+channel_route_03 corr_channel GDS                  0.102    0.000    0.020     0        0   994,444 (61%)
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -52,12 +57,25 @@ Records
   and 02).
 * ``top_route_01.rst``: global routing of the top, whose hub is short of
   horizontal tracks.
+* ``channel_cts_01.rst``: the channel's memories clocked from the register
+  tree, and its scan enable buffered at placement (runs 01 and 02).
+* ``channel_route_01.rst``: the channel routed, with its repair on the
+  extracted wires (runs 01 to 03).
 
 The clock tree rows give the flow's own figures after the repair that
 follows the tree, at both corners with placement parasitics, and their area
 includes the clock and hold buffers. The overflow of top_route_01 is that of
 a global route without rip-up iterations, since the flow's own run did not
 finish.
+
+The channel's route rows read the flow's own extraction
+(``6_final.spef``) in one session a corner, as ``make channel-views`` does.
+Their setup figures are the slow corner's, and their hold is the worse of the
+slow and fast corners (the fast one in all three). Overflow is that of the
+global route, and DRC counts the detailed router's violations. Run 01 is the
+first detailed route, 02 the same after one round of repair by
+``repair_timing`` on the routed database, and 03 after the round that the
+flow now runs.
 
 Run 03 is the channel on a newer RTL with the setup repair in the flow. The
 worst paths of runs 01, 04 and 02 are in ``channel_place_01_paths.txt``,

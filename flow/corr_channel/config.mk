@@ -67,8 +67,10 @@ export ANTENNA_RATIO_MARGIN = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Detailed route
-# Setup and hold are repaired once more on the extracted wires, with margins
-# for the sign-off corners' RC spread
+# Slew, capacitance, setup and hold are repaired once more on the extracted
+# wires, with their capacitance scaled as sign-off scales the nominal rules
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_route.tcl
-export ROUTE_SETUP_MARGIN = 0.1
-export ROUTE_HOLD_MARGIN = 0.05
+export ROUTE_CAP_SCALE_SLOW = 1.12
+export ROUTE_CAP_SCALE_FAST = 0.88
+export ROUTE_SETUP_MARGIN = 0.05
+export ROUTE_HOLD_MARGIN = 0.03

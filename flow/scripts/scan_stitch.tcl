@@ -76,3 +76,24 @@ for {set chain 0} {$first_chain > 0 && $chain < $::env(SCAN_CHAINS)} {incr chain
   }
   utl::info FLW 942 "Chain $chain stitched from scan_in\[$index\] to scan_out\[$index\]"
 }
+
+# Buffer each scan output that a flop drives directly, because the flop may
+# also feed logic, and every output port needs a buffer of its own. The top's
+# scan outputs come from the partitions and are left as they are.
+if { $first_chain == 0 } {
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+  set core [$block getCoreArea]
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set chain_net [$port getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation [[$port getBBox] xMin] [$core yMin]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 944 "Buffered scan_out\[$chain\] with [$buffer getName]"
+  }
+}
