@@ -83,8 +83,8 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_half]
 set_false_path -hold -from [get_clocks clk_half] -to [get_clocks clk_fab]
 
 # Time each scan input against the clock of its chain's first flop, settled
-# at the mean clock arrival. They carry no data while scan_en is 0, and the
-# shift mode times them. Chains 0 to 8 begin on clk_core and chain 9 on
+# 1.0 ns after the mean clock arrival. They carry no data while scan_en is 0,
+# and the shift mode times them. Chains 0 to 8 begin on clk_core and chain 9 on
 # clk_half. A bound that ignores clock latency would count the mean arrival
 # against chain 8's first flop at the SW corner, 4 mm from the pins.
 set core_scan_inputs [get_ports [lmap index {0 1 2 3 4 5 6 7 8} {format "scan_in\[%d\]" $index}]]

@@ -6,7 +6,20 @@ add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
+
+# Free the clock muxes for a moment, since global_connect passes over cells
+# that the floorplan holds untouched
+set clock_muxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isDoNotTouch] } {
+    lappend clock_muxes $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $clock_muxes {
+  $inst setDoNotTouch 1
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid

@@ -5,11 +5,10 @@
 # tree often needs a hold fix at every change. Each chain here keeps its
 # domains in runs, and changes domain only where a later tree launches into
 # an earlier one or where the family's hold repair sees the path:
-#   chain 8  clk_core, clk_smp, then the western clk_half flops
+#   chain 8  the dividers, clk_core, clk_smp, then the western clk_half flops
 #   chain 9  the eastern clk_half flops, then clk_fab
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set first_chain $::env(SCAN_FIRST_CHAIN)
 
 # Find the domain of a clock net by walking back to its root mux
 set ::root_muxes [dict create \
@@ -88,7 +87,9 @@ dict for {domain flops} $domains {
 
 # Order each chain, then split the clk_half flops to balance the two
 # The divider registers are clocked from the root, ahead of every tree, so
-# they end chain 8, where nothing clocked later captures from them.
+# they open chain 8. Their one path into a later flop needs a hold fix. At
+# the end of the chain, a clk_half flop launched into them and missed setup
+# in functional timing by 2.8 ns, which no repair can mend.
 foreach domain {core smp half fab} {
   set ordered($domain) [serpentine [dict get $domains $domain]]
 }
@@ -104,7 +105,7 @@ foreach inst $ordered(core) {
 set ordered(core) $others
 set total [expr {[llength $ordered(core)] + [llength $dividers] + [llength $ordered(smp)] + [llength $ordered(half)] + [llength $ordered(fab)]}]
 set western [expr {$total / 2 - [llength $ordered(core)] - [llength $dividers] - [llength $ordered(smp)]}]
-set chain_flops(8) [concat $ordered(core) $ordered(smp) [lrange $ordered(half) 0 [expr {$western - 1}]] $dividers]
+set chain_flops(8) [concat $dividers $ordered(core) $ordered(smp) [lrange $ordered(half) 0 [expr {$western - 1}]]]
 set chain_flops(9) [concat [lrange $ordered(half) $western end] $ordered(fab)]
 
 # Keep a synchronizer's first stage off the end of a chain
