@@ -62,3 +62,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the flops with scan flops at the floorplan and stitches the chains after global placement"
+
+# The kit's extra rules run on one core and had not finished after 1 h 50 min
+# on this layout, so they are left out as at a release of over 10,000 cells
+[decks]
+extra_rules = false
