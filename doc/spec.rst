@@ -269,6 +269,12 @@ SRAM, gives about 1.32 mm2, for example 880 by 1,500 um, and a die of about
 3,700 by 1,850 um with a hub about 300 um tall. The figures measured at the
 first synthesis are recorded in ``runs/``.
 
+The hub is 480 um tall, about 130 um more than its cells and memories need at
+53%, because the east-west buses of four partitions overflowed a hub of
+370 um at global routing. With the hub at 480 um a partition measures
+1,026.72 by 1,614.06 um and the die 4,267.20 by 2,135.70 um
+(``make top-floorplan``, ``flow/README.rst``).
+
 Clock tree
 ----------
 

@@ -47,10 +47,11 @@ export PIN_LAYER_EAST_WEST = Metal3
 
 # Die plan
 # The partition's outline follows from the die's aspect and the hub under the
-# partitions. HUB_HEIGHT is the top's own cells and memories at 53%.
+# partitions. The hub is taller than its cells need at 53% (about 370 um),
+# because its east-west buses need the tracks (runs/top_route_01.rst).
 export DIE_ASPECT = 2.0
 export PARTITION_SPACING = 40
-export HUB_HEIGHT = 370
+export HUB_HEIGHT = 480
 export DIE_MARGIN = 20
 
 # Placement
