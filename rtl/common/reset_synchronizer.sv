@@ -10,6 +10,8 @@ module reset_synchronizer (
     logic stage1;
     logic stage2;
 
+    // Keep each copy, since copies on one clock and reset would be merged
+    (* keep *)
     always_ff @(posedge clk or negedge async_rst_n) begin
         if (!async_rst_n) begin
             stage1 <= 1'b0;

@@ -45,7 +45,11 @@ module channel_port #(
 
     // Register the phase
     // Reset to one behind the counter's reset value, so ch_phase reads 3 in
-    // reset and 0 in the cycle of the first divided edge.
+    // reset and 0 in the cycle of the first divided edge. The phase, sample and
+    // reset registers are kept apart in each copy, because synthesis would
+    // otherwise merge the four copies into one set below u_channel0 that
+    // drives every partition over up to 3.3 mm.
+    (* keep *)
     always_ff @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             ch_phase <= 2'd3;
@@ -55,6 +59,7 @@ module channel_port #(
     end
 
     // Register the sample
+    (* keep *)
     always_ff @(posedge clk_smp or negedge smp_rst_n) begin
         if (!smp_rst_n) begin
             smp_valid <= 1'b0;
