@@ -32,6 +32,9 @@ channel_cts_02   corr_channel clock tree           0.002    0.000    0.030      
 channel_route_01 corr_channel detailed route       -0.422   -2.632   -0.012    0        0   988,842 (61%)
 channel_route_02 corr_channel detailed route       -0.481   -2.475   0.020     0        0   994,196 (61%)
 channel_route_03 corr_channel GDS                  0.102    0.000    0.020     0        0   994,444 (61%)
+top_place_07     corr_top     placement            -0.097   -0.212   0.019                  7,452,954 (84%)
+top_place_08     corr_top     placement            -0.097   -0.212   0.019                  7,460,446 (84%)
+top_place_09     corr_top     placement            -0.097   -0.212   0.019                  7,460,591 (84%)
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -61,6 +64,8 @@ Records
   tree, and its scan enable buffered at placement (runs 01 and 02).
 * ``channel_route_01.rst``: the channel routed, with its repair on the
   extracted wires (runs 01 to 03).
+* ``top_place_04.rst``: fences, buffered test nets and lockup latches on the
+  480 um hub (runs 07 to 09, on views of the placed channel).
 
 The clock tree rows give the flow's own figures after the repair that
 follows the tree, at both corners with placement parasitics, and their area

@@ -284,7 +284,7 @@ def driver_sinks(net):
 
 
 def is_buffer(master):
-    return re.match(r"sg13g2_(buf|dlygate)", master.getName()) is not None
+    return re.match(r"sg13g2_(buf|dlygate|dllrq)", master.getName()) is not None
 
 
 def scan_targets(net, seen):
@@ -378,7 +378,8 @@ def reaches_port(net, port, seen):
             inst = iterm.getInst()
             if is_buffer(inst.getMaster()) and inst.getName() not in seen:
                 seen.add(inst.getName())
-                source = next(term for term in inst.getITerms() if term.isInputSignal())
+                source = next(term for term in inst.getITerms()
+                              if term.isInputSignal() and term.getMTerm().getName() in ("A", "D"))
                 if source.getNet() and reaches_port(source.getNet(), port, seen):
                     return True
     return False

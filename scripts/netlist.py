@@ -365,7 +365,7 @@ def read_liberty(path):
             text = line.strip()
             match = re.match(r'cell\s*\(\s*"?([\w$]+)"?\s*\)', text)
             if match:
-                cell = {"pins": {}, "flop": False, "functions": {}}
+                cell = {"pins": {}, "flop": False, "latch": False, "functions": {}}
                 cells[match.group(1)] = cell
                 cell_depth = depth
             elif cell is not None and re.match(r'pin\s*\(', text):
@@ -374,6 +374,8 @@ def read_liberty(path):
                 pin_depth = depth
             elif cell is not None and re.match(r'ff\s*\(', text):
                 cell["flop"] = True
+            elif cell is not None and re.match(r'latch\s*\(', text):
+                cell["latch"] = True
             elif pin is not None:
                 match = re.match(r'direction\s*:\s*"?(\w+)"?', text)
                 if match:
@@ -398,6 +400,10 @@ def read_liberty(path):
                 cell["through"] = (inputs[0], output, False)
             elif function in (f"!{inputs[0]}", f"(!{inputs[0]})", f"!({inputs[0]})"):
                 cell["through"] = (inputs[0], output, True)
+
+        # Pass a chain through a lockup latch, which holds D for half a cycle
+        if cell["latch"] and "D" in inputs and outputs.get("Q") == "IQ":
+            cell["through"] = ("D", "Q", False)
         if cell["scan"]:
             if outputs.get("Q") == "IQ":
                 cell["scan_output"], cell["scan_output_inverted"] = "Q", False

@@ -57,6 +57,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the flops with scan flops at the floorplan and stitches the chains after global placement"
 
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 with RESET_B tied high, placed by the flow's stitch where chains 8 and 9 change clock tree"
+
 # Reset pins
 [[crossing]]
 scheme = "reset"

@@ -63,6 +63,10 @@ export ENABLE_DPO = 0
 # Let legalization move a cell up to 600 um, so that repair buffers and
 # registers left inside the loop engine's region can leave it (DPL-0036)
 export DETAIL_PLACEMENT_ARGS = -max_displacement {600 400}
+# Buffer the test nets, which the functional constraints hold constant
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/test_free.tcl
+# Setup repair, after which the new cells inside a fence join it
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/top_repair_place.tcl
 
 # Scan
 # Chains 8 and 9 run through the top's own flops, with each clock domain in
@@ -80,10 +84,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
+# The clk_core and clk_half trunks are built by hand (top_pre_cts.tcl) from
+# sg13g2_buf_16 about 700 um apart on wide Metal5
+export CLOCK_TRUNK_SPACING = 700
 # Leave out dummy loads, one of which could not be legalized beside the
 # partitions (DPL-0036). Placed partition views carry no tree, and their clock
 # pin's latency is that of one unbuffered net (tens of ns), so the tree
 # builder leaves it out until views with a tree are in.
+export PARTITION_TREE = $(if $(wildcard $(PARTITION_VIEWS)/READY),1,0)
 CTS_INSERTION = $(if $(wildcard $(PARTITION_VIEWS)/READY),,-no_insertion_delay)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -dont_use_dummy_load $(CTS_INSERTION)

@@ -48,11 +48,14 @@ proc cells_of { patterns } {
   return $found
 }
 
-# Keep cells inside a box, given in um
+# Fence cells inside a box, given in um
+# A plain region lets global placement put other cells inside it, and
+# legalization then moved one of them 733 um out (runs/top_place_03.rst).
 proc keep_in_region { name cells x0 y0 x1 y1 } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region $name]

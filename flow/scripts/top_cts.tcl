@@ -7,8 +7,12 @@ set root_net [[[$block findInst u_clock_generator.u_core_mux.u_cell] findITerm X
 foreach inst [$block getInsts] {
   if { [string match u_clock_generator.*_divider* [$inst getName]] } {
     [$inst findITerm CLK] connect $root_net
-    utl::info FLW 963 "[$inst getName] clocked from [$root_net getName]"
+  } elseif { [$inst getName] eq "scan_lockup_divider" } {
+    [$inst findITerm GATE_N] connect $root_net
+  } else {
+    continue
   }
+  utl::info FLW 963 "[$inst getName] clocked from [$root_net getName]"
 }
 
 # Find the clk_smp leaf that clocks most of the ADC capture registers
@@ -83,46 +87,71 @@ proc register_arrival { clock } {
 set target [partition_arrival $partition_latency]
 utl::info FLW 966 "Partition registers on clk_core at [format %.3f $target] ns (slow), [format %.3f $partition_latency] ns of it inside"
 
-# Delay each divided tree at its root until its registers meet the partitions
-# The tree builder balances each clock on its own, so the divided trees, which
-# are shorter than the trunk and the partition's tree together, are delayed by
-# hand. The delay cells go between the root mux and the first tree buffer.
+# Leave the divided trees as built while the views carry no tree, because
+# the clock pin's latency is then that of one unbuffered net
+if { !$::env(PARTITION_TREE) } {
+  set target 0.0
+  utl::warn FLW 969 "No clock tree in the partition views, so the divided trees are not delayed"
+}
+
+# Put one delay cell in front of an input pin, next to its cell
+proc delay_ahead { iterm name } {
+  set block [ord::get_db_block]
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
+  set stage_net [odb::dbNet_create $block $name]
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $stage_net
+  [$stage findITerm A] connect $net
+  [$stage findITerm X] connect $stage_net
+  $stage setLocation {*}[[$iterm getInst] getLocation]
+  $stage setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
+# Balance clk_half against the partitions' registers
+# The clk_half trunk copies the clk_core one, so the two differ by the
+# divider and its mux on one side and the partition's own tree on the other.
+# Delay cells go in front of the earlier trunk, each one re-measured.
+set core_input [[$block findInst clk_core_trunk_root] findITerm A]
+set half_input [[$block findInst clk_half_trunk_root] findITerm A]
+set added 0
+set arrival [register_arrival clk_half]
+while { $::env(PARTITION_TREE) && abs($target - $arrival) > 0.3 && $added < 16 } {
+  if { $target > $arrival } {
+    delay_ahead $half_input clk_half_delay_$added
+  } else {
+    delay_ahead $core_input clk_core_delay_$added
+    set target [partition_arrival $partition_latency]
+  }
+  incr added
+  set arrival [register_arrival clk_half]
+}
+utl::info FLW 967 "clk_half registers at [format %.3f $arrival] ns and partition registers at\
+  [format %.3f $target] ns (slow) after $added delay cells"
+
+# Delay the clk_smp tree at its root until its registers meet the partitions
 # A sg13g2_buf_16 drives the tree behind the delay cells, which are too weak
 # for its root net.
-set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set root_buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-foreach clock {clk_half clk_smp} {
-  set root_pin [[$block findInst u_clock_generator.u_[string range $clock 4 end]_mux.u_cell] findITerm X]
-  set tree_net [$root_pin getNet]
-  set root_buffer [odb::dbInst_create $block $root_buffer_master ${clock}_root_buffer]
-  set buffer_net [odb::dbNet_create $block ${clock}_root_buffer]
-  $root_pin disconnect
-  $root_pin connect $buffer_net
-  [$root_buffer findITerm A] connect $buffer_net
-  [$root_buffer findITerm X] connect $tree_net
-  $root_buffer setLocation {*}[[$root_pin getInst] getLocation]
-  $root_buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
-
-  # Add a delay cell while it brings the registers nearer the partitions'
-  set added 0
-  set arrival [register_arrival $clock]
-  while { $target - $arrival > 0.3 && $added < 16 } {
-    set tree_net [$root_pin getNet]
-    set stage_net [odb::dbNet_create $block ${clock}_delay_$added]
-    set stage [odb::dbInst_create $block $delay_master ${clock}_delay_$added]
-    $root_pin disconnect
-    $root_pin connect $stage_net
-    [$stage findITerm A] connect $stage_net
-    [$stage findITerm X] connect $tree_net
-    $stage setLocation {*}[[$root_pin getInst] getLocation]
-    $stage setPlacementStatus PLACED
-    incr added
-    estimate_parasitics -placement
-    set arrival [register_arrival $clock]
-  }
-  utl::info FLW 967 "$clock registers at [format %.3f $arrival] ns (slow) after $added delay cells at its root"
+set root_pin [[$block findInst u_clock_generator.u_smp_mux.u_cell] findITerm X]
+set tree_net [$root_pin getNet]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clk_smp_root_buffer]
+set buffer_net [odb::dbNet_create $block clk_smp_root_buffer]
+$root_pin disconnect
+$root_pin connect $buffer_net
+[$root_buffer findITerm A] connect $buffer_net
+[$root_buffer findITerm X] connect $tree_net
+$root_buffer setLocation {*}[[$root_pin getInst] getLocation]
+$root_buffer setPlacementStatus PLACED
+estimate_parasitics -placement
+set added 0
+set arrival [register_arrival clk_smp]
+while { $target - $arrival > 0.3 && $added < 16 } {
+  delay_ahead [$root_buffer findITerm A] clk_smp_delay_$added
+  incr added
+  set arrival [register_arrival clk_smp]
 }
+utl::info FLW 970 "clk_smp registers at [format %.3f $arrival] ns (slow) after $added delay cells at its root"
 global_connect
 detailed_placement
 

@@ -1,10 +1,8 @@
 # Top scan chains by clock domain
 
 # Chains 8 and 9 run through the top's own flops. In shift mode every domain
-# takes scan_clk through its own root mux and tree, so a chain that changes
-# tree often needs a hold fix at every change. Each chain here keeps its
-# domains in runs, and changes domain only where a later tree launches into
-# an earlier one or where the family's hold repair sees the path:
+# takes scan_clk through its own root mux and tree, so each chain keeps its
+# domains in runs, with a lockup latch wherever it changes tree:
 #   chain 8  the dividers, clk_core, clk_smp, then the western clk_half flops
 #   chain 9  the eastern clk_half flops, then clk_fab
 set block [ord::get_db_block]
@@ -211,6 +209,44 @@ foreach chain [[$block getDft] getScanChains] {
   $chain setScanOut $scan_out
   utl::info FLW 953 "Chain $index: [llength $flops] flops from scan_in\[$index\] to scan_out\[$index\],\
     first [[lindex $flops 0] getName], last [[lindex $flops end] getName]"
+}
+
+# Put a lockup latch where a chain changes tree
+# A sg13g2_dllrq_1 on the launching flop's clock is open while that clock is
+# low, so the next tree may clock its first flop up to half a period late.
+# The latch after the divider registers is named so that it joins them on
+# the root net after the tree is built (top_pre_cts.tcl, top_cts.tcl).
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+foreach index {8 9} {
+  set previous ""
+  foreach inst $chain_flops($index) {
+    set divider [string match u_clock_generator.*_divider* [$inst getName]]
+    set domain [expr {$divider ? "root" : $flop_domain($inst)}]
+    if { $previous ne "" && $domain ne $previous } {
+      set name [expr {$previous eq "root" ? "scan_lockup_divider" : "scan_lockup_${index}_$domain"}]
+      set scd [$inst findITerm SCD]
+      set chain_net [$scd getNet]
+      set latch [odb::dbInst_create $block $latch_master $name]
+      set latch_net [odb::dbNet_create $block $name]
+      set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+      set tie_net [odb::dbNet_create $block ${name}_tie]
+      $scd disconnect
+      $scd connect $latch_net
+      [$latch findITerm D] connect $chain_net
+      [$latch findITerm Q] connect $latch_net
+      [$latch findITerm GATE_N] connect [[$launcher findITerm CLK] getNet]
+      [$latch findITerm RESET_B] connect $tie_net
+      [$tie findITerm L_HI] connect $tie_net
+      foreach cell [list $latch $tie] {
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+      }
+      utl::info FLW 955 "Chain $index: lockup latch $name from [$launcher getName] into [$inst getName]"
+    }
+    set previous $domain
+    set launcher $inst
+  }
 }
 
 # Count where each chain changes tree
