@@ -67,3 +67,10 @@ reason = "the flow replaces the flops with scan flops at the floorplan and stitc
 # on this layout, so they are left out as at a release of over 10,000 cells
 [decks]
 extra_rules = false
+
+# Partition bench for the port rules that the top's bench cannot reach:
+# overruns, a dump request while a stream runs, dropped writes
+[[extra_bench]]
+top = "corr_channel_tb"
+files = ["tests/corr_channel_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

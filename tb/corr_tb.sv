@@ -18,11 +18,11 @@ module corr_tb;
 
     // Ports
     logic clk_core = 0;
-    logic rst_n = 0;
+    logic rst_n = 1;
     logic adc_clk;
     logic [7:0] adc_data = 0;
     logic clk_fab = 0;
-    logic fab_rst_n = 0;
+    logic fab_rst_n = 1;
     logic [31:0] cfg_data = 0;
     logic cfg_last = 0;
     logic cfg_valid = 0;
@@ -33,7 +33,7 @@ module corr_tb;
     logic wav_ready = 0;
     logic scan_clk = 0;
     logic scan_en = 0;
-    logic test_mode = 0;
+    logic test_mode = 1;
     logic [9:0] scan_in = 0;
     logic [9:0] scan_out;
 
@@ -68,7 +68,6 @@ module corr_tb;
     initial begin
         scan_clk = 0;
         scan_en = 0;
-        test_mode = 0;
         scan_in = '0;
     end
 
@@ -782,13 +781,20 @@ module corr_tb;
         $display("[%0t] status packet checked %s", $time, what);
     endtask
 
+    // Power up in test_mode, assert both resets, then leave test_mode 1 ns later. test_mode holds every
+    // synchronized reset inactive, so each one falls when it drops. Registers on clk_half and clk_smp
+    // need that edge in simulation because their clocks stop in reset, and a synchronizer that starts
+    // low would never make one.
     task automatic reset_both();
-        rst_n = 0;
-        fab_rst_n = 0;
         core_in_reset = 1;
         fab_in_reset = 1;
-        core_reset_time = 0.0;
-        #(101.3);
+        #(1.0);
+        rst_n = 0;
+        fab_rst_n = 0;
+        #(1.0);
+        core_reset_time = $realtime;
+        test_mode = 0;
+        #(99.3);
         request_core_release = 1;
         wait_fab(3);
         request_fab_release = 1;
