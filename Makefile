@@ -18,6 +18,8 @@ CHANNEL_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/corr_channel/config.mk WORK_
 CHANNEL_RESULTS = $(BUILD)/corr_channel/results/ihp-sg13g2/corr_channel/base
 CHANNEL_REPORTS = $(BUILD)/corr_channel/reports/ihp-sg13g2/corr_channel/base
 CHANNEL_VARS = $(BUILD)/corr_channel/objects/ihp-sg13g2/corr_channel/base/vars.tcl
+CHANNEL_FINAL = $(BUILD)/corr_channel/results/ihp-sg13g2/corr_channel/eco
+CHANNEL_FINAL_VARS = $(BUILD)/corr_channel/objects/ihp-sg13g2/corr_channel/eco/vars.tcl
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/corr_top/config.mk WORK_HOME=$(BUILD)/corr_top PARTITION_VIEWS=$(VIEWS)
 TOP_RESULTS = $(BUILD)/corr_top/results/ihp-sg13g2/corr_top/base
 TOP_REPORTS = $(BUILD)/corr_top/reports/ihp-sg13g2/corr_top/base
@@ -27,7 +29,7 @@ TOP_VARS = $(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/base/vars.tcl
 help:
 	@echo "Physical flow, built under build/flow:"
 	@echo "  channel-synth, channel-floorplan, channel-place, channel-cts,"
-	@echo "  channel-route, channel-gds, channel-views"
+	@echo "  channel-route, channel-gds, channel-eco, channel-views"
 	@echo "  top-synth, top-floorplan, top-place, top-cts, top-route, top-gds"
 	@echo "  place                 both levels through placement"
 	@echo "  ci                    every check that continuous integration runs"
@@ -68,17 +70,32 @@ channel-route: channel-cts
 channel-gds: channel-route
 	$(CHANNEL_FLOW) finish
 
-# Views of the routed channel for the top, one corner a session
-channel-views: channel-gds
+# Closing ECO on the routed channel against its own extraction, scaled to the
+# sign-off corners, then metal fill, the final report and the GDS of the result
+# in the flow variant eco
+.PHONY: channel-eco
+channel-eco: channel-gds
+	$(MAKE) --no-print-directory $(CHANNEL_FINAL)/6_final.gds
+
+$(CHANNEL_FINAL)/6_final.gds: $(CHANNEL_RESULTS)/6_final.odb
+	$(CHANNEL_FLOW) vars
+	FLOW_VARS=$(CHANNEL_VARS) ECO_RESULTS_DIR=$(CHANNEL_FINAL) ECO_ROUNDS=3 \
+	  ECO_WORK_DIR=$(BUILD)/corr_channel/objects/ihp-sg13g2/corr_channel/eco \
+	  $(OPENROAD) -log $(CHANNEL_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
+	$(CHANNEL_FLOW) FLOW_VARIANT=eco do-finish
+	$(CHANNEL_FLOW) FLOW_VARIANT=eco do-gds
+
+# Views of the channel for the top, one corner a session
+channel-views: channel-eco
 	$(MAKE) --no-print-directory $(VIEWS)/corr_channel.lef
 
-$(VIEWS)/corr_channel.lef: $(CHANNEL_RESULTS)/6_final.odb
-	$(CHANNEL_FLOW) vars
+$(VIEWS)/corr_channel.lef: $(CHANNEL_FINAL)/6_final.gds
+	$(CHANNEL_FLOW) FLOW_VARIANT=eco vars
 	for corner in slow typ fast; do \
-	  FLOW_VARS=$(CHANNEL_VARS) VIEW_SOURCE=6_final VIEW_CORNER=$$corner VIEWS=$(VIEWS) \
+	  FLOW_VARS=$(CHANNEL_FINAL_VARS) VIEW_SOURCE=6_final VIEW_CORNER=$$corner VIEWS=$(VIEWS) \
 	    $(OPENROAD) -log $(CHANNEL_REPORTS)/views_$$corner.log -exit flow/scripts/write_views.tcl || exit 1; \
 	done
-	echo "$$(date -u '+%Y-%m-%d %H:%M UTC') corr_channel views from 6_final" >$(VIEWS)/READY
+	echo "$$(date -u '+%Y-%m-%d %H:%M UTC') corr_channel views from the eco variant's 6_final" >$(VIEWS)/READY
 
 # Top
 # The top reads the channel's views as they stand, and builds them only when
@@ -142,7 +159,7 @@ handoff: channel-views top-gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/corr_channel $(HANDOFF)/corr_top
 	for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
-	  cp $(CHANNEL_RESULTS)/$$file $(HANDOFF)/corr_channel/corr_channel$${file#6_final}; \
+	  cp $(CHANNEL_FINAL)/$$file $(HANDOFF)/corr_channel/corr_channel$${file#6_final}; \
 	  cp $(TOP_RESULTS)/$$file $(HANDOFF)/corr_top/corr_top$${file#6_final}; \
 	done
 	cp $(VIEWS)/corr_channel.lef $(VIEWS)/corr_channel_*.lib $(HANDOFF)/corr_channel/
@@ -202,13 +219,14 @@ test-check-floorplan:
 	  echo "check_floorplan rejected the bad layout, as it must"; \
 	fi
 
-# Placement pictures
+# Layout pictures: each level placed, and the routed channel from the flow's final report
 .PHONY: images
 images:
 	mkdir -p doc/images
 	FLOW_VARS=$(CHANNEL_VARS) IMAGE_SOURCE=3_place IMAGE_FILE=$(BUILD)/corr_channel_place.png IMAGE_WIDTH=700 \
 	  $(OPENROAD) -exit flow/scripts/save_image.tcl
 	magick $(BUILD)/corr_channel_place.png -resize 560x -colors 12 -strip PNG8:doc/images/corr_channel_place.png
+	magick $(CHANNEL_REPORTS)/final_routing.webp.png -resize 420x -colors 16 -strip PNG8:doc/images/corr_channel_route.png
 	FLOW_VARS=$(TOP_VARS) IMAGE_SOURCE=3_place IMAGE_FILE=$(BUILD)/corr_top_place.png IMAGE_WIDTH=1400 \
 	  $(OPENROAD) -exit flow/scripts/save_image.tcl
 	magick $(BUILD)/corr_top_place.png -resize 1000x -colors 12 -strip PNG8:doc/images/corr_top_place.png

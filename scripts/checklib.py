@@ -135,7 +135,13 @@ STAGES = ["3_3_place_gp", "3_4_place_resized", "3_5_place_dp", "3_6_place_repair
 
 
 def results_dir(level):
-    return ROOT / "build" / "flow" / level / "results" / "ihp-sg13g2" / level / "base"
+    """The flow's results of a level, those of its closing ECO once they are newer."""
+    folder = ROOT / "build" / "flow" / level / "results" / "ihp-sg13g2" / level
+    base, eco = folder / "base", folder / "eco"
+    if (eco / "6_final.odb").is_file() and (not (base / "6_final.odb").is_file()
+                                            or (eco / "6_final.odb").stat().st_mtime >= (base / "6_final.odb").stat().st_mtime):
+        return eco
+    return base
 
 
 def flow_database(level, first="3_3_place_gp"):
@@ -144,9 +150,12 @@ def flow_database(level, first="3_3_place_gp"):
     A database older than an earlier stage's is left from a previous run and is passed over.
     """
     folder = results_dir(level)
+    base = folder.parent / "base"
     found = None
     for stage in STAGES[STAGES.index(first):]:
         path = folder / f"{stage}.odb"
+        if not path.is_file():
+            path = base / f"{stage}.odb"
         if not path.is_file():
             continue
         if found is not None and path.stat().st_mtime < found[0].stat().st_mtime:

@@ -3,8 +3,8 @@ design = "designs/corr_channel.json"
 
 [files]
 synth = "build/flow/corr_channel/results/ihp-sg13g2/corr_channel/base/1_2_yosys.v"
-odb = "build/flow/corr_channel/results/ihp-sg13g2/corr_channel/base/6_final.odb"
-gds = "build/flow/corr_channel/results/ihp-sg13g2/corr_channel/base/6_final.gds"
+odb = "build/flow/corr_channel/results/ihp-sg13g2/corr_channel/eco/6_final.odb"
+gds = "build/flow/corr_channel/results/ihp-sg13g2/corr_channel/eco/6_final.gds"
 
 [[mode]]
 name = "func"
