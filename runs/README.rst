@@ -35,6 +35,9 @@ channel_route_03 corr_channel GDS                  0.102    0.000    0.020     0
 top_place_07     corr_top     placement            -0.097   -0.212   0.019                  7,452,954 (84%)
 top_place_08     corr_top     placement            -0.097   -0.212   0.019                  7,460,446 (84%)
 top_place_09     corr_top     placement            -0.097   -0.212   0.019                  7,460,591 (84%)
+channel_place_05 corr_channel placement            0.011    0.000    -0.478
+channel_route_04 corr_channel GDS                  0.348    0.000    0.040     0        0   979,323 (60%)
+channel_eco_01   corr_channel ECO and GDS          0.459    0.000    0.042     0        0   979,598 (60%)
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -66,6 +69,9 @@ Records
   extracted wires (runs 01 to 03).
 * ``top_place_04.rst``: fences, buffered test nets and lockup latches on the
   480 um hub (runs 07 to 09, on views of the placed channel).
+* ``channel_route_02.rst``: the channel on the 480 um hub outline, its
+  sign-off run and the closing ECO (channel_place_05, channel_route_04 and
+  channel_eco_01).
 
 The clock tree rows give the flow's own figures after the repair that
 follows the tree, at both corners with placement parasitics, and their area
@@ -80,7 +86,10 @@ slow and fast corners (the fast one in all three). Overflow is that of the
 global route, and DRC counts the detailed router's violations. Run 01 is the
 first detailed route, 02 the same after one round of repair by
 ``repair_timing`` on the routed database, and 03 after the round that the
-flow now runs.
+flow now runs. Runs 04 and eco_01 are on the 480 um hub outline. That
+extraction is nominal, and sign-off, which scales it by 1.12 at the slow
+corner, read -0.074 ns on run 04 (``channel_route_02.rst``). The ECO row is
+the one that sign-off judges.
 
 Run 03 is the channel on a newer RTL with the setup repair in the flow. The
 worst paths of runs 01, 04 and 02 are in ``channel_place_01_paths.txt``,

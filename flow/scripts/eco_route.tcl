@@ -42,16 +42,7 @@ while { 1 } {
   # Upsize or buffer the drivers on misses, then repair hold
   set before [net_signatures]
   global_route -start_incremental
-  for {set pass 1} {$pass <= 4} {incr pass} {
-    set count [repair_electrical $::env(ROUTE_SETUP_MARGIN) 1]
-    utl::info FLW 972 "Round $round pass $pass changed $count cells"
-    if { $count == 0 } {
-      break
-    }
-  }
-  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
-  detailed_placement
-  check_placement -verbose
+  repair_and_legalize 1 4
   reroute_changed $before
 }
 

@@ -17,17 +17,5 @@ global_route -start_incremental
 
 # Upsize the drivers on failing setup paths and on slew and capacitance
 # violations, a step up at a time
-for {set pass 1} {$pass <= 8} {incr pass} {
-  set count [repair_electrical $::env(ROUTE_SETUP_MARGIN) 0]
-  utl::info FLW 962 "Pass $pass changed $count cells, worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
-  if { $count == 0 } {
-    break
-  }
-}
-
-# Repair hold with a margin for the sign-off corners' wider spread of RC
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
-detailed_placement
-check_placement -verbose
-
+repair_and_legalize 0 8
 reroute_changed $before

@@ -158,6 +158,21 @@ proc repair_electrical { margin insert } {
   return $changed
 }
 
+# Repair in passes until nothing changes, then repair hold with a margin for
+# the sign-off corners' wider spread of RC, and legalize
+proc repair_and_legalize { insert passes } {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set count [repair_electrical $::env(ROUTE_SETUP_MARGIN) $insert]
+    utl::info FLW 962 "Pass $pass changed $count cells, worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
+    if { $count == 0 } {
+      break
+    }
+  }
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
+  detailed_placement
+  check_placement -verbose
+}
+
 # Route again every net whose pins changed since the signatures were taken,
 # protect the new wires against antennas, and route any net left without wires
 proc reroute_changed { before } {
