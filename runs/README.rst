@@ -38,6 +38,15 @@ top_place_09     corr_top     placement            -0.097   -0.212   0.019      
 channel_place_05 corr_channel placement            0.011    0.000    -0.478
 channel_route_04 corr_channel GDS                  0.348    0.000    0.040     0        0   979,323 (60%)
 channel_eco_01   corr_channel ECO and GDS          0.459    0.000    0.042     0        0   979,598 (60%)
+top_place_10     corr_top     placement            -0.026   -0.088   -0.016                 7,464,528 (84%)
+top_place_11     corr_top     placement            -0.248   -0.737   0.097                  7,477,289 (85%)
+top_place_12     corr_top     placement            0.011    0.000    0.160                  7,469,424 (85%)
+top_place_13     corr_top     placement            -0.009   -0.019   -0.065                 7,474,275 (85%)
+top_place_14     corr_top     placement            -0.342   -1.122   0.315                  7,473,957 (85%)
+top_place_15     corr_top     placement            -0.099   -0.176   -0.045                 7,478,780 (85%)
+top_cts_03       corr_top     clock tree           -1.653   -37.379  -0.734                 7,546,882 (85%)
+top_cts_04       corr_top     clock tree           -0.035   -0.036   -1.422                 7,542,023 (85%)
+top_route_02     corr_top     stopped in routing                               16,955
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -69,6 +78,11 @@ Records
   extracted wires (runs 01 to 03).
 * ``top_place_04.rst``: fences, buffered test nets and lockup latches on the
   480 um hub (runs 07 to 09, on views of the placed channel).
+* ``top_place_05.rst``: routed views, fences, outer-channel rows and memory
+  straps (runs 10 to 15).
+* ``top_cts_02.rst``: trunks on views with a tree and per-tap register roots
+  (runs 03 and 04).
+* ``top_route_02.rst``: overflow at the fence edges.
 * ``channel_route_02.rst``: the channel on the 480 um hub outline, its
   sign-off run and the closing ECO (channel_place_05, channel_route_04 and
   channel_eco_01).

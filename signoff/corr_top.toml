@@ -47,7 +47,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "corr_channel"
 lef = "$views/corr_channel.lef"
-gds = "build/flow/corr_channel/results/ihp-sg13g2/corr_channel/base/6_final.gds"
+gds = "build/flow/corr_channel/results/ihp-sg13g2/corr_channel/eco/6_final.gds"
 lib = { slow = "$views/corr_channel_slow.lib", typical = "$views/corr_channel_typ.lib", fast = "$views/corr_channel_fast.lib" }
 
 # Scan ports stand in the RTL, and chains 8 and 9 are tied low until the flow stitches them

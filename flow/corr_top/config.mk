@@ -17,7 +17,7 @@ PARTITION_TYP_LIBS = $(PARTITION_VIEWS)/corr_channel_typ.lib
 
 # Partition layout, once the channel is routed. Until then the top's GDS
 # holds the partitions as empty cells.
-PARTITION_GDS = $(wildcard $(PROJECT_DIR)/build/flow/corr_channel/results/ihp-sg13g2/corr_channel/base/6_final.gds)
+PARTITION_GDS = $(wildcard $(PROJECT_DIR)/build/flow/corr_channel/results/ihp-sg13g2/corr_channel/eco/6_final.gds)
 ifeq ($(PARTITION_GDS),)
 export GDS_ALLOW_EMPTY = corr_channel
 endif
@@ -42,10 +42,12 @@ export CORE_UTILIZATION_TARGET = 0.53
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_HALO = 20
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
-# Leave rows in the channels between partitions for the repeaters of the
-# fabric streams, which run down the middle one. Neither the partitions nor
-# the memories have pins on their sides.
+# Leave rows in the middle channel between partitions for the repeaters of
+# the fabric streams, which run down it, and none in the outer two
+# (top_cut_rows.tcl). Neither the partitions nor the memories have pins on
+# their sides.
 export MACRO_HALO_X = 4.8
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/top_cut_rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PIN_ORDER = $(LEVEL_DIR)/pin_order.txt
 export MIN_ROUTING_LAYER = Metal2
@@ -54,7 +56,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Placement
 # The loop engine has a region of its own (macros.tcl), which holds its
 # multiplier together where timing weights did not. With the region, the
-# timing-driven placer stopped in its buffering pass (RSZ-2008).
+# timing-driven placer stopped in its buffering pass (RSZ-2008). A density
+# of 0.5 spread hub cells into the channels between the partitions, whose
+# mouths then overflowed global routing (runs/top_place_05.rst).
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 # Skip the detailed placement optimizer, which moved 17 cells of the SW corner
@@ -103,11 +107,17 @@ export FLOW_SDC_FILES = $(TOP_SDC) $(LEVEL_DIR)/scan_free.sdc
 export HOLD_SLACK_MARGIN = 0.03
 
 # Global route
-# Metal2 and Metal3 are held back further than placement assumed, because
-# crowded pin access on them slows detailed routing. Diodes go beside the
-# partitions' pins first.
+# Placement's routing estimate holds back part of each layer, Metal3 less
+# than in the channel since the hub is filled to under 40%. Global routing
+# itself gets the whole of Metal3 and Metal5, the hub's horizontal layers,
+# because the hub's east-west traffic overflowed them with a reserve
+# (runs/top_route_02.rst). Diodes go beside the partitions' pins first.
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_route.tcl
-export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.5 Metal3 0.0 Metal4 0.15 Metal5 0.0
+# Skip the flow's repair at global route, which is slow at this size, since
+# the routed repair follows (repair_route.tcl)
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Antennas
 # Repair is bounded at global route, where the flow's own loop can run for an
@@ -117,3 +127,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_antennas.tcl
 export ANTENNA_REPAIR_ITERATIONS = 2
 export ANTENNA_RATIO_MARGIN = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Detailed route
+# Slew, capacitance, setup and hold are repaired once more on the extracted
+# wires, as in the channel, because the trunks and the partitions' long port
+# nets are estimated loosely at global route
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_route.tcl
+export ROUTE_CAP_SCALE_SLOW = 1.12
+export ROUTE_CAP_SCALE_FAST = 0.88
+export ROUTE_SETUP_MARGIN = 0.05
+export ROUTE_HOLD_MARGIN = 0.03

@@ -98,7 +98,8 @@ foreach inst $partitions {
 utl::info FLW 935 "Channels of [format %.2f $spacing] um between partitions"
 
 # Hold the FIFOs in a column under the middle channel, the full height of
-# the hub, sized for their cells at half density to leave room for repair
+# the hub. The column is filled to 35%, because its register files' read
+# muxes overflowed global routing between the memories at 50%.
 set region_density 0.5
 set hub_top [expr {$partition_y - $halo}]
 set middle [expr {($core_lx + $core_ux) / 2}]
@@ -106,7 +107,7 @@ set middle [expr {($core_lx + $core_ux) / 2}]
 # clk_fab runs from its north pin straight down the middle channel.
 set fabric_roots {u_clock_generator.u_fab_mux.* u_reset_generator.u_fab_reset.*}
 set fabric_cells [cells_of [concat u_fabric_interface.* $fabric_roots]]
-set fabric_width [expr {[cell_area $fabric_cells] / $region_density / ($hub_top - $core_ly)}]
+set fabric_width [expr {[cell_area $fabric_cells] / 0.35 / ($hub_top - $core_ly)}]
 set fabric_x0 [expr {floor(($middle - $fabric_width / 2) / 0.48) * 0.48}]
 set fabric_x1 [expr {ceil(($middle + $fabric_width / 2) / 0.48) * 0.48}]
 keep_in_region fabric $fabric_cells $fabric_x0 $core_ly $fabric_x1 $hub_top
@@ -120,11 +121,11 @@ put_macro $memory_east [expr {ceil(($fabric_x1 + $halo_x) / 0.48) * 0.48}] $core
 
 # Hold the loop engine beside the west memory, the full height of the hub.
 # Timing-driven placement alone spread its multiplier over 2 mm of the hub,
-# with single gates driving up to 0.29 pF. At half density the region was
-# 588 um wide, and 28 other cells left in its middle were too far from its
-# edges to be legalized out of it (DPL-0036), so it is filled to 65%.
+# with single gates driving up to 0.29 pF. The region is filled to half
+# density, because its multiplier overflowed global routing at 65%. Other
+# cells that repair leaves inside it join its fence (top_repair_place.tcl).
 set engine_cells [cells_of u_hub.u_engine.*]
-set engine_width [expr {[cell_area $engine_cells] / 0.65 / ($hub_top - $core_ly)}]
+set engine_width [expr {[cell_area $engine_cells] / $region_density / ($hub_top - $core_ly)}]
 set engine_x1 [expr {floor(([[$memory_west getBBox] xMin] / double($dbu) - $halo_x) / 0.48) * 0.48}]
 set engine_x0 [expr {floor(($engine_x1 - $engine_width) / 0.48) * 0.48}]
 keep_in_region loop_engine $engine_cells $engine_x0 $core_ly $engine_x1 $hub_top

@@ -39,9 +39,12 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # Incoherent memories
 # Their VDD!, VDDARRAY! and VSS! pins run north to south on Metal4, and VDD!
-# covers only the 39 um nearest the pin edge, so Metal5 straps cross them every 10 um
+# covers only the 39 um nearest the pin edge, so Metal5 straps cross them
+# every 30 um, which puts at least one VDD strap on that band. At a pitch of
+# 10 um the straps left global routing almost no horizontal track over the
+# memories, which then walled off the lower hub for 1.1 mm.
 define_pdn_grid -macro -name incoherent_memory -cells RM_IHPSG13_1P_512x32_c2_bm_bist \
   -halo {2 2 2 2} -grid_over_boundary
-add_pdn_stripe -grid incoherent_memory -layer Metal5 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid incoherent_memory -layer Metal5 -width 2.0 -spacing 3.0 -pitch 30.0 -offset 2.0
 add_pdn_connect -grid incoherent_memory -layers {Metal4 Metal5}
 add_pdn_connect -grid incoherent_memory -layers {Metal5 TopMetal1}

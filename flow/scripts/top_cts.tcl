@@ -7,8 +7,6 @@ set root_net [[[$block findInst u_clock_generator.u_core_mux.u_cell] findITerm X
 foreach inst [$block getInsts] {
   if { [string match u_clock_generator.*_divider* [$inst getName]] } {
     [$inst findITerm CLK] connect $root_net
-  } elseif { [$inst getName] eq "scan_lockup_divider" } {
-    [$inst findITerm GATE_N] connect $root_net
   } else {
     continue
   }
@@ -100,9 +98,16 @@ proc delay_ahead { iterm name } {
   set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
   set stage_net [odb::dbNet_create $block $name]
   set net [$iterm getNet]
+  # Free a held trunk buffer and its input net while the input is moved
+  set held [[$iterm getInst] isDoNotTouch]
+  set held_net [$net isDoNotTouch]
+  [$iterm getInst] setDoNotTouch 0
+  $net setDoNotTouch 0
   $iterm disconnect
   $iterm connect $stage_net
   [$stage findITerm A] connect $net
+  [$iterm getInst] setDoNotTouch $held
+  $net setDoNotTouch $held_net
   [$stage findITerm X] connect $stage_net
   $stage setLocation {*}[[$iterm getInst] getLocation]
   $stage setPlacementStatus PLACED
@@ -130,6 +135,22 @@ while { $::env(PARTITION_TREE) && abs($target - $arrival) > 0.3 && $added < 16 }
 utl::info FLW 967 "clk_half registers at [format %.3f $arrival] ns and partition registers at\
   [format %.3f $target] ns (slow) after $added delay cells"
 
+# Delay the top's own clk_core registers at their roots alike until they
+# meet the partitions' registers
+set added 0
+set arrival [register_arrival clk_core]
+while { $target - $arrival > 0.3 && $added < 16 } {
+  for {set index 0} {$index < 4} {incr index} {
+    set register_root [$block findInst clk_core_registers_root_$index]
+    if { $register_root ne "NULL" } {
+      delay_ahead [$register_root findITerm A] clk_core_registers_delay_${index}_$added
+    }
+  }
+  incr added
+  set arrival [register_arrival clk_core]
+}
+utl::info FLW 975 "clk_core registers at [format %.3f $arrival] ns (slow) after $added delay cells at each root"
+
 # Delay the clk_smp tree at its root until its registers meet the partitions
 # A sg13g2_buf_16 drives the tree behind the delay cells, which are too weak
 # for its root net.
@@ -154,6 +175,14 @@ while { $target - $arrival > 0.3 && $added < 16 } {
 utl::info FLW 970 "clk_smp registers at [format %.3f $arrival] ns (slow) after $added delay cells at its root"
 global_connect
 detailed_placement
+
+# Hold the delay cells and root buffers, because repair cloned the clk_core
+# registers' root buffer onto the root net, ahead of its delay cells
+foreach inst [$block getInsts] {
+  if { [regexp {^clk_\w+_(delay_[\d_]+|root_buffer|registers_root_\d)$} [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Repair with the tree built
 source $::env(FLOW_SCRIPTS)/repair_cts.tcl

@@ -9,13 +9,12 @@ set_wire_rc -clock -layer Metal5
 # Take the divider registers off the clk_core tree
 # They are clocked from the root after the tree is built, ahead of every
 # balanced sink, so that the divided edges do not lag clk_core by their own
-# clock-to-output delay and mux.
-# The lockup latch that follows them in chain 8 goes with them.
+# clock-to-output delay and mux. The lockup latch that follows them in chain
+# 8 stays on the tree, because on the root it was a clk_core sink 3 ns ahead
+# of the others. Hold repair pads the shift path from the dividers into it.
 foreach inst [$block getInsts] {
   if { [string match u_clock_generator.*_divider* [$inst getName]] } {
     set clock_pin [$inst findITerm CLK]
-  } elseif { [$inst getName] eq "scan_lockup_divider" } {
-    set clock_pin [$inst findITerm GATE_N]
   } else {
     continue
   }
@@ -139,19 +138,50 @@ proc nearest_tap { iterm taps } {
 }
 
 # Move each partition pin to its own clk_core tap
-# The top's own clk_core registers stand in the west of the hub and join
-# the tap of u_channel0, where the tree builder balances them with its pin.
 set root_pin [[$block findInst u_clock_generator.u_core_mux.u_cell] findITerm X]
 set sinks [lmap iterm [[$root_pin getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set core_y [expr {$partition_bottom - round(($::env(MACRO_HALO) + 40) * $dbu)}]
 set core_taps [build_trunk clk_core $root_pin $core_y]
+
+# Give the top's own clk_core registers four roots of their own, beside the
+# partition taps on the same trunk nodes, each taking the registers nearest
+# its tap. On a partition's tap, the tree builder split them from the
+# partition pin by cloning the tap's driver onto the held trunk (ODB-0373).
+# top_cts.tcl delays these roots until the registers meet the partitions'
+# own registers.
+set register_nets {}
+for {set index 0} {$index < 4} {incr index} {
+  set tap [$block findInst clk_core_tap_$index]
+  set register_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_core_registers_root_$index]
+  set register_net [odb::dbNet_create $block clk_core_registers_$index]
+  [$register_root findITerm A] connect [[$tap findITerm A] getNet]
+  [$register_root findITerm X] connect $register_net
+  $register_root setLocation {*}[$tap getLocation]
+  $register_root setPlacementStatus PLACED
+  $register_net setSigType CLOCK
+  lappend register_nets $register_net
+}
+set registers 0
 foreach iterm $sinks {
   set index [lsearch -exact $partitions [[$iterm getInst] getName]]
+  if { $index < 0 } {
+    set net [nearest_tap $iterm $register_nets]
+    incr registers
+  } else {
+    set net [lindex $core_taps $index]
+  }
   $iterm disconnect
-  $iterm connect [lindex $core_taps [expr {$index < 0 ? 0 : $index}]]
+  $iterm connect $net
 }
-utl::info FLW 972 "clk_core trunk at y = [format %.1f [expr {$core_y / double($dbu)}]] um,\
-  [llength $sinks] sinks on 4 taps"
+foreach net $register_nets {
+  if { [llength [$net getITerms]] == 1 } {
+    set register_nets [lsearch -all -inline -not -exact $register_nets $net]
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 972 "clk_core trunk at y = [format %.1f [expr {$core_y / double($dbu)}]] um to 4 partition pins,\
+  $registers registers on [llength $register_nets] roots of their own"
 
 # Move each clk_half sink to the nearest clk_half tap
 set root_pin [[$block findInst u_clock_generator.u_half_mux.u_cell] findITerm X]
@@ -166,6 +196,10 @@ foreach iterm $sinks {
 foreach net $half_taps {
   utl::info FLW 974 "[$net getName]: [expr {[llength [$net getITerms]] - 1}] sinks"
 }
+
+# Connect the trunk buffers' supplies now, since global_connect passes over
+# cells that are held untouched (ODB-0383)
+global_connect
 
 # Keep the trunks as built through repair, on wires of twice the width and
 # spacing on Metal4 and Metal5
@@ -185,6 +219,11 @@ foreach buffer $::trunk_buffers {
 
 # Build trees only below the taps that hold registers and at the other roots
 set tree_nets {}
+foreach net $register_nets {
+  if { [llength [$net getITerms]] > 1 } {
+    lappend tree_nets [$net getName]
+  }
+}
 foreach net [concat $core_taps $half_taps] {
   if { [llength [$net getITerms]] > 2 } {
     lappend tree_nets [$net getName]

@@ -2,6 +2,11 @@
 
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 
+# Set the top's own reserve on each layer for global routing
+foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # Route the clock nets on Metal4 and Metal5, for which the tree was sized.
 # Metal2 is 3.7 times as resistive per um as Metal5.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
