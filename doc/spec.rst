@@ -339,3 +339,12 @@ Targets
      - 3,000 ``clk_core`` cycles
    * - Throughput
      - 4 ``clk_core`` cycles per sample on every channel
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4946733, the last change to ``rtl/``, which
+kept one set of phase, sample and reset registers below each partition. The
+bench, the model and the flow may still change. An RTL change after the
+freeze needs a reason from a report, a row of the review table or a failing
+test, named in its commit.
