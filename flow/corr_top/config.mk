@@ -54,13 +54,18 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # Placement
-# The loop engine has a region of its own (macros.tcl), which holds its
-# multiplier together where timing weights did not. With the region, the
-# timing-driven placer stopped in its buffering pass (RSZ-2008). A density
-# of 0.5 spread hub cells into the channels between the partitions, whose
-# mouths then overflowed global routing (runs/top_place_05.rst).
+# Only the clock generator, the reset synchronizers and the ADC capture are
+# fenced, at the SW corner (macros.tcl). Fences around the loop engine and
+# the FIFOs made their cells pile up against the fence edges, whose columns
+# overflowed global routing by 16,955 gcells (runs/top_route_02.rst).
+# Without them, timing-driven placement no longer stops (RSZ-2008), and the
+# probe reads 46 gcells (runs/top_place_06.rst). A density of 0.5 spread hub
+# cells into the channels between the partitions, whose mouths then
+# overflowed global routing (runs/top_place_05.rst).
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+export TOP_FENCES ?= clocks_and_capture
+export FABRIC_FENCE_DENSITY ?= 0.35
+export GPL_TIMING_DRIVEN = 1
 # Skip the detailed placement optimizer, which moved 17 cells of the SW corner
 # region out of it (DPL-0008)
 export ENABLE_DPO = 0

@@ -107,10 +107,12 @@ set middle [expr {($core_lx + $core_ux) / 2}]
 # clk_fab runs from its north pin straight down the middle channel.
 set fabric_roots {u_clock_generator.u_fab_mux.* u_reset_generator.u_fab_reset.*}
 set fabric_cells [cells_of [concat u_fabric_interface.* $fabric_roots]]
-set fabric_width [expr {[cell_area $fabric_cells] / 0.35 / ($hub_top - $core_ly)}]
+set fabric_width [expr {[cell_area $fabric_cells] / $::env(FABRIC_FENCE_DENSITY) / ($hub_top - $core_ly)}]
 set fabric_x0 [expr {floor(($middle - $fabric_width / 2) / 0.48) * 0.48}]
 set fabric_x1 [expr {ceil(($middle + $fabric_width / 2) / 0.48) * 0.48}]
-keep_in_region fabric $fabric_cells $fabric_x0 $core_ly $fabric_x1 $hub_top
+if { "fabric" in $::env(TOP_FENCES) } {
+  keep_in_region fabric $fabric_cells $fabric_x0 $core_ly $fabric_x1 $hub_top
+}
 
 # Put the incoherent memories against the south edge on either side of the
 # FIFOs, mirrored so that their pins face the hub logic above them
@@ -128,7 +130,9 @@ set engine_cells [cells_of u_hub.u_engine.*]
 set engine_width [expr {[cell_area $engine_cells] / $region_density / ($hub_top - $core_ly)}]
 set engine_x1 [expr {floor(([[$memory_west getBBox] xMin] / double($dbu) - $halo_x) / 0.48) * 0.48}]
 set engine_x0 [expr {floor(($engine_x1 - $engine_width) / 0.48) * 0.48}]
-keep_in_region loop_engine $engine_cells $engine_x0 $core_ly $engine_x1 $hub_top
+if { "loop_engine" in $::env(TOP_FENCES) } {
+  keep_in_region loop_engine $engine_cells $engine_x0 $core_ly $engine_x1 $hub_top
+}
 
 # Hold the clock generator and the reset synchronizers at the SW corner beside
 # clk_core, with the ADC capture beside its pins. They drive the whole die, so
@@ -141,7 +145,9 @@ foreach inst [cells_of {u_clock_generator.* u_reset_generator.* u_adc_capture.*}
   }
 }
 set width [expr {max([cell_area $cells] / $region_density / ($hub_top - $core_ly), 100.0)}]
-keep_in_region clocks_and_capture $cells $core_lx $core_ly [expr {$core_lx + $width}] $hub_top
+if { "clocks_and_capture" in $::env(TOP_FENCES) } {
+  keep_in_region clocks_and_capture $cells $core_lx $core_ly [expr {$core_lx + $width}] $hub_top
+}
 
 # Keep the clock muxes as they are, since timing repair cloned the fabric
 # clock's root mux once to share its load
