@@ -36,7 +36,7 @@ help:
 	@echo "  ci-place              the channel through placement, with its checks"
 	@echo "  check-floorplan       floorplan and scan targets of both placed levels"
 	@echo "  test-check-floorplan  the target check on its failing case"
-	@echo "  images                placement pictures in doc/images"
+	@echo "  images                layout pictures in doc/images"
 	@echo "  signoff               both levels to GDS, then sign-off and the project's checks"
 	@echo "  handoff               views, layout and constraints of both levels in build/handoff"
 
@@ -226,7 +226,9 @@ images:
 	FLOW_VARS=$(CHANNEL_VARS) IMAGE_SOURCE=3_place IMAGE_FILE=$(BUILD)/corr_channel_place.png IMAGE_WIDTH=700 \
 	  $(OPENROAD) -exit flow/scripts/save_image.tcl
 	magick $(BUILD)/corr_channel_place.png -resize 560x -colors 12 -strip PNG8:doc/images/corr_channel_place.png
-	magick $(CHANNEL_REPORTS)/final_routing.webp.png -resize 420x -colors 16 -strip PNG8:doc/images/corr_channel_route.png
+	magick $(BUILD)/corr_channel/reports/ihp-sg13g2/corr_channel/eco/final_routing.webp.png \
+	  -resize 420x -colors 16 -strip PNG8:doc/images/corr_channel_route.png
 	FLOW_VARS=$(TOP_VARS) IMAGE_SOURCE=3_place IMAGE_FILE=$(BUILD)/corr_top_place.png IMAGE_WIDTH=1400 \
 	  $(OPENROAD) -exit flow/scripts/save_image.tcl
 	magick $(BUILD)/corr_top_place.png -resize 1000x -colors 12 -strip PNG8:doc/images/corr_top_place.png
+	magick $(TOP_REPORTS)/final_routing.webp.png -resize 1000x -colors 16 -strip PNG8:doc/images/corr_top_route.png

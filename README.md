@@ -12,33 +12,33 @@ the hub.
 
 ![corr_top placed](doc/images/corr_top_place.png)
 
-**The design is not signed off.** The status of every target is in the table
-below and every open item in `signoff/pending`.
+**The channel partition is signed off (SIGNOFF PASS). The top is not.** The
+status of every target is in the table below and every open item in
+`signoff/pending`. The RTL is frozen at commit 4946733 (see the
+specification's section "RTL freeze").
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Throughput | 4.0 `clk_core` cycles per sample | 4.000 | testbench `test=workload`, `signoff run signoff/corr_top.toml --only bench`, 29f1f3d | met |
+| Throughput | 4.0 `clk_core` cycles per sample | 4.000 | testbench `test=workload`, `signoff run signoff/corr_channel.toml --record`, 965b841 | met |
 | Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | same run | met |
-| Testbench runs | all pass | 10 of 10 | `signoff run signoff/corr_top.toml --only lock,design,bench`, 29f1f3d | met |
-| Coverage | 90% of lines and branches | 98.8% of lines, 98.2% of branches | `--only coverage`, 29f1f3d | met |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 (27 and 17 with `--seed 2`) | `--only mutants`, 29f1f3d | open, `signoff/pending` |
+| Testbench runs | all pass | 10 of 10, and the partition bench from two seeds | same run | met |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches (channel), 98.8% and 98.2% (top) | same run; `signoff run signoff/corr_top.toml --only coverage`, 5155b5a | met |
+| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20; top 25 of 30 (bar 26) and 16 of 20 | same runs | channel met, top open in `signoff/pending` |
 | Lags per channel | 64 to 128, nearest 16,000 cells | 96 (11,747 cells at 64, 15,892 at 96, 20,342 at 128) | first Yosys count of `corr_channel`, 168e8f7 | met |
-| Partition utilization at the floorplan | 53% | 53.0% (996.48 x 1,663.20 um) | `make channel-place`, 2742037 | met |
-| Top outline | 2:1 rectangle | 4,146.24 x 2,075.22 um (1.998:1) | `make top-place`, 2742037 | met |
+| Partition utilization at the floorplan | 53% | 53.0% (1,026.72 x 1,614.06 um) | `make channel-floorplan`, c1740a6 | met |
+| Top outline | 2:1 rectangle | 4,267.20 x 2,135.70 um, hub 476.3 um | `make top-floorplan`, c1740a6 | met |
 | Channels between partitions | 40 um at most | 39.84 um | same run | met |
-| Placed setup, channel, slow corner | about -0.36 ns at worst | -0.018 ns | `make channel-place`, record `runs/channel_place_01.rst`, 2742037 | met |
-| Placed setup, top, slow corner | about -0.36 ns at worst | -1.006 ns on 5 endpoints after legalization moved one loop-engine cell 733 um (-0.380 ns before the loop engine got its region) | `make top-place`, records `runs/top_place_02.rst` and `runs/top_place_03.rst`, dd2654d | open |
-| Channel setup and hold after the clock tree (flow, placement parasitics) | no negative slack | setup +0.002 ns, hold +0.030 ns | `make channel-cts`, record `runs/channel_cts_01.rst`, dd2654d | estimate |
-| Channel routing | no violations | 0 detailed-route violations, GDS written | `make channel-gds`, dd2654d | reached |
-| Insertion delay, block port to any sink | 5.1 ns | 6.435 ns at slow (`clk_core`), placement parasitics | `scripts/timing_checks.py` on the top's clock tree, record `runs/top_cts_01.rst`, dd2654d | open |
-| Skew within a domain | 0.7 ns | 0.957 ns (`clk_core`), 1.723 ns (`clk_half`) at slow | same | open |
-| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | +3.796 ns (`clk_half`, slow), -0.943 ns (`clk_smp`, fast) | same | open |
-| Setup in both modes at slow, hold at slow and fast, with extracted parasitics | no negative slack | not yet measured by `signoff run` | | open |
-| Static IR drop | 2.0% in a partition, 1.0% in the top | not yet measured | | open |
-| DRC and LVS | clean | not yet measured | | open |
-| Four-state reset check | no control output unknown | 22 passed, 0 failed | `python3 scripts/reset_check.py`, e411490 | met |
+| Placed setup, channel, slow corner | about -0.36 ns at worst | +0.011 ns | `make channel-place`, run channel_place_05, c1740a6 | met |
+| Placed setup, top, slow corner | about -0.36 ns at worst | +0.477 ns | `make top-place`, run top_place_16, `runs/top_place_06.rst`, 6105c8c | met |
+| Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.062 ns, hold +0.031 ns, DRC, LVS, antenna, IR drop, gatesim | `signoff run signoff/corr_channel.toml -j 5 --record` on the ECO variant, `runs/channel_route_02.rst`, 965b841 | met |
+| Insertion delay, block port to any sink | 5.1 ns | 3.051 ns (`clk_core`), 3.259 ns (`clk_half`), 4.223 ns (`clk_smp`) at slow, placement wires at the top | `scripts/timing_checks.py` on run top_cts_05, 6105c8c | met at the clock tree |
+| Skew within a domain | 0.7 ns | at most 0.672 ns (`clk_fab`, slow) | same | met at the clock tree |
+| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.379 ns; `clk_smp` +1.338 ns at slow and +0.851 ns at fast | same | `clk_smp` open |
+| Top routing, sign-off | SIGNOFF PASS | in progress, see `signoff/pending` | | open |
+| Four-state reset check | no control output unknown | 22 passed, 0 failed | `python3 scripts/reset_check.py`, bbf33ad | met |
+| Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `python3 scripts/scan_shift.py --level corr_channel`, 965b841 | met |
 
 ## Using the repository
 
@@ -55,28 +55,33 @@ of both levels.
 |---|---|
 | `make channel-place`, `make top-place` | synthesis, floorplan and placement of a level |
 | `make channel-gds` | the channel to a routed, filled GDS |
+| `make channel-eco` | the closing ECO on the routed channel, then its GDS (flow variant `eco`) |
 | `make channel-views` | the channel's LEF and Liberty views, one corner a session |
 | `make top-gds` | the top to GDS on the channel's views |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make images` | the layout pictures in `doc/images/` |
 | `python3 tests/test_model.py` | the reference model's self-tests |
 | `python3 -m model` | the reference model on a test case |
 
 The tools are those installed on the build machine: the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys
-(`read_slang`), Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
-The IHP SG13G2 PDK is read from `$PDK_ROOT`. `build/` holds every generated
-file and starts empty.
+(`read_slang`), Verilator, Icarus Verilog, KLayout, ImageMagick (for
+`make images` only) and Python 3 with NumPy. The IHP SG13G2 PDK is read from
+`$PDK_ROOT`. `build/` holds every generated file and starts empty.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | the specification with its clocking, floorplan and derived sizes |
+| `doc/spec.rst` | the specification with its clocking, floorplan, derived sizes and the RTL freeze |
 | `doc/interface.rst` | ports, registers, packets and the outcome of every conflict |
 | `doc/integration.rst` | what the block expects of the chip around it |
 | `doc/constraints.rst` | clocks, modes, port budgets and every timing exception |
 | `doc/design_review.rst` | the review table and the test that covers each row |
 | `doc/model.rst` | the bit-exact reference model |
-| `doc/checks.rst` | the project's own check scripts |
+| `doc/checks.rst` | the project's own check scripts and their results |
+| `flow/README.rst` | the physical flow, stage by stage |
 | `runs/README.rst` | the table of flow runs and the record of each deciding run |
+
+![corr_channel routed](doc/images/corr_channel_route.png)
