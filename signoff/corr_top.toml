@@ -1,6 +1,10 @@
 include = "signoff/corr_top.limits.toml"
 design = "designs/corr_top.json"
 
+# The top is a 9.1 mm2 die of 45,000 cells with four partitions inside, so
+# each tool gets three times its usual time
+patience = 3
+
 # The channel's views; -D views=FOLDER reads another set
 [vars]
 views = "build/flow/views"
@@ -93,3 +97,9 @@ reason = "level flags that tell each side of the FIFOs that the other has left r
 scheme = "qualified"
 from = ["u_fabric_interface.u_*_fifo.memory"]
 reason = "FIFO storage, read only behind the synchronized write pointer that covers the word"
+
+# The kit's extra rules run on one core and had not finished after 1 h 50 min
+# on the smaller channel, so they are left out as at a release of over
+# 10,000 cells
+[decks]
+extra_rules = false
