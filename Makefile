@@ -24,13 +24,15 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/corr_top/config.mk WORK_HOME=$(B
 TOP_RESULTS = $(BUILD)/corr_top/results/ihp-sg13g2/corr_top/base
 TOP_REPORTS = $(BUILD)/corr_top/reports/ihp-sg13g2/corr_top/base
 TOP_VARS = $(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/base/vars.tcl
+TOP_FINAL = $(BUILD)/corr_top/results/ihp-sg13g2/corr_top/eco
+TOP_FINAL_VARS = $(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco/vars.tcl
 
 .PHONY: help
 help:
 	@echo "Physical flow, built under build/flow:"
 	@echo "  channel-synth, channel-floorplan, channel-place, channel-cts,"
 	@echo "  channel-route, channel-gds, channel-eco, channel-views"
-	@echo "  top-synth, top-floorplan, top-place, top-cts, top-route, top-gds"
+	@echo "  top-synth, top-floorplan, top-place, top-cts, top-route, top-gds, top-eco"
 	@echo "  place                 both levels through placement"
 	@echo "  ci                    every check that continuous integration runs"
 	@echo "  ci-place              the channel through placement, with its checks"
@@ -129,6 +131,21 @@ top-route: top-cts
 top-gds: top-route
 	$(TOP_FLOW) finish
 
+# Closing ECO on the routed top, as on the channel, in the flow variant eco.
+# The first full pass runs no repair round and only renames nets.
+TOP_ECO_ROUNDS ?= 0
+.PHONY: top-eco
+top-eco: top-gds
+	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
+
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_FLOW) vars
+	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
+	  $(OPENROAD) -log $(TOP_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
+	$(TOP_FLOW) FLOW_VARIANT=eco do-finish
+	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
+
 .PHONY: place
 place: channel-place top-place
 
@@ -138,7 +155,7 @@ place: channel-place top-place
 HANDOFF := $(CURDIR)/build/handoff
 
 .PHONY: signoff handoff
-signoff: channel-views top-gds
+signoff: channel-views top-eco
 	@status=0; \
 	for level in corr_channel corr_top; do \
 	  echo "signoff: $$level"; \
@@ -155,17 +172,17 @@ signoff: channel-views top-gds
 	exit $$status
 
 # Views, layout and constraints of both levels for integration
-handoff: channel-views top-gds
+handoff: channel-views top-eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/corr_channel $(HANDOFF)/corr_top
 	for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
 	  cp $(CHANNEL_FINAL)/$$file $(HANDOFF)/corr_channel/corr_channel$${file#6_final}; \
-	  cp $(TOP_RESULTS)/$$file $(HANDOFF)/corr_top/corr_top$${file#6_final}; \
+	  cp $(TOP_FINAL)/$$file $(HANDOFF)/corr_top/corr_top$${file#6_final}; \
 	done
 	cp $(VIEWS)/corr_channel.lef $(VIEWS)/corr_channel_*.lib $(HANDOFF)/corr_channel/
-	$(TOP_FLOW) vars
+	$(TOP_FLOW) FLOW_VARIANT=eco vars
 	for corner in slow typ fast; do \
-	  FLOW_VARS=$(TOP_VARS) VIEW_SOURCE=6_final VIEW_CORNER=$$corner VIEWS=$(HANDOFF)/corr_top \
+	  FLOW_VARS=$(TOP_FINAL_VARS) VIEW_SOURCE=6_final VIEW_CORNER=$$corner VIEWS=$(HANDOFF)/corr_top \
 	    $(OPENROAD) -log $(TOP_REPORTS)/views_$$corner.log -exit flow/scripts/write_views.tcl || exit 1; \
 	done
 	for level in corr_channel corr_top; do \

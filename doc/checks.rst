@@ -217,12 +217,12 @@ Each must exit non-zero with the failures above. The trial clock tree was
 built outside the flow only to try the alignment and clock reports, and its
 figures say nothing about the design.
 
-Results on the placed design
-----------------------------
+Results
+-------
 
-These are the results of the commands above on the flow's placed databases
-(``corr_channel`` at ``3_place``, ``corr_top`` at ``3_4_place_resized``),
-before any clock tree.
+These are the results of the commands above on the channel's ECO variant
+(``corr_channel`` at ``6_final``, commit 965b841) and on the top as far as it
+was built at commit 6105c8c. The top's own rows name the stage they read.
 
 .. list-table::
    :header-rows: 1
@@ -231,25 +231,38 @@ before any clock tree.
    * - Command
      - Outcome
    * - ``reset_check.py``
-     - Fails, because Icarus 13 cannot elaborate ``ch_status[channel][3:0]``
-       in ``rtl/top/waveform_hub.sv`` (a variable index into a packed
-       two-dimensional port). With that line read from a flat copy of the
-       port, all 20 outputs stay known in 6,145 samples (22 passed).
+     - 22 passed, 0 failed: every control output stays known through the
+       three resets (commit bbf33ad).
    * - ``scan_shift.py --level corr_channel``
-     - Both chains trace through 3,310 flops each, as the database records.
-       Both fail: the tie cells that held ``scan_out`` low before stitching
-       are still connected, so each ``scan_out`` bit has two drivers and
-       reads X wherever the pattern is 1 (66 and 58 wrong bits).
-   * - ``scan_shift.py --level corr_top``
-     - Chains 0 to 7 reach their partitions and fail there for the same
-       reason. ``scan_in[8]`` and ``scan_in[9]`` reach nothing in the netlist
-       written from the database, so chains 8 and 9 and the top's 5,596 flops
-       are on no chain. The database records two chains of 2,798 flops.
-   * - ``timing_checks.py``
-     - With estimated parasitics and ideal clocks: ``func`` setup worst
-       -2.687 ns at slow and -0.883 ns at fast, hold worst -0.496 ns at slow
-       (the code memory's data inputs). ``shift`` setup passes. Every crossing
-       group is timed with nothing cut, and only ``clk_smp`` to ``clk_core``
-       misses setup (-0.183 ns at slow). No multicycle or false path names the
-       family. The alignment and clock reports fail until both levels have a
-       clock tree.
+     - 4 passed: both chains shift 3,310 flops each from ``scan_in`` to
+       ``scan_out`` with no unknown bit and no reset, and no flop is left off
+       a chain.
+   * - ``check_floorplan.py``, channel and top
+     - 0 failures at placement for both levels: utilization 53.0%, macros on
+       their edges and turned as planned, keep-outs, ports on their edges,
+       routing layers, chains 8 and 9 of 2,831 and 2,832 flops through the
+       lockup latches, no chain ending on a synchronizer's first stage.
+   * - ``timing_checks.py``, crossing, on the top's clock tree (top_cts_05)
+     - Every ``clk_core``, ``clk_half`` and ``clk_smp`` crossing group is timed
+       with nothing cut and meets setup and hold at both corners. The worst
+       setup is +0.464 ns (``clk_smp`` to ``clk_core``, slow) and the worst
+       hold +0.256 ns (``clk_half`` to ``clk_core``, fast). The ``func``
+       constraints hold no multicycle path.
+   * - ``timing_checks.py``, clocks, on top_cts_05
+     - Insertion at slow: ``clk_core`` 3.051 ns, ``clk_half`` 3.259 ns,
+       ``clk_smp`` 4.223 ns, ``clk_fab`` 2.785 ns, each within 5.1 ns. Skew at
+       most 0.672 ns (``clk_fab``, slow). The top's wires are estimated from
+       placement.
+   * - ``timing_checks.py``, alignment, on top_cts_05
+     - ``clk_half`` passes (+0.379 ns at slow, +0.176 ns at fast).
+       ``clk_smp`` fails at the ``channel_port`` sample registers:
+       +1.338 ns at slow and +0.851 ns at fast against 0.7 ns.
+   * - ``timing_checks.py``, flat, on top_cts_05
+     - Setup passes in both modes at both corners (``func`` +0.181 ns at
+       slow). Hold fails before the route's repair: in ``func`` on 15
+       endpoints at fast (worst -0.270 ns, the scan input of a configuration
+       FIFO word) and in ``shift`` on 156 endpoints at fast (worst -0.706 ns,
+       the first stage of an output FIFO pointer synchronizer). A first run
+       that named the database file otherwise read it as placed, with ideal
+       clocks, and showed hold misses at the code memory inside
+       ``u_channel0`` that the propagated clocks do not have (+0.116 ns).

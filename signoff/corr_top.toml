@@ -11,8 +11,8 @@ views = "build/flow/views"
 
 [files]
 synth = "build/flow/corr_top/results/ihp-sg13g2/corr_top/base/1_2_yosys.v"
-odb = "build/flow/corr_top/results/ihp-sg13g2/corr_top/base/6_final.odb"
-gds = "build/flow/corr_top/results/ihp-sg13g2/corr_top/base/6_final.gds"
+odb = "build/flow/corr_top/results/ihp-sg13g2/corr_top/eco/6_final.odb"
+gds = "build/flow/corr_top/results/ihp-sg13g2/corr_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -126,18 +126,20 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Antennas
 # Repair is bounded at global route, where the flow's own loop can run for an
-# hour at this size, and finished in detailed routing
+# hour at this size. After detailed routing each round of repair reran the
+# router for over 25 minutes on a few dozen violations, so the top takes
+# none, and the antenna check at sign-off judges what is left.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_antennas.tcl
 export ANTENNA_REPAIR_ITERATIONS = 2
 export ANTENNA_RATIO_MARGIN = 30
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
 
-# Detailed route
-# Slew, capacitance, setup and hold are repaired once more on the extracted
-# wires, as in the channel, because the trunks and the partitions' long port
-# nets are estimated loosely at global route
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_route.tcl
+# Closing ECO
+# Slew, capacitance, setup and hold are repaired on the extracted wires by the
+# ECO stage (make top-eco), which also renames the nets that the flow's own
+# scripts named after their driver. The route stage's own repair is left out
+# at the top to save its extraction and reroute.
 export ROUTE_CAP_SCALE_SLOW = 1.12
 export ROUTE_CAP_SCALE_FAST = 0.88
 export ROUTE_SETUP_MARGIN = 0.05

@@ -6,6 +6,19 @@ load_design 5_route.odb 5_route.sdc
 source $::env(FLOW_SCRIPTS)/route_repair.tcl
 file mkdir $::env(ECO_WORK_DIR) $::env(ECO_RESULTS_DIR)
 
+# Rename each net that shares its name with an instance, since a netlist
+# cannot declare both
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] ne "NULL" && [llength [$net getBTerms]] == 0 } {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+utl::info FLW 973 "Renamed $renamed nets that shared an instance's name"
+
 # Route with the flow's own settings
 set ::all_args [list -output_drc $::env(ECO_WORK_DIR)/eco_drc.rpt -output_maze $::env(ECO_WORK_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1]
