@@ -72,7 +72,7 @@ that covers each row.
      - A stock tree over the 5.5 mm clock path takes 4.2 ns on the wire alone.
      - medium
      - The top's ``clk_core`` trunk is designed on wide Metal5 with large buffers at long spacing.
-     - Insertion delay and skew in ``scripts/timing_checks.py`` once the top has a clock tree.
+     - Insertion delay and skew in ``scripts/timing_checks.py``: on the top's clock tree of run top_cts_05, ``clk_core`` reaches every sink within 3.051 ns at slow, with 0.526 ns of skew (wires estimated from placement).
    * - R12
      - Capture registers balanced to the partitions miss ADC hold by about 2 ns.
      - medium

@@ -47,8 +47,10 @@ top_place_15     corr_top     placement            -0.099   -0.176   -0.045     
 top_cts_03       corr_top     clock tree           -1.653   -37.379  -0.734                 7,546,882 (85%)
 top_cts_04       corr_top     clock tree           -0.035   -0.036   -1.422                 7,542,023 (85%)
 top_route_02     corr_top     stopped in routing                               16,955
-top_place_16     corr_top     placement            0.477    0.000    0.111                  (run F)
+top_place_16     corr_top     placement            0.477    0.000    0.111
 top_cts_05       corr_top     clock tree           0.207             -0.433
+top_route_03     corr_top     stopped in routing                              0        35
+top_route_04     corr_top     detailed route                                  0        0
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -87,6 +89,7 @@ Records
 * ``top_route_02.rst``: overflow at the fence edges.
 * ``top_place_06.rst``: fewer fences and timing-driven placement (trials A to
   G; run F became top_place_16).
+* ``top_route_03.rst``: the first routed top (runs 03 and 04).
 * ``channel_route_02.rst``: the channel on the 480 um hub outline, its
   sign-off run and the closing ECO (channel_place_05, channel_route_04 and
   channel_eco_01).

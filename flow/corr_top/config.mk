@@ -126,14 +126,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Antennas
 # Repair is bounded at global route, where the flow's own loop can run for an
-# hour at this size. After detailed routing each round of repair reran the
-# router for over 25 minutes on a few dozen violations, so the top takes
-# none, and the antenna check at sign-off judges what is left.
+# hour at this size. After detailed routing each round of repair reruns the
+# router for 20 minutes or more, so the top takes one round, and the antenna
+# check at sign-off judges what is left.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_antennas.tcl
 export ANTENNA_REPAIR_ITERATIONS = 2
 export ANTENNA_RATIO_MARGIN = 30
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Closing ECO
 # Slew, capacitance, setup and hold are repaired on the extracted wires by the

@@ -36,9 +36,13 @@ specification's section "RTL freeze").
 | Insertion delay, block port to any sink | 5.1 ns | 3.051 ns (`clk_core`), 3.259 ns (`clk_half`), 4.223 ns (`clk_smp`) at slow, placement wires at the top | `scripts/timing_checks.py` on run top_cts_05, 6105c8c | met at the clock tree |
 | Skew within a domain | 0.7 ns | at most 0.672 ns (`clk_fab`, slow) | same | met at the clock tree |
 | Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.379 ns; `clk_smp` +1.338 ns at slow and +0.851 ns at fast | same | `clk_smp` open |
-| Top routing, sign-off | SIGNOFF PASS | in progress, see `signoff/pending` | | open |
+| Top global route | no overflow | 0 gcells (Metal3 and Metal5 given whole) | `make top-gds`, `runs/top_route_03.rst`, 6105c8c | met |
+| Top detailed route | no violations | 0 after the first pass; the flow's antenna round after it was still running at landing | same | open |
+| Top sign-off | SIGNOFF PASS | not run on a routed top: no final database or GDS of the top at landing | `signoff/pending` | open |
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `python3 scripts/reset_check.py`, bbf33ad | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `python3 scripts/scan_shift.py --level corr_channel`, 965b841 | met |
+| Scan shift, top | every chain shifts | not run: the clock-tree netlist declares nets and instances of the same name, which the ECO stage renames | `python3 scripts/scan_shift.py --level corr_top`, 6105c8c | open |
+| Flat timing across the levels | no negative slack | setup met in both modes; hold -0.270 ns (func) and -0.706 ns (shift) at fast before any routed repair | `scripts/timing_checks.py` on run top_cts_05, 6105c8c | open |
 
 ## Using the repository
 
