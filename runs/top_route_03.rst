@@ -34,6 +34,13 @@ Route 04 repeated the stage from the same clock tree in a work folder of its
 own, with ten threads, without the route stage's own repair, which the top's
 ECO stage replaces, and with ``MAX_REPAIR_ANTENNAS_ITER_DRT = 0``. Its global
 route is the one above, and its first detailed route also ended clean, after
-9 iterations. The flow's route script still runs one antenna round when that
-setting is 0, and the router's rerun began at 4,201 violations. The setting
-now reads 1, as run (``flow/corr_top/config.mk``).
+14 iterations and about 27 minutes. The flow's route script still runs one
+antenna round when that setting is 0. It found the same 198 violations, and
+the router's rerun went from 15,245 violations to 71 in 35 minutes and was
+still running when this pass was landed, so the top has no final database,
+GDS or whole sign-off run yet. The setting now reads 1, as run
+(``flow/corr_top/config.mk``).
+
+Not checked: routed timing, slew, antenna ratios, DRC, LVS and IR drop of
+the top. The top's ECO stage (``make top-eco``), which also renames the nets
+that share a name with an instance, has not run on a routed top.
