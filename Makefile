@@ -248,4 +248,4 @@ images:
 	FLOW_VARS=$(TOP_VARS) IMAGE_SOURCE=3_place IMAGE_FILE=$(BUILD)/corr_top_place.png IMAGE_WIDTH=1400 \
 	  $(OPENROAD) -exit flow/scripts/save_image.tcl
 	magick $(BUILD)/corr_top_place.png -resize 1000x -colors 12 -strip PNG8:doc/images/corr_top_place.png
-	magick $(TOP_REPORTS)/final_routing.webp.png -resize 1000x -colors 16 -strip PNG8:doc/images/corr_top_route.png
+	magick $(BUILD)/corr_top/reports/ihp-sg13g2/corr_top/eco/final_routing.webp.png -resize 1000x -colors 16 -strip PNG8:doc/images/corr_top_route.png

@@ -50,7 +50,7 @@ top_route_02     corr_top     stopped in routing                               1
 top_place_16     corr_top     placement            0.477    0.000    0.111
 top_cts_05       corr_top     clock tree           0.207             -0.433
 top_route_03     corr_top     stopped in routing                               0        35
-top_route_04     corr_top     detailed route                                   0        0
+top_route_04     corr_top     ECO variant, GDS     -1.047            -0.723    0        0
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04

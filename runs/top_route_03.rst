@@ -36,11 +36,25 @@ ECO stage replaces, and with ``MAX_REPAIR_ANTENNAS_ITER_DRT = 0``. Its global
 route is the one above, and its first detailed route also ended clean, after
 14 iterations and about 27 minutes. The flow's route script still runs one
 antenna round when that setting is 0. It found the same 198 violations, and
-the router's rerun went from 15,245 violations to 71 in 35 minutes and was
-still running when this pass was landed, so the top has no final database,
-GDS or whole sign-off run yet. The setting now reads 1, as run
-(``flow/corr_top/config.mk``).
+the router's rerun went from 15,245 violations to none in about 33 minutes.
+The stage took 61 minutes in all. The setting now reads 1, as run
+(``flow/corr_top/config.mk``). The routed databases were then copied into
+``build/flow/corr_top``.
 
-Not checked: routed timing, slew, antenna ratios, DRC, LVS and IR drop of
-the top. The top's ECO stage (``make top-eco``), which also renames the nets
-that share a name with an instance, has not run on a routed top.
+ECO stage and GDS
+-----------------
+
+The top's ECO stage (``flow/scripts/eco_route.tcl`` with no repair round,
+as ``make top-eco`` runs it) renamed 42 nets that shared a name with an
+instance and read the routed wires, scaled as sign-off scales them::
+
+    [INFO FLW-0973] Renamed 42 nets that shared an instance's name
+    [INFO FLW-0971] Worst setup -1.047 ns, worst hold -0.723 ns, 422 slew and capacitance violations
+
+The flow variant ``eco`` then got its metal fill, final report and a GDS of
+121 MB with the four partitions' layout merged in. These misses are the
+first routed figures of the top. No repair round has run on them, because
+the route's own repair was left out to reach a GDS in this pass.
+
+Not checked: DRC, LVS, antenna ratios and IR drop of the top, and a whole
+sign-off run. A partial sign-off run is recorded in ``signoff/pending``.

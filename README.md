@@ -10,9 +10,9 @@ packets with the processor. The block holds 14 SRAMs: a code memory and two
 coherent accumulators in each partition, and two incoherent accumulators in
 the hub.
 
-![corr_top placed](doc/images/corr_top_place.png)
+![corr_top routed](doc/images/corr_top_route.png)
 
-**The channel partition is signed off (SIGNOFF PASS). The top is not.** The
+**The channel partition is signed off (SIGNOFF PASS). The top is routed to GDS but not signed off.** The
 status of every target is in the table below and every open item in
 `signoff/pending`. The RTL is frozen at commit 4946733 (see the
 specification's section "RTL freeze").
@@ -37,8 +37,9 @@ specification's section "RTL freeze").
 | Skew within a domain | 0.7 ns | at most 0.672 ns (`clk_fab`, slow) | same | met at the clock tree |
 | Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.379 ns; `clk_smp` +1.338 ns at slow and +0.851 ns at fast | same | `clk_smp` open |
 | Top global route | no overflow | 0 gcells (Metal3 and Metal5 given whole) | `make top-gds`, `runs/top_route_03.rst`, 6105c8c | met |
-| Top detailed route | no violations | 0 after the first pass; the flow's antenna round after it was still running at landing | same | open |
-| Top sign-off | SIGNOFF PASS | not run on a routed top: no final database or GDS of the top at landing | `signoff/pending` | open |
+| Top detailed route and GDS | no violations | 0 after the antenna round; GDS of the ECO variant written | route 04, `runs/top_route_03.rst`, af1fc2f | met |
+| Top routed timing, scaled extraction | no negative slack, no slew or capacitance miss | setup -1.047 ns, hold -0.723 ns, 422 slew and capacitance misses before any repair round | ECO stage with no round, same record | open |
+| Top sign-off | SIGNOFF PASS | partial run: size, structure, placement, macros, parasitics, corners, sdc, constrained, exceptions and levels pass; slack, clocks and electrical fail; the rest not run | `signoff run signoff/corr_top.toml --only ...` on route 04's ECO variant, `signoff/pending`, af1fc2f | open |
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `python3 scripts/reset_check.py`, bbf33ad | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `python3 scripts/scan_shift.py --level corr_channel`, 965b841 | met |
 | Scan shift, top | every chain shifts | not run: the clock-tree netlist declares nets and instances of the same name, which the ECO stage renames | `python3 scripts/scan_shift.py --level corr_top`, 6105c8c | open |
