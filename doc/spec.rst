@@ -273,7 +273,10 @@ The hub is 480 um tall, about 130 um more than its cells and memories need at
 53%, because the east-west buses of four partitions overflowed a hub of
 370 um at global routing. With the hub at 480 um a partition measures
 1,026.72 by 1,614.06 um and the die 4,267.20 by 2,135.70 um
-(``make top-floorplan``, ``flow/README.rst``).
+(``make top-floorplan``, ``flow/README.rst``). A fence that held the FIFOs
+below the middle channel overflowed global routing at its edges, so they
+are placed without one and lie east of that channel's mouth
+(``runs/top_place_06.rst``).
 
 Clock tree
 ----------
