@@ -237,6 +237,12 @@ was built at commit 6105c8c. The top's own rows name the stage they read.
      - 4 passed: both chains shift 3,310 flops each from ``scan_in`` to
        ``scan_out`` with no unknown bit and no reset, and no flop is left off
        a chain.
+   * - ``scan_shift.py --level corr_top``
+     - 13 passed on the top's routed ECO variant: ten chains through all
+       32,143 flops, chains 8 and 9 of 2,831 and 2,832 flops through the
+       lockup latches. The netlist of the top's clock tree could not be
+       compiled, because it declared nets and instances of the same name,
+       which the ECO stage renames.
    * - ``check_floorplan.py``, channel and top
      - 0 failures at placement for both levels: utilization 53.0%, macros on
        their edges and turned as planned, keep-outs, ports on their edges,

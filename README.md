@@ -42,7 +42,7 @@ specification's section "RTL freeze").
 | Top sign-off | SIGNOFF PASS | partial run: size, structure, placement, macros, parasitics, corners, sdc, constrained, exceptions and levels pass; slack, clocks and electrical fail; the rest not run | `signoff run signoff/corr_top.toml --only ...` on route 04's ECO variant, `signoff/pending`, af1fc2f | open |
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `python3 scripts/reset_check.py`, bbf33ad | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `python3 scripts/scan_shift.py --level corr_channel`, 965b841 | met |
-| Scan shift, top | every chain shifts | not run: the clock-tree netlist declares nets and instances of the same name, which the ECO stage renames | `python3 scripts/scan_shift.py --level corr_top`, 6105c8c | open |
+| Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 of 2,831 and 2,832 through the lockup latches), 13 passed | `python3 scripts/scan_shift.py --level corr_top` on route 04's ECO variant, b6cf190 | met |
 | Flat timing across the levels | no negative slack | setup met in both modes; hold -0.270 ns (func) and -0.706 ns (shift) at fast before any routed repair | `scripts/timing_checks.py` on run top_cts_05, 6105c8c | open |
 
 ## Using the repository
