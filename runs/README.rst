@@ -51,6 +51,7 @@ top_place_16     corr_top     placement            0.477    0.000    0.111
 top_cts_05       corr_top     clock tree           0.207             -0.433
 top_route_03     corr_top     stopped in routing                               0        35
 top_route_04     corr_top     ECO variant, GDS     -1.047            -0.723    0        0
+top_signoff_01   corr_top     whole sign-off run   -1.047            -0.820    0        0
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -90,6 +91,8 @@ Records
 * ``top_place_06.rst``: fewer fences and timing-driven placement (trials A to
   G; run F became top_place_16).
 * ``top_route_03.rst``: the first routed top (runs 03 and 04).
+* ``top_signoff_01.rst``: the first whole sign-off run of the top, on the
+  ECO variant of route 04 before any repair round.
 * ``channel_route_02.rst``: the channel on the 480 um hub outline, its
   sign-off run and the closing ECO (channel_place_05, channel_route_04 and
   channel_eco_01).

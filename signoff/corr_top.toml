@@ -36,6 +36,15 @@ name = ["scan_in"]
 modes = ["func"]
 input_ns = [0.0, 1.0]
 
+# The clock dividers run from the clk_core root ahead of the balanced tree,
+# as the plan clocks them (design review R7), and so lie about 3 ns before
+# the mean arrival of clk_core at the slow corner. Their one port path is the
+# asynchronous assertion of rst_n, which the constraints bound with a maximum
+# delay that ignores clock latency, so their clock arrival enters no port budget.
+[[timing.offset]]
+name = ["u_clock_generator.half_divider*", "u_clock_generator.smp_divider*"]
+reason = "clock dividers clocked early by design (R7); their only port path is the asynchronous rst_n assertion, bounded by set_max_delay -ignore_clock_latency"
+
 # Incoherent accumulators
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
