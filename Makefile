@@ -131,9 +131,17 @@ top-route: top-cts
 top-gds: top-route
 	$(TOP_FLOW) finish
 
-# Closing ECO on the routed top, as on the channel, in the flow variant eco.
-# The first full pass runs no repair round and only renames nets.
-TOP_ECO_ROUNDS ?= 0
+# Closing ECO on the routed top, as on the channel, in the flow variant eco:
+# repair rounds with the functional constraints, then hold repair with the
+# shift constraints
+TOP_ECO_ROUNDS ?= 2
+TOP_ECO_SHIFT_ROUNDS ?= 1
+# The shift pass takes no antenna round: in run top_route_05 the router's
+# rerun after it kept one worker busy for over 25 minutes without end
+# The shift clock and the scan input that chain stitching tied to its first
+# flop meet logic without a port buffer; the ECO puts one behind each. Given
+# here, since the flow's variable export cannot carry brackets into Tcl.
+TOP_PORT_BUFFERS = scan_clk sg13g2_buf_8 scan_in[9] sg13g2_buf_4
 .PHONY: top-eco
 top-eco: top-gds
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
@@ -141,8 +149,13 @@ top-eco: top-gds
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP_FLOW) vars
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+	  ECO_PORT_BUFFERS='$(TOP_PORT_BUFFERS)' \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
+	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) \
+	  ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc ECO_ANTENNA_ROUNDS=0 \
+	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
+	  $(OPENROAD) -log $(TOP_REPORTS)/eco_shift.log -exit flow/scripts/eco_route.tcl
 	$(TOP_FLOW) FLOW_VARIANT=eco do-finish
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 

@@ -144,3 +144,15 @@ export ROUTE_CAP_SCALE_SLOW = 1.12
 export ROUTE_CAP_SCALE_FAST = 0.88
 export ROUTE_SETUP_MARGIN = 0.05
 export ROUTE_HOLD_MARGIN = 0.03
+# A failing setup stage that cannot grow gets a buffer beside it, and an
+# endpoint that hold repair leaves (a data pin fed from a clock net) gets a
+# delay cell, since the top's hub paths cross the die (runs/top_route_05.rst)
+export ROUTE_SETUP_BUFFER = 1
+export ROUTE_HOLD_DELAY_CELLS = 1
+# Register clock pins whose slew at the slow corner is over this get a buffer
+# beside them in the ECO's shift pass: 0.16 ns at slow is about 130 ps at the
+# typical corner, where sign-off allows 150 ps
+export ROUTE_CLOCK_SLEW_LIMIT = 0.16
+# Each ECO round routes the clock trunks anew, since the detailed router's
+# repair around them cut three trunks in the first functional pass
+export ROUTE_REROUTE_NDR = 1

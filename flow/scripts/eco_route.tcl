@@ -1,9 +1,30 @@
 # Closing ECO on the routed layout
 
+#
+# ECO_MODE func, the default, starts from the flow's routed database and
+# repairs slew, capacitance, setup and hold with the flow's functional
+# constraints. ECO_MODE shift starts from the func pass's result and repairs
+# hold only, with the scan shift constraints in ECO_SDC: in shift every tree
+# hangs from scan_clk, so registers of different domains meet with the skew
+# between their trees, which the functional constraints never time.
+
 source [file dirname [info script]]/flow_vars.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if { $mode eq "func" } {
+  load_design 5_route.odb 5_route.sdc
+} else {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(ECO_RESULTS_DIR)/5_route.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 source $::env(FLOW_SCRIPTS)/route_repair.tcl
+source $::env(FLOW_SCRIPTS)/clock_slew.tcl
+# A pass may take fewer antenna rounds than the flow's route stage
+if { [info exists ::env(ECO_ANTENNA_ROUNDS)] } {
+  set ::env(MAX_REPAIR_ANTENNAS_ITER_DRT) $::env(ECO_ANTENNA_ROUNDS)
+}
 file mkdir $::env(ECO_WORK_DIR) $::env(ECO_RESULTS_DIR)
 
 # Rename each net that shares its name with an instance, since a netlist
@@ -26,6 +47,15 @@ if { [info exists ::env(OR_SEED)] } {
   lappend ::all_args -or_seed $::env(OR_SEED)
 }
 
+# The shift pass also mends the clock slew at the registers, whose limit
+# holds in every mode, after the functional repair has settled
+proc clock_slew_limit { } {
+  if { $::mode ne "func" && [info exists ::env(ROUTE_CLOCK_SLEW_LIMIT)] } {
+    return $::env(ROUTE_CLOCK_SLEW_LIMIT)
+  }
+  return ""
+}
+
 # Count the misses that sign-off would fail on
 proc misses { margin } {
   with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
@@ -39,23 +69,63 @@ proc misses { margin } {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   utl::info FLW 971 "Worst setup [format %.3f $setup] ns, worst hold [format %.3f $hold] ns, $electrical slew and capacitance violations"
-  return [expr {$electrical + ($setup < $margin) + ($hold < 0)}]
+  set clock 0
+  if { [clock_slew_limit] ne "" } {
+    foreach pin [sta::all_registers -clock_pins] {
+      if { [get_property $pin slew_max] > [clock_slew_limit] } {
+        incr clock
+      }
+    }
+    utl::info FLW 972 "$clock register clock pins with a slew over [clock_slew_limit] ns"
+  }
+  return [expr {$electrical + $clock + ($setup < $margin) + ($hold < 0)}]
 }
 
 remove_fillers
+if { $mode ne "func" } {
+  # Before the router's incremental mode starts, since a change of status
+  # inside it sends the trunks back to the router
+  hold_clock_cells
+}
 set round 0
 while { 1 } {
-  read_routed_parasitics eco_$round
+  read_routed_parasitics ${mode}_$round
+  if { $mode ne "func" && $round == 0 } {
+    # The port budgets count from the mean clock arrival of the built tree
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_SDC)
+  }
   set_propagated_clock [all_clocks]
   if { [misses 0] == 0 || $round == $::env(ECO_ROUNDS) } {
     break
   }
   incr round
 
-  # Upsize or buffer the drivers on misses, then repair hold
   set before [net_signatures]
   global_route -start_incremental
-  repair_and_legalize 1 4
+  if { $mode eq "func" } {
+    # Buffer the input ports that meet logic directly, then upsize or buffer
+    # the drivers on misses, then repair hold
+    if { $round == 1 && [info exists ::env(ECO_PORT_BUFFERS)] } {
+      foreach {port cell} $::env(ECO_PORT_BUFFERS) {
+        buffer_input_port $port $cell
+      }
+    }
+    repair_and_legalize 1 4
+  } else {
+    if { $round == 1 && [clock_slew_limit] ne "" } {
+      repair_clock_slew [clock_slew_limit]
+    }
+    # Slew and capacitance hold in every mode, so mend what the functional
+    # pass left; with the shift constraints no setup path is near failing
+    repair_electrical $::env(ROUTE_SETUP_MARGIN) 1
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
+    if { [env_var_equals ROUTE_HOLD_DELAY_CELLS 1] } {
+      delay_hold_endpoints
+    }
+    detailed_placement
+    check_placement -verbose
+  }
   reroute_changed $before
 }
 
@@ -64,4 +134,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(ECO_RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(ECO_RESULTS_DIR)/5_route.sdc
+if { $mode eq "func" } {
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(ECO_RESULTS_DIR)/5_route.sdc
+}

@@ -150,12 +150,76 @@ proc repair_electrical { margin insert } {
       if { $inst eq "NULL" || [$pin is_load] || [$pin is_top_level_port] } {
         continue
       }
-      if { [get_property $pin slew_max] > 0.3 && [upsize $inst resized] } {
+      set slew [get_property $pin slew_max]
+      if { $slew > 0.3 && [upsize $inst resized] } {
         incr changed
+      } elseif { $insert && $slew > 0.6 && [env_var_equals ROUTE_SETUP_BUFFER 1] } {
+        # A stage that cannot grow and still drives a slow edge gets a
+        # buffer beside it for its loads
+        incr changed [buffer_beside $pin resized]
       }
     }
   }
   return $changed
+}
+
+# Put a delay cell in front of each endpoint that still misses hold after
+# the resizer's repair, which leaves alone the data pins fed straight from a
+# clock net, such as a lockup latch behind a clock divider. An endpoint gets
+# one only where its setup slack keeps two delay cells' worth at the slow corner.
+proc delay_hold_endpoints { } {
+  # Take the names first, since each insertion invalidates the path ends
+  set targets {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    lappend targets [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  set inserted 0
+  foreach target $targets {
+    lassign $target name slack
+    set pin [get_pins -quiet $name]
+    if { [get_ports -quiet $name] ne "" || $pin eq "" } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup eq "INF" || $setup < 1.5 } {
+      utl::info FLW 964 "Hold at $name [format %.3f $slack] ns left: setup slack $setup ns"
+      continue
+    }
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set index [incr ::eco_buffer_index]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    utl::info FLW 965 "Delay cell before $name, hold [format %.3f $slack] ns"
+    incr inserted
+  }
+  return $inserted
+}
+
+# Put a buffer behind an input port that meets logic directly, such as a
+# clock port or a scan input that the chain stitching tied to a flop
+proc buffer_input_port { name cell } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    utl::error FLW 966 "No port $name to buffer"
+  }
+  set net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set index [incr ::eco_buffer_index]
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+  utl::info FLW 967 "Port $name buffered by $cell"
 }
 
 # Repair in passes until nothing changes, then repair hold with a margin for
@@ -169,8 +233,28 @@ proc repair_and_legalize { insert passes } {
     }
   }
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
+  if { [env_var_equals ROUTE_HOLD_DELAY_CELLS 1] } {
+    delay_hold_endpoints
+  }
   detailed_placement
   check_placement -verbose
+}
+
+# Note each routed net's guides
+proc guide_signatures { } {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes "[[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    dict set signatures [$net getName] [lsort $boxes]
+  }
+  return $signatures
 }
 
 # Route again every net whose pins changed since the signatures were taken,
@@ -189,12 +273,53 @@ proc reroute_changed { before } {
     incr rerouted
   }
   utl::info FLW 961 "Rerouting $rerouted nets after repair"
+
+  # At the top, route the clock trunks, which have a rule of their own, anew
+  # as well. The detailed router's repair in the top's first functional pass
+  # cut three of them where it rerouted a stretch, and reported no violation
+  # (runs/top_route_05.rst).
+  if { [env_var_equals ROUTE_REROUTE_NDR 1] } {
+    set trunks 0
+    foreach net [$block getNets] {
+      if { [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr trunks
+      }
+    }
+    utl::info FLW 959 "Routing the $trunks nets with a non-default rule anew"
+  }
+  set guides [guide_signatures]
   global_route -end_incremental
+
+  # The global router may also move the guides of a net that kept its wires,
+  # to make room for the new ones. The detailed router then cannot reach that
+  # net's pins along its old wires (DRT-0206), so such a net is routed anew.
+  set moved 0
+  dict for {name signature} [guide_signatures] {
+    set net [$block findNet $name]
+    if { [dict exists $guides $name] && [dict get $guides $name] ne $signature && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr moved
+    }
+  }
+  utl::info FLW 960 "Routing $moved more nets whose guides the global router moved"
   detailed_route {*}$::all_args
 
   set round 0
   while { [check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    # A diode may go on a net that the clock tree marked as not to be
+    # touched, such as a trunk rerouted after its neighbours moved
+    set kept {}
+    foreach net [$block getNets] {
+      if { [$net isDoNotTouch] } {
+        $net setDoNotTouch 0
+        lappend kept $net
+      }
+    }
     repair_antennas
+    foreach net $kept {
+      $net setDoNotTouch 1
+    }
     detailed_route {*}$::all_args
     incr round
   }

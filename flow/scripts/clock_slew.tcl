@@ -1,0 +1,64 @@
+# Clock slew repair on a routed database
+
+# Put a buffer beside each group of register clock pins whose slew at the
+# slow corner is over the limit, and give it those pins. Such a group hangs
+# at the far end of a long leaf wire, where a tree builder's cluster reached
+# across the die, and the wire's own resistance slows its edge whatever drives it.
+proc repair_clock_slew { limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew > $limit } {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend groups [[$iterm getNet] getName] [list [get_full_name $pin] $slew]
+    }
+  }
+  set inserted 0
+  dict for {name sinks} $groups {
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach sink $sinks {
+      set pin [get_pins [lindex $sink 0]]
+      lappend pins $pin
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set x [expr {double($sx) / [llength $pins] / $dbu}]
+    set y [expr {double($sy) / [llength $pins] / $dbu}]
+    set index [incr ::eco_buffer_index]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+    set net [$block findNet eco_clock_net_$index]
+    if { $net ne "NULL" } {
+      $net setSigType CLOCK
+    }
+    utl::info FLW 968 "Clock net $name: [llength $pins] pins over [format %.3f $limit] ns (worst [format %.3f [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]]) get a buffer at ([format %.1f $x], [format %.1f $y])"
+    incr inserted
+  }
+  return $inserted
+}
+
+# Hold the clock tree's own cells where they stand, so that legalizing the
+# buffers and delay cells that a round adds moves none of them. A trunk
+# buffer that moved took its long trunk net back to the router, which could
+# not reconnect it (DRT-0206).
+proc hold_clock_cells { } {
+  set held 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus FIRM
+        incr held
+      }
+    }
+  }
+  utl::info FLW 969 "Held $held clock tree cells in place"
+}
