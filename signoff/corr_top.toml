@@ -45,6 +45,16 @@ input_ns = [0.0, 1.0]
 name = ["u_clock_generator.half_divider*", "u_clock_generator.smp_divider*"]
 reason = "clock dividers clocked early by design (R7); their only port path is the asynchronous rst_n assertion, bounded by set_max_delay -ignore_clock_latency"
 
+# The ADC capture registers hang on the clk_smp branch that adc_clk leaves
+# from (design review R12), ahead of the tree's other registers, so that the
+# samples count from the adc_clk pin. In shift, where every register hangs
+# from scan_clk, they lie 1.22 ns before the mean arrival at slow, against
+# 1.2 (run top_signoff_02); their port, adc_data, then has its 16 ns of the
+# 40 ns scan window.
+[[timing.offset]]
+name = ["u_adc_capture.sample_i*", "u_adc_capture.sample_q*"]
+reason = "ADC capture registers clocked from the adc_clk branch by design (R12); their samples count from the adc_clk pin"
+
 # Incoherent accumulators
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
