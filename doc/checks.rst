@@ -221,8 +221,11 @@ Results
 -------
 
 These are the results of the commands above on the channel's ECO variant
-(``corr_channel`` at ``6_final``, commit 965b841) and on the top as far as it
-was built at commit 6105c8c. The top's own rows name the stage they read.
+(``corr_channel`` at ``6_final``, commit 965b841) and on the top's ECO
+variant of run top_route_05 (``corr_top`` at ``6_final``, commit b788967),
+each level with the flow's own nominal extraction for both corners. The rows
+of the top's clock tree stage (top_cts_05, commit 6105c8c) are kept below
+them.
 
 .. list-table::
    :header-rows: 1
@@ -238,16 +241,41 @@ was built at commit 6105c8c. The top's own rows name the stage they read.
        ``scan_out`` with no unknown bit and no reset, and no flop is left off
        a chain.
    * - ``scan_shift.py --level corr_top``
-     - 13 passed on the top's routed ECO variant: ten chains through all
+     - 13 passed on the ECO variant of top_route_05: ten chains through all
        32,143 flops, chains 8 and 9 of 2,831 and 2,832 flops through the
-       lockup latches. The netlist of the top's clock tree could not be
-       compiled, because it declared nets and instances of the same name,
-       which the ECO stage renames.
+       lockup latches, ``scan_in[9]`` through its new port buffer. (13 passed
+       on route 04's variant too. The netlist of the top's clock tree could
+       not be compiled, because it declared nets and instances of the same
+       name, which the ECO stage renames.)
    * - ``check_floorplan.py``, channel and top
      - 0 failures at placement for both levels: utilization 53.0%, macros on
        their edges and turned as planned, keep-outs, ports on their edges,
        routing layers, chains 8 and 9 of 2,831 and 2,832 flops through the
        lockup latches, no chain ending on a synchronizer's first stage.
+   * - ``timing_checks.py``, flat, on top_route_05
+     - Setup passes in both modes at both corners (``func`` +0.459 ns at
+       slow, inside ``u_channel0``). Hold fails: ``func`` at fast on 2
+       endpoints by -0.002 ns (``u_channel_port0.smp_i[2]``); ``shift`` on
+       157 endpoints at fast (worst -0.258 ns) and 38 at slow (worst
+       -0.621 ns), the worst at the output ``wav_valid``, the rest at the
+       partitions' inputs as in sign-off. Flat, the mean arrival of
+       ``scan_clk`` counts the partitions' registers too, which moves the
+       output budgets later than sign-off's (``wav_valid`` -0.009 ns there).
+   * - ``timing_checks.py``, crossing, on top_route_05
+     - Every crossing group timed, nothing cut, setup and hold met at both
+       corners: worst setup +0.826 ns (``clk_core`` to ``clk_smp``, slow),
+       worst hold +0.151 ns (``clk_half`` to ``clk_core``, fast). No
+       multicycle path in the ``func`` constraints.
+   * - ``timing_checks.py``, alignment, on top_route_05
+     - Pass: ``clk_half`` +0.323 ns (slow) and +0.117 ns (fast), ``clk_smp``
+       -0.514 ns (slow) and -0.470 ns (fast) at the crossing registers,
+       against 0.7 ns. (Route 04 before repair: +0.282 and -0.431 ns at
+       slow.)
+   * - ``timing_checks.py``, clocks, on top_route_05
+     - Pass: insertion at slow ``clk_core`` 3.732 ns, ``clk_half`` 3.825 ns,
+       ``clk_smp`` 3.444 ns, ``clk_fab`` 1.886 ns, each within 5.1 ns; skew
+       at most 0.648 ns (``clk_core``, slow). The dividers feed clock
+       sources and are left out of the ``clk_core`` skew (arrival 0.337 ns).
    * - ``timing_checks.py``, crossing, on the top's clock tree (top_cts_05)
      - Every ``clk_core``, ``clk_half`` and ``clk_smp`` crossing group is timed
        with nothing cut and meets setup and hold at both corners. The worst

@@ -52,6 +52,9 @@ top_cts_05       corr_top     clock tree           0.207             -0.433
 top_route_03     corr_top     stopped in routing                               0        35
 top_route_04     corr_top     ECO variant, GDS     -1.047            -0.723    0        0
 top_signoff_01   corr_top     whole sign-off run   -1.047            -0.820    0        0
+top_route_05     corr_top     ECO passes, GDS      -0.315            -0.159    0        0
+top_signoff_02   corr_top     stopped in sign-off
+top_signoff_03   corr_top     whole sign-off run   0.180             -0.159    0        0   769,944 cells
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -93,6 +96,10 @@ Records
 * ``top_route_03.rst``: the first routed top (runs 03 and 04).
 * ``top_signoff_01.rst``: the first whole sign-off run of the top, on the
   ECO variant of route 04 before any repair round.
+* ``top_route_05.rst``: the closing ECO of the top, a functional pass of
+  two rounds and a shift pass, and the clock trunks that the router cut.
+* ``top_signoff_03.rst``: the repaired top's sign-off, SIGNOFF OPEN on
+  antenna, slack, electrical and mutants (runs 02 and 03).
 * ``channel_route_02.rst``: the channel on the 480 um hub outline, its
   sign-off run and the closing ECO (channel_place_05, channel_route_04 and
   channel_eco_01).
@@ -114,6 +121,15 @@ flow now runs. Runs 04 and eco_01 are on the 480 um hub outline. That
 extraction is nominal, and sign-off, which scales it by 1.12 at the slow
 corner, read -0.074 ns on run 04 (``channel_route_02.rst``). The ECO row is
 the one that sign-off judges.
+
+The top's route rows from top_route_04 give the figures that the ECO stage
+prints on its last extraction, scaled as sign-off scales it: setup in the
+functional mode and hold in the mode of the pass (top_route_05: functional
+setup after its functional pass, which is a recovery path that the flow's
+two-corner session times wrongly, and shift hold after its shift pass). The
+sign-off rows give sign-off's own worst setup (functional, slow) and worst
+hold (any mode and corner); the area of top_signoff_03 is that of the
+standard cells alone.
 
 Run 03 is the channel on a newer RTL with the setup repair in the flow. The
 worst paths of runs 01, 04 and 02 are in ``channel_place_01_paths.txt``,
