@@ -135,7 +135,7 @@ top-gds: top-route
 # repair rounds with the functional constraints, then hold repair with the
 # shift constraints
 TOP_ECO_ROUNDS ?= 2
-TOP_ECO_SHIFT_ROUNDS ?= 1
+TOP_ECO_SHIFT_ROUNDS ?= 2
 # The shift pass takes no antenna round: in run top_route_05 the router's
 # rerun after it kept one worker busy for over 25 minutes without end
 # The shift clock and the scan input that chain stitching tied to its first
