@@ -222,7 +222,7 @@ Results
 
 These are the results of the commands above on the channel's ECO variant
 (``corr_channel`` at ``6_final``, commit 965b841) and on the top's ECO
-variant of run top_route_05 (``corr_top`` at ``6_final``, commit b788967),
+variant of run top_route_06 (``corr_top`` at ``6_final``, commit da2f93c),
 each level with the flow's own nominal extraction for both corners. The rows
 of the top's clock tree stage (top_cts_05, commit 6105c8c) are kept below
 them.
@@ -241,7 +241,7 @@ them.
        ``scan_out`` with no unknown bit and no reset, and no flop is left off
        a chain.
    * - ``scan_shift.py --level corr_top``
-     - 13 passed on the ECO variant of top_route_05: ten chains through all
+     - 13 passed on the ECO variant of top_route_06: ten chains through all
        32,143 flops, chains 8 and 9 of 2,831 and 2,832 flops through the
        lockup latches, ``scan_in[9]`` through its new port buffer. (13 passed
        on route 04's variant too. The netlist of the top's clock tree could
@@ -252,29 +252,31 @@ them.
        their edges and turned as planned, keep-outs, ports on their edges,
        routing layers, chains 8 and 9 of 2,831 and 2,832 flops through the
        lockup latches, no chain ending on a synchronizer's first stage.
-   * - ``timing_checks.py``, flat, on top_route_05
-     - Setup passes in both modes at both corners (``func`` +0.459 ns at
-       slow, inside ``u_channel0``). Hold fails: ``func`` at fast on 2
-       endpoints by -0.002 ns (``u_channel_port0.smp_i[2]``); ``shift`` on
-       157 endpoints at fast (worst -0.258 ns) and 38 at slow (worst
-       -0.621 ns), the worst at the output ``wav_valid``, the rest at the
-       partitions' inputs as in sign-off. Flat, the mean arrival of
-       ``scan_clk`` counts the partitions' registers too, which moves the
-       output budgets later than sign-off's (``wav_valid`` -0.009 ns there).
-   * - ``timing_checks.py``, crossing, on top_route_05
+   * - ``timing_checks.py``, flat, on top_route_06
+     - 30 passed, 2 failed. Setup passes in both modes at both corners
+       (``func`` +0.459 ns at slow, inside ``u_channel3``), and so does
+       ``func`` hold (+0.014 ns at fast). ``shift`` hold fails on 17
+       endpoints at slow (worst -0.438 ns, the output ``wav_data[18]``) and
+       8 at fast (worst -0.154 ns, ``scan_out[9]``); the script names the
+       worst endpoint only. Flat, the mean arrival of ``scan_clk`` counts the
+       partitions' registers too, which moves the output budgets later than
+       sign-off's, where every shift hold item passes. (On top_route_05,
+       before the second shift round: ``func`` hold -0.002 ns on 2
+       endpoints, ``shift`` hold -0.621 ns at slow on 38.)
+   * - ``timing_checks.py``, crossing, on top_route_06
      - Every crossing group timed, nothing cut, setup and hold met at both
-       corners: worst setup +0.826 ns (``clk_core`` to ``clk_smp``, slow),
-       worst hold +0.151 ns (``clk_half`` to ``clk_core``, fast). No
+       corners: worst setup +0.663 ns (``clk_smp`` to ``clk_core``, slow),
+       worst hold +0.361 ns (``clk_half`` to ``clk_core``, fast). No
        multicycle path in the ``func`` constraints.
-   * - ``timing_checks.py``, alignment, on top_route_05
-     - Pass: ``clk_half`` +0.323 ns (slow) and +0.117 ns (fast), ``clk_smp``
-       -0.514 ns (slow) and -0.470 ns (fast) at the crossing registers,
+   * - ``timing_checks.py``, alignment, on top_route_06
+     - Pass: ``clk_half`` +0.310 ns (slow) and +0.111 ns (fast), ``clk_smp``
+       -0.482 ns (slow) and -0.445 ns (fast) at the crossing registers,
        against 0.7 ns. (Route 04 before repair: +0.282 and -0.431 ns at
        slow.)
-   * - ``timing_checks.py``, clocks, on top_route_05
-     - Pass: insertion at slow ``clk_core`` 3.732 ns, ``clk_half`` 3.825 ns,
-       ``clk_smp`` 3.444 ns, ``clk_fab`` 1.886 ns, each within 5.1 ns; skew
-       at most 0.648 ns (``clk_core``, slow). The dividers feed clock
+   * - ``timing_checks.py``, clocks, on top_route_06
+     - Pass: insertion at slow ``clk_core`` 3.713 ns, ``clk_half`` 3.835 ns,
+       ``clk_smp`` 3.460 ns, ``clk_fab`` 1.886 ns, each within 5.1 ns; skew
+       at most 0.674 ns (``clk_half``, slow). The dividers feed clock
        sources and are left out of the ``clk_core`` skew (arrival 0.337 ns).
    * - ``timing_checks.py``, crossing, on the top's clock tree (top_cts_05)
      - Every ``clk_core``, ``clk_half`` and ``clk_smp`` crossing group is timed

@@ -55,6 +55,9 @@ top_signoff_01   corr_top     whole sign-off run   -1.047            -0.820    0
 top_route_05     corr_top     ECO passes, GDS      -0.315            -0.159    0        0
 top_signoff_02   corr_top     stopped in sign-off
 top_signoff_03   corr_top     whole sign-off run   0.180             -0.159    0        0   769,944 cells
+top_route_06     corr_top     ECO shift round, GDS               0.025     0        0
+top_signoff_04   corr_top     stopped in sign-off
+top_signoff_05   corr_top     whole sign-off run   0.181             0.025     0        0   772,508 cells
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -98,8 +101,12 @@ Records
   ECO variant of route 04 before any repair round.
 * ``top_route_05.rst``: the closing ECO of the top, a functional pass of
   two rounds and a shift pass, and the clock trunks that the router cut.
+* ``top_route_05.rst`` also holds run top_route_06, the shift pass's second
+  round.
 * ``top_signoff_03.rst``: the repaired top's sign-off, SIGNOFF OPEN on
   antenna, slack, electrical and mutants (runs 02 and 03).
+* ``top_signoff_05.rst``: the top after the second shift round, SIGNOFF OPEN
+  on antenna, electrical and mutants, every slack item met (runs 04 and 05).
 * ``channel_route_02.rst``: the channel on the 480 um hub outline, its
   sign-off run and the closing ECO (channel_place_05, channel_route_04 and
   channel_eco_01).

@@ -78,18 +78,38 @@ holds the tree's 1,041 cells in place, and takes no antenna round::
 
 An earlier start with one antenna round got through the reroute, then ran
 the router's rerun with a single worker busy for over 25 minutes at 80% of
-its third iteration, and was stopped. The hold left at -0.159 ns is at the
-partitions' input pins, where neither the resizer's hold repair nor the
-ECO's delay cells end (``runs/top_signoff_03.rst``).
+its third iteration, and was stopped.
 
 The flow variant ``eco`` then got its fill, final report and GDS (121.5 MB,
-4 minutes at 8 threads), and was copied into ``build/flow/corr_top``.
+4 minutes at 8 threads), was copied into ``build/flow/corr_top`` and signed
+off as run top_signoff_03 (``runs/top_signoff_03.rst``). Its shift hold
+missed at 130 partition input pins, -0.159 ns at fast: the first shift
+round's own reroute, which routed the clock trunks anew, had moved them.
+
+Run top_route_06: the shift pass's second round
+-----------------------------------------------
+
+The same pass ran again for one round, in a session of its own, from the
+first round's result (commit a13c46f's scripts, 8 threads). That is the
+sequence of a pass of two rounds, which ``TOP_ECO_SHIFT_ROUNDS`` now gives,
+but for two details: the new session holds the six cells that the first
+round added to the clock tree in place as well, and reads the shift
+constraints again, so their port budgets count from the new tree::
+
+    round 0: Worst setup 6.202 ns, worst hold -0.159 ns, 3 slew and capacitance violations
+             0 register clock pins with a slew over 0.16 ns
+             156 hold endpoints, 156 hold buffers; rerouted 345 nets and the 40 trunk nets
+             detailed route 2,112 -> 122 -> 101 -> 0 violations; 15 antenna nets left
+    round 1: Worst setup 6.203 ns, worst hold 0.025 ns, 1 slew and capacitance violations
+
+No delay cell was needed: the resizer's own hold repair mended every
+partition input. Fill, final report and GDS (121.6 MB) followed, and the
+result replaced run 05's in ``build/flow/corr_top``. Its sign-off:
+``runs/top_signoff_05.rst``.
 
 Next
 ----
 
-* Delay cells at the partitions' input pins in the shift pass, placed at the
-  pin and held to the functional setup slack of the same pin, which the shift
-  session cannot see; then a functional check of that result.
-* One more electrical round after the shift pass's reroute, and an antenna
-  round whose router rerun is bounded in time.
+* One more electrical round after the last reroute (one load of 611.9 fF
+  against 600 is left).
+* An antenna round whose router rerun is bounded in time (15 nets are left).

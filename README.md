@@ -12,7 +12,7 @@ the hub.
 
 ![corr_top routed](doc/images/corr_top_route.png)
 
-**The channel partition is signed off (SIGNOFF PASS). The top is routed to GDS and its whole sign-off run is SIGNOFF OPEN: 26 checks pass, and antenna, slack (shift hold at the partitions' inputs), electrical and mutants stay open.** The
+**The channel partition is signed off (SIGNOFF PASS). The top is routed to GDS and its whole sign-off run is SIGNOFF OPEN: 27 checks pass, every setup and hold item among them, and antenna (15 nets), electrical (one load 2% over) and mutants stay open.** The
 status of every target is in the table below and every open item in
 `signoff/pending`. The RTL is frozen at commit 4946733 (see the
 specification's section "RTL freeze").
@@ -33,24 +33,25 @@ specification's section "RTL freeze").
 | Placed setup, channel, slow corner | about -0.36 ns at worst | +0.011 ns | `make channel-place`, run channel_place_05, c1740a6 | met |
 | Placed setup, top, slow corner | about -0.36 ns at worst | +0.477 ns | `make top-place`, run top_place_16, `runs/top_place_06.rst`, 6105c8c | met |
 | Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.062 ns, hold +0.031 ns, DRC, LVS, antenna, IR drop, gatesim | `signoff run signoff/corr_channel.toml -j 5 --record` on the ECO variant, `runs/channel_route_02.rst`, 965b841 | met |
-| Insertion delay, block port to any sink | 5.1 ns | 3.732 ns (`clk_core`), 3.825 ns (`clk_half`), 3.444 ns (`clk_smp`), 1.886 ns (`clk_fab`) at slow on the routed top | `scripts/timing_checks.py` on run top_route_05, b788967 | met |
-| Skew within a domain | 0.7 ns | at most 0.648 ns (`clk_core`, slow) | same | met |
-| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.323 / +0.117 ns, `clk_smp` -0.514 / -0.470 ns (slow / fast) | same | met |
+| Insertion delay, block port to any sink | 5.1 ns | 3.713 ns (`clk_core`), 3.835 ns (`clk_half`), 3.460 ns (`clk_smp`), 1.886 ns (`clk_fab`) at slow on the routed top | `scripts/timing_checks.py` on run top_route_06, da2f93c | met |
+| Skew within a domain | 0.7 ns | at most 0.674 ns (`clk_half`, slow) | same | met |
+| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.310 / +0.111 ns, `clk_smp` -0.482 / -0.445 ns (slow / fast) | same | met |
 | Top global route | no overflow | 0 gcells (Metal3 and Metal5 given whole) | `make top-gds`, `runs/top_route_03.rst`, 6105c8c | met |
-| Top detailed route and GDS | no violations | 0 after each ECO round; DRC and LVS pass at sign-off | `make top-eco` as run top_route_05, `runs/top_route_05.rst`, 6a1f0c8 | met |
-| Top routed timing, scaled extraction | no negative slack, no slew or capacitance miss | before repair: setup -1.047 ns, hold -0.723 ns, 422 slew and capacitance misses; after the two ECO passes, at sign-off: func setup +0.180 ns, func hold +0.008 ns, shift hold -0.159 ns at fast (130 partition input pins), 3 slew and capacitance misses | runs top_route_05 and top_signoff_03, b788967 | open |
-| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, gatesim, equivalence, crossings, clocks, IR drop 1.65 mV, power 285.8 mW); open: antenna (10 nets), slack, electrical, mutants | `signoff run signoff/corr_top.toml -j 14 --record`, `runs/top_signoff_03.rst`, `signoff/pending`, b788967 | open |
+| Top detailed route and GDS | no violations | 0 after each ECO round; DRC and LVS pass at sign-off | `make top-eco` as runs top_route_05 and 06, `runs/top_route_05.rst`, da2f93c | met |
+| Top routed timing, scaled extraction | no negative slack, no slew or capacitance miss | before repair: setup -1.047 ns, hold -0.723 ns, 422 slew and capacitance misses; after the ECO, at sign-off: setup +0.181 ns, hold +0.025 ns (both modes, every corner), one load of 611.9 fF against 600 | runs top_route_06 and top_signoff_05, da2f93c | timing met, one load open |
+| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (slack, DRC, LVS, gatesim, equivalence, crossings, clocks, IR drop 1.65 mV, power 285.8 mW); open: antenna (15 nets), electrical (1 load), mutants | `signoff run signoff/corr_top.toml -j 14 --record`, `runs/top_signoff_05.rst`, `signoff/pending`, da2f93c | open |
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `python3 scripts/reset_check.py`, bbf33ad | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `python3 scripts/scan_shift.py --level corr_channel`, 965b841 | met |
-| Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 of 2,831 and 2,832 through the lockup latches), 13 passed | `python3 scripts/scan_shift.py --level corr_top` on run top_route_05, b788967 | met |
-| Flat timing across the levels | no negative slack | setup met in both modes; hold: func -0.002 ns on 2 endpoints at fast, shift -0.621 ns at slow and -0.258 ns at fast (output `wav_valid` and the partitions' inputs) | `scripts/timing_checks.py` on run top_route_05, b788967 | open |
+| Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 of 2,831 and 2,832 through the lockup latches), 13 passed | `python3 scripts/scan_shift.py --level corr_top` on run top_route_06, da2f93c | met |
+| Flat timing across the levels | no negative slack | setup met in both modes and func hold met; shift hold -0.438 ns at slow and -0.154 ns at fast at the outputs (`wav_data[18]`, `scan_out[9]`), whose flat budgets count from a mean that includes the partitions' registers | `scripts/timing_checks.py` on run top_route_06, da2f93c | open |
 
 What was not run: `make signoff` and `make handoff` have not been run end to
-end from a clean checkout. The routed top of run top_route_05 was built in a
-work folder of its own with the committed configuration and 8 threads and
-copied into `build/flow/corr_top`; its functional ECO pass ran before each
-round routed the clock trunks anew (`ROUTE_REROUTE_NDR`), so a rebuild
-differs from it in detail. The channel's ECO was rerun from its routed
+end from a clean checkout. The routed top of runs top_route_05 and 06 was
+built in a work folder of its own with the committed configuration and 8
+threads and copied into `build/flow/corr_top`; its functional ECO pass ran
+before each round routed the clock trunks anew (`ROUTE_REROUTE_NDR`), and its
+shift pass ran as two sessions of one round each, so a rebuild differs from
+it in detail. The channel's ECO was rerun from its routed
 database at 4 threads with the ECO scripts as they stood before the antenna,
 guide and trunk steps of commit 6a1f0c8 were added, and printed the same worst
 slacks as the signed-off layout (+0.062 ns setup, +0.031 ns hold); that
