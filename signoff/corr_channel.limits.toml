@@ -40,3 +40,8 @@ modes = ["func"]
 period_ns = 28.5714
 uncertainty_ns = [0.05, 0.8571]
 optional = true
+
+# Partition outline at the specification's 53% starting utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 1657200

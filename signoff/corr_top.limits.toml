@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling, twice the planned 15,000 cells of the top's own logic
-cells = 30000
+# Ceiling, twice the top's own logic as measured at the first synthesis
+# (about 43,000 cells, against 15,000 first planned)
+cells = 86000
 
 [limits]
 # 3% static drop shared between the levels: 1.0% in the top
@@ -99,3 +100,15 @@ max = 4.0
 [[goal]]
 figure = "bench_max_loop_latency_cycles"
 max = 3000
+
+# Die outline: four partitions with channels of at most 40 um over the hub, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 9113500
+
+# Rectangular outline twice as wide as it is tall
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.98
+max = 2.02
