@@ -2,13 +2,20 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
-NUM_CORES ?= 6
+# Every stage of the flow and of sign-off runs at this many threads, since
+# the router's and the placer's results depend on it. The recorded figures
+# come from this count; CI passes its own for the stages it runs.
+NUM_CORES ?= 8
 BUILD := $(CURDIR)/build/flow
 VIEWS := $(BUILD)/views
 
 # Yosys's ABC hangs under a long TMPDIR
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
+
+# Each finished stage adds a line with its time, thread count and commit
+STAGE_LOG = $(BUILD)/stages.log
+LOG_STAGE = mkdir -p $(BUILD) && echo "$$(date -u '+%Y-%m-%d %H:%M:%S') $@ threads=$(NUM_CORES) commit=$$(git rev-parse --short HEAD)" >>$(STAGE_LOG)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES)
@@ -46,12 +53,15 @@ help:
 .PHONY: channel-synth channel-floorplan channel-place channel-checks channel-cts channel-route channel-gds channel-views
 channel-synth:
 	$(CHANNEL_FLOW) synth
+	$(LOG_STAGE)
 
 channel-floorplan: channel-synth
 	$(CHANNEL_FLOW) floorplan
+	$(LOG_STAGE)
 
 channel-place: channel-floorplan
 	$(CHANNEL_FLOW) place
+	$(LOG_STAGE)
 	$(MAKE) --no-print-directory $(CHANNEL_REPORTS)/place_timing.json
 
 $(CHANNEL_REPORTS)/place_timing.json: $(CHANNEL_RESULTS)/3_place.odb
@@ -63,14 +73,17 @@ channel-checks:
 
 channel-cts: channel-place
 	$(CHANNEL_FLOW) cts
+	$(LOG_STAGE)
 
 # Global and detailed routing, antenna repair and fill cells
 channel-route: channel-cts
 	$(CHANNEL_FLOW) route
+	$(LOG_STAGE)
 
 # Metal fill, extraction, the final report and the GDS
 channel-gds: channel-route
 	$(CHANNEL_FLOW) finish
+	$(LOG_STAGE)
 
 # Closing ECO on the routed channel against its own extraction, scaled to the
 # sign-off corners, then metal fill, the final report and the GDS of the result
@@ -86,6 +99,7 @@ $(CHANNEL_FINAL)/6_final.gds: $(CHANNEL_RESULTS)/6_final.odb
 	  $(OPENROAD) -log $(CHANNEL_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
 	$(CHANNEL_FLOW) FLOW_VARIANT=eco do-finish
 	$(CHANNEL_FLOW) FLOW_VARIANT=eco do-gds
+	$(LOG_STAGE)
 
 # Views of the channel for the top, one corner a session
 channel-views: channel-eco
@@ -98,6 +112,7 @@ $(VIEWS)/corr_channel.lef: $(CHANNEL_FINAL)/6_final.gds
 	    $(OPENROAD) -log $(CHANNEL_REPORTS)/views_$$corner.log -exit flow/scripts/write_views.tcl || exit 1; \
 	done
 	echo "$$(date -u '+%Y-%m-%d %H:%M UTC') corr_channel views from the eco variant's 6_final" >$(VIEWS)/READY
+	$(LOG_STAGE)
 
 # Top
 # The top reads the channel's views as they stand, and builds them only when
@@ -105,12 +120,15 @@ $(VIEWS)/corr_channel.lef: $(CHANNEL_FINAL)/6_final.gds
 .PHONY: top-synth top-floorplan top-place top-checks top-cts top-route top-gds
 top-synth: | $(VIEWS)/corr_channel.lef
 	$(TOP_FLOW) synth
+	$(LOG_STAGE)
 
 top-floorplan: top-synth
 	$(TOP_FLOW) floorplan
+	$(LOG_STAGE)
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
+	$(LOG_STAGE)
 	$(MAKE) --no-print-directory $(TOP_REPORTS)/place_timing.json
 
 $(TOP_REPORTS)/place_timing.json: $(TOP_RESULTS)/3_place.odb
@@ -122,22 +140,23 @@ top-checks:
 
 top-cts: top-place
 	$(TOP_FLOW) cts
+	$(LOG_STAGE)
 
 # Antenna diodes at the partitions, global and detailed routing, fill cells
 top-route: top-cts
 	$(TOP_FLOW) route
+	$(LOG_STAGE)
 
 # Metal fill, extraction, the final report and the GDS
 top-gds: top-route
 	$(TOP_FLOW) finish
+	$(LOG_STAGE)
 
 # Closing ECO on the routed top, as on the channel, in the flow variant eco:
 # repair rounds with the functional constraints, then hold repair with the
 # shift constraints
 TOP_ECO_ROUNDS ?= 2
 TOP_ECO_SHIFT_ROUNDS ?= 2
-# The shift pass takes no antenna round: in run top_route_05 the router's
-# rerun after it kept one worker busy for over 25 minutes without end
 # The shift clock and the scan input that chain stitching tied to its first
 # flop meet logic without a port buffer; the ECO puts one behind each. Given
 # here, since the flow's variable export cannot carry brackets into Tcl.
@@ -153,11 +172,12 @@ $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) \
-	  ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc ECO_ANTENNA_ROUNDS=0 \
+	  ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_shift.log -exit flow/scripts/eco_route.tcl
 	$(TOP_FLOW) FLOW_VARIANT=eco do-finish
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
+	$(LOG_STAGE)
 
 .PHONY: place
 place: channel-place top-place
@@ -172,7 +192,7 @@ signoff: channel-views top-eco
 	@status=0; \
 	for level in corr_channel corr_top; do \
 	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) || status=1; \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) --record || status=1; \
 	done; \
 	echo "signoff: reset check"; \
 	python3 scripts/reset_check.py || status=1; \

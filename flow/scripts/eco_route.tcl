@@ -66,6 +66,7 @@ proc misses { margin } {
       puts $line
     }
   }
+  set ::electrical_misses $electrical
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   utl::info FLW 971 "Worst setup [format %.3f $setup] ns, worst hold [format %.3f $hold] ns, $electrical slew and capacitance violations"
@@ -88,6 +89,7 @@ if { $mode ne "func" } {
   hold_clock_cells
 }
 set round 0
+set electrical_rounds 0
 while { 1 } {
   read_routed_parasitics ${mode}_$round
   if { $mode ne "func" && $round == 0 } {
@@ -96,14 +98,27 @@ while { 1 } {
     read_sdc $::env(ECO_SDC)
   }
   set_propagated_clock [all_clocks]
-  if { [misses 0] == 0 || $round == $::env(ECO_ROUNDS) } {
+  set missed [misses 0]
+  if { $missed == 0 } {
+    break
+  }
+  # Past the last round, a slew or capacitance miss that a reroute left gets
+  # rounds of its own, since sign-off fails on any
+  set electrical_only [expr {$round >= $::env(ECO_ROUNDS)}]
+  if { $electrical_only && ($::electrical_misses == 0 || $electrical_rounds == 2) } {
     break
   }
   incr round
 
   set before [net_signatures]
   global_route -start_incremental
-  if { $mode eq "func" } {
+  if { $electrical_only } {
+    incr electrical_rounds
+    utl::info FLW 974 "Round $round repairs slew and capacitance only"
+    repair_electrical $::env(ROUTE_SETUP_MARGIN) 1
+    detailed_placement
+    check_placement -verbose
+  } elseif { $mode eq "func" } {
     # Buffer the input ports that meet logic directly, then upsize or buffer
     # the drivers on misses, then repair hold
     if { $round == 1 && [info exists ::env(ECO_PORT_BUFFERS)] } {
@@ -136,4 +151,31 @@ check_placement -verbose
 write_db $::env(ECO_RESULTS_DIR)/5_route.odb
 if { $mode eq "func" } {
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(ECO_RESULTS_DIR)/5_route.sdc
+}
+
+# Stage checks
+# Slew, capacitance, fanout and antenna misses fail the stage, since sign-off
+# fails on each. Fanout counts no antenna diode, as sign-off's does not.
+set fanout_limit 8
+set fanout_misses 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
+      incr loads
+    }
+  }
+  if { $loads > $fanout_limit } {
+    utl::warn FLW 975 "Net [$net getName] has a fanout of $loads"
+    incr fanout_misses
+  }
+}
+set antenna_nets [check_antennas -report_file $::env(ECO_WORK_DIR)/${mode}_antenna.rpt]
+misses 0
+utl::info FLW 976 "Stage checks: $::electrical_misses slew and capacitance misses, $fanout_misses fanout misses, $antenna_nets antenna nets"
+if { $::electrical_misses + $fanout_misses + $antenna_nets > 0 } {
+  utl::error FLW 977 "The $mode pass ends with electrical or antenna misses"
 }

@@ -51,5 +51,8 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -cell_name $::env(DESIGN_NAME) \
   $::env(VIEWS)/$::env(DESIGN_NAME)_$view_corner.lib
 if { $view_corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(DESIGN_NAME).lef
+  set lef_file $::env(VIEWS)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  source $::env(FLOW_SCRIPTS)/antenna_views.tcl
+  add_pin_antennas $lef_file
 }
