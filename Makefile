@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 # Every stage of the flow and of sign-off runs at this many threads, since
 # the router's and the placer's results depend on it. The recorded figures
 # come from this count; CI passes its own for the stages it runs.
-NUM_CORES ?= 8
+NUM_CORES ?= 10
 BUILD := $(CURDIR)/build/flow
 VIEWS := $(BUILD)/views
 
