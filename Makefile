@@ -168,7 +168,7 @@ top-eco: top-gds
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP_FLOW) vars
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
-	  ECO_PORT_BUFFERS='$(TOP_PORT_BUFFERS)' \
+	  ECO_PORT_BUFFERS='$(TOP_PORT_BUFFERS)' ECO_ANTENNA_CHECK=0 \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) \

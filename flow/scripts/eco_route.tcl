@@ -173,7 +173,11 @@ foreach net [$block getNets] {
     incr fanout_misses
   }
 }
+# Antennas count only after the last pass, since each pass routes again
 set antenna_nets [check_antennas -report_file $::env(ECO_WORK_DIR)/${mode}_antenna.rpt]
+if { [info exists ::env(ECO_ANTENNA_CHECK)] && $::env(ECO_ANTENNA_CHECK) == 0 } {
+  set antenna_nets 0
+}
 misses 0
 utl::info FLW 976 "Stage checks: $::electrical_misses slew and capacitance misses, $fanout_misses fanout misses, $antenna_nets antenna nets"
 if { $::electrical_misses + $fanout_misses + $antenna_nets > 0 } {
