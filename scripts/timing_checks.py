@@ -26,6 +26,56 @@ SRAMS = {
 }
 CELL_LIBERTY = {"slow": "sg13g2_stdcell_slow_1p08V_125C.lib", "fast": "sg13g2_stdcell_fast_1p32V_m40C.lib"}
 SRAM_CORNER = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
+SIGNOFF_CORNER = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+# Lines that a tool may print besides its progress; any other line fails the check
+ACCEPTED_LINES = [
+    re.compile(r"PROGRESS "),
+    re.compile(r"ESTIMATED "),
+    re.compile(r"\[INFO [A-Z]+-\d+\] "),
+    # clk_half and clk_fab meet only in the two FIFOs, whose paths a
+    # set_max_delay -ignore_clock_latency bounds, so no common period is needed
+    re.compile(r"Warning 1010: No common period was found between clocks clk_half and clk_fab\.$"),
+]
+
+
+class Report(Tally):
+    """A table of figures that also lists every failing endpoint below it."""
+
+    def __init__(self, title, columns, miss_columns):
+        super().__init__(title, columns)
+        self.miss_columns = miss_columns
+        self.misses = []
+
+    def miss(self, cells):
+        self.misses.append([str(cell) for cell in cells])
+
+    def report(self):
+        super().report()
+        if not self.misses:
+            return
+        print(f"Failing endpoints of the table above ({len(self.misses)})")
+        widths = [max(len(row[index]) for row in self.misses + [self.miss_columns])
+                  for index in range(len(self.miss_columns))]
+        print("  ".join(text.ljust(width) for text, width in zip(self.miss_columns, widths)).rstrip())
+        print("  ".join("-" * width for width in widths))
+        for row in self.misses:
+            print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+        print()
+
+
+def check_log(lines, log):
+    """Fail on any line of a tool's output that the check does not expect."""
+    for line in lines:
+        if line.strip() and not any(pattern.match(line) for pattern in ACCEPTED_LINES):
+            raise CheckFailure(f"unexpected line in {log}: {line}")
+
+
+def read_result(path):
+    try:
+        return json.loads(pathlib.Path(path).read_text())
+    except (OSError, ValueError) as error:
+        raise CheckFailure(f"cannot read the session's result {path}: {error}")
 
 
 def liberty(corner, levels):
@@ -41,21 +91,23 @@ def liberty(corner, levels):
 def level_inputs(level, corners, work, timeout, given=None):
     """Netlist and per-corner parasitics of a level, and where they came from.
 
-    Sign-off's own extraction is taken where it is newer than the flow's
-    final database. Otherwise the flow's final netlist and extraction, and
-    before routing the furthest placed database with estimated parasitics.
+    Sign-off's own layout and extraction are taken where they are newer than
+    the flow's final database. Otherwise the flow's final database and
+    extraction, and before routing the furthest placed database with
+    estimated parasitics.
     A database given on the command line is read like a placed one.
     """
     final = results_dir(level) / "6_final.odb"
     signoff = ROOT / "build" / "signoff" / level
-    netlist = signoff / "layout" / "final.v"
-    spefs = {corner: signoff / "parasitics" / f"{corner}.spef" for corner in corners}
-    if given is None and final.is_file() and netlist.is_file() and all(path.is_file() for path in spefs.values()) \
-            and min(path.stat().st_mtime for path in [netlist, *spefs.values()]) >= final.stat().st_mtime:
-        return {"netlist": netlist, "spef": spefs, "stage": "6_final", "clock_tree": True,
-                "parasitics": "sign-off extraction, one per corner"}
+    signoff_database = signoff / "layout" / "final.odb"
+    spefs = {corner: signoff / "parasitics" / f"{SIGNOFF_CORNER[corner]}.spef" for corner in corners}
+    from_signoff = given is None and final.is_file() and signoff_database.is_file() \
+        and all(path.is_file() for path in spefs.values()) \
+        and min(path.stat().st_mtime for path in [signoff_database, *spefs.values()]) >= final.stat().st_mtime
 
-    if given is not None:
+    if from_signoff:
+        database, stage = signoff_database, "6_final"
+    elif given is not None:
         database = need_file(given, f"{level} database")
         stage = database.stem
     else:
@@ -66,7 +118,10 @@ def level_inputs(level, corners, work, timeout, given=None):
     target = folder / f"{level}.v"
     flow_spef = results_dir(level) / "6_final.spef"
     estimate = None
-    if stage == "6_final" and flow_spef.is_file() and flow_spef.stat().st_mtime >= database.stat().st_mtime:
+    if from_signoff:
+        parasitics = "sign-off's extraction, one per corner"
+        spef = None
+    elif stage == "6_final" and flow_spef.is_file() and flow_spef.stat().st_mtime >= database.stat().st_mtime:
         parasitics = "the flow's extraction, one RC corner for both"
         spef = flow_spef
     else:
@@ -83,11 +138,15 @@ def level_inputs(level, corners, work, timeout, given=None):
                        CHECK_ESTIMATE=str(estimate or ""),
                        CHECK_SET_RC=str(need_file(pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
                                                   / "platforms" / "ihp-sg13g2" / "setRC.tcl", "setRC.tcl")))
-    run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", ROOT / "scripts" / "timing_prepare.tcl"],
-        folder / "prepare.log", timeout, env=environ(environment))
+    log = folder / "prepare.log"
+    check_log(run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                   ROOT / "scripts" / "timing_prepare.tcl"], log, timeout, env=environ(environment)), log)
+    need_file(target, f"{level} netlist")
+    if estimate:
+        need_file(estimate, f"{level} estimated parasitics")
     copy.unlink()
-    return {"netlist": target, "spef": {corner: spef for corner in corners}, "stage": stage,
-            "clock_tree": clock_tree, "parasitics": parasitics}
+    return {"netlist": target, "spef": spefs if from_signoff else {corner: spef for corner in corners},
+            "stage": stage, "clock_tree": clock_tree, "parasitics": parasitics}
 
 
 def environ(values):
@@ -119,10 +178,12 @@ def session(mode, corner, levels, extra_sdc, work, timeout):
                        CHECK_NETLISTS=f"{channel['netlist']} {top['netlist']}", CHECK_TOP="corr_top",
                        CHECK_SPEF=top["spef"][corner], CHECK_PARTITION_SPEF=" ".join(map(str, partition_spef)),
                        CHECK_CLOCK_TREE=int(top["clock_tree"] and channel["clock_tree"]), CHECK_SDC=sdc,
+                       CHECK_MACROS=" ".join(sorted({name for names in SRAMS.values() for name in names})),
                        CHECK_OUTPUT=output)
-    run(["sta", "-no_init", "-no_splash", "-exit", ROOT / "scripts" / "timing_session.tcl"],
-        work / f"{mode}_{corner}.log", timeout, env=environ(environment), echo=("PROGRESS", "Error"))
-    return json.loads(output.read_text())
+    log = work / f"{mode}_{corner}.log"
+    check_log(run(["sta", "-no_init", "-no_splash", "-exit", ROOT / "scripts" / "timing_session.tcl"],
+                  log, timeout, env=environ(environment), echo=("PROGRESS", "Error")), log)
+    return read_result(output)
 
 
 def exceptions(paths):
@@ -167,16 +228,21 @@ def main():
     if any(report in reports for report in ("crossing", "alignment", "clocks")) and "func" not in modes:
         modes.append("func")
 
+    path_columns = ["slack", "endpoint", "startpoint"]
     tallies = {
-        "flat": Tally("Flat timing across the hierarchy (worst slack, ns)",
-                      ["mode", "corner", "check", "endpoints", "failing", "TNS", "worst", "worst endpoint"]),
-        "crossing": Tally("Crossings among clk_core, clk_half and clk_smp (func mode, ns)",
-                          ["corner", "launch", "capture", "endpoints", "setup", "hold", "cut"]),
-        "alignment": Tally(f"Divided clock edges against clk_core at crossing registers (ns, limit "
-                           f"{ALIGNMENT_LIMIT_NS})", ["corner", "clock", "registers", "pairs", "worst offset",
-                                                      "register", "partner"]),
-        "clocks": Tally(f"Clock insertion (limit {INSERTION_LIMIT_NS} ns) and skew (limit {SKEW_LIMIT_NS} ns), "
-                        f"func mode", ["corner", "clock", "sinks", "insertion", "latest sink", "skew"]),
+        "flat": Report("Flat timing across the hierarchy (worst slack, ns)",
+                       ["mode", "corner", "check", "endpoints", "failing", "TNS", "worst", "worst endpoint"],
+                       ["mode", "corner", "check"] + path_columns),
+        "crossing": Report("Crossings among clk_core, clk_half and clk_smp (func mode, ns)",
+                           ["corner", "launch", "capture", "endpoints", "setup", "hold", "cut"],
+                           ["corner", "launch", "capture", "check"] + path_columns),
+        "alignment": Report(f"Divided clock edges against clk_core at crossing registers (ns, limit "
+                            f"{ALIGNMENT_LIMIT_NS})", ["corner", "clock", "registers", "pairs", "worst offset",
+                                                       "register", "partner"],
+                            ["corner", "clock", "offset", "register", "partner"]),
+        "clocks": Report(f"Clock insertion (limit {INSERTION_LIMIT_NS} ns) and skew (limit {SKEW_LIMIT_NS} ns), "
+                         f"func mode", ["corner", "clock", "sinks", "insertion", "latest sink", "skew"],
+                         ["corner", "clock", "limit", "arrival", "sink"]),
         "exceptions": Tally("Timing exceptions that name clk_core, clk_half or clk_smp (func mode)",
                             ["file", "command", "clocks", "reason"]),
     }
@@ -205,6 +271,9 @@ def main():
     except CheckFailure as error:
         for tally in measured:
             tally.fail("timing", str(error))
+    except Exception as error:
+        for tally in measured:
+            tally.fail("timing", f"the check stopped on {type(error).__name__}: {error}")
     finish(chosen)
 
 
@@ -234,6 +303,17 @@ def collect(args, corners, modes):
     return results, levels
 
 
+def list_misses(tally, labels, figures):
+    """Put every failing endpoint of one check below the table; return how many there are."""
+    misses = figures["misses"]
+    if len(misses) != figures["failing"]:
+        raise CheckFailure(f"{' '.join(labels)}: {figures['failing']} failing endpoints counted, "
+                           f"{len(misses)} listed")
+    for path in misses:
+        tally.miss(labels + [f"{path['slack']:.3f}", path["endpoint"], path["startpoint"]])
+    return len(misses)
+
+
 def judge_flat(tally, results):
     for (mode, corner), result in sorted(results.items()):
         for check, side in (("setup", "setup"), ("hold", "hold")):
@@ -242,8 +322,15 @@ def judge_flat(tally, results):
                 tally.add([mode, corner, check, 0, "-", "-", "-", "no timed endpoint"], False)
                 continue
             worst = figures["worst"]
-            tally.add([mode, corner, check, figures["endpoints"], figures["failing"], f"{figures['tns']:.3f}",
-                       f"{worst['slack']:.3f}", worst["endpoint"]], worst["slack"] >= 0)
+            failing = list_misses(tally, [mode, corner, check], figures)
+            tally.add([mode, corner, check, figures["endpoints"], failing, f"{figures['tns']:.3f}",
+                       f"{worst['slack']:.3f}", worst["endpoint"]], failing == 0 and worst["slack"] >= 0)
+        for reference in result["references"]:
+            tally.note(f"{mode} {corner}: {reference['clock']} port budgets count from {reference['pin']} at "
+                       f"{reference['arrival']:.3f} ns, nearest the mean {reference['mean']:.3f} ns of the top's "
+                       f"{reference['registers']} own registers (over all {reference['flat_registers']}, "
+                       f"partitions included, the mean is {reference['flat_mean']:.3f} ns and at_mean_arrival "
+                       f"gave {reference['sdc_pin']} at {reference['sdc_arrival']:.3f} ns)")
 
 
 def judge_crossing(tally, results, corners):
@@ -255,7 +342,11 @@ def judge_crossing(tally, results, corners):
             setup, hold = entry["setup"], entry["hold"]
             setup_text = f"{setup['worst']['slack']:.3f}" if setup.get("endpoints") else "-"
             hold_text = f"{hold['worst']['slack']:.3f}" if hold.get("endpoints") else "-"
-            passed = entry["cut"] == 0 and all(
+            labels = [corner, entry["launch"], entry["capture"]]
+            failing = list_misses(tally, labels + ["setup"], setup) + list_misses(tally, labels + ["hold"], hold)
+            for endpoint in entry["cut_endpoints"]:
+                tally.miss(labels + ["cut", "-", endpoint, "-"])
+            passed = entry["cut"] == 0 and failing == 0 and all(
                 side.get("endpoints", 0) == 0 or side["worst"]["slack"] >= 0 for side in (setup, hold))
             tally.add([corner, entry["launch"], entry["capture"], setup.get("endpoints", 0), setup_text, hold_text,
                        entry["cut"]], passed)
@@ -290,6 +381,9 @@ def judge_alignment(tally, results, corners, clock_tree):
                 continue
             worst = max(pairs, key=lambda entry: abs(entry["offset"]))
             registers = len({entry["register"] for entry in pairs})
+            for entry in sorted(pairs, key=lambda entry: -abs(entry["offset"])):
+                if abs(entry["offset"]) > ALIGNMENT_LIMIT_NS:
+                    tally.miss([corner, clock, f"{entry['offset']:+.3f}", entry["register"], entry["partner"]])
             tally.add([corner, clock, registers, len(pairs), f"{worst['offset']:+.3f}", worst["register"],
                        worst["partner"]], abs(worst["offset"]) <= ALIGNMENT_LIMIT_NS)
         for entry in results[("func", corner)]["crossings"]:
@@ -308,6 +402,11 @@ def judge_clocks(tally, results, corners, clock_tree):
             tally.fail(f"clocks at {corner}", "no clock reaches a register")
         for domain in domains:
             skew = domain["latest"] - domain["earliest"]
+            for pin, arrival in sorted(domain["arrivals"], key=lambda sink: -sink[1]):
+                if arrival > INSERTION_LIMIT_NS:
+                    tally.miss([corner, domain["clock"], "insertion", f"{arrival:.3f}", pin])
+                elif skew > SKEW_LIMIT_NS and arrival - domain["earliest"] > SKEW_LIMIT_NS:
+                    tally.miss([corner, domain["clock"], f"skew from {domain['earliest_pin']}", f"{arrival:.3f}", pin])
             tally.add([corner, domain["clock"], domain["sinks"], f"{domain['latest']:.3f}", domain["latest_pin"],
                        f"{skew:.3f}"], domain["latest"] <= INSERTION_LIMIT_NS and skew <= SKEW_LIMIT_NS)
             for sink in domain["apart"]:
@@ -316,6 +415,7 @@ def judge_clocks(tally, results, corners, clock_tree):
                            f"skew (arrival {sink['arrival']:.3f} ns)" + (", over the insertion limit" if over else ""))
                 if over:
                     tally.failed += 1
+                    tally.miss([corner, domain["clock"], "insertion", f"{sink['arrival']:.3f}", sink["pin"]])
 
 
 if __name__ == "__main__":

@@ -25,6 +25,91 @@ foreach {instance spef} $::env(CHECK_PARTITION_SPEF) {
 }
 puts "PROGRESS linked $::env(CHECK_TOP) with [llength [get_cells -hierarchical *]] instances"
 
+# Find the register that port budgets count from
+# Sign-off reads each partition as a Liberty macro, so the mean arrival behind
+# at_mean_arrival holds the top's own registers only. Flat, the same call also
+# averages the partitions' registers, so its pin is replaced by this one: the
+# top register nearest the mean of the clock's active-edge latencies at the
+# top's own registers, clock gates, dividers and macros left out.
+set macros $::env(CHECK_MACROS)
+set references {}
+
+proc mean_by_corner {times} {
+  return [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+proc port_reference {clock} {
+  set latencies [::clock_arrival::latencies $::macros]
+  if { ![dict exists $latencies $clock] } {
+    error "no register is reached by $clock, whose port budgets need a reference pin"
+  }
+  set own {}
+  set own_times {}
+  set all_times {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set top_level [expr {[[$pin instance] parent] eq [sta::top_instance]}]
+    if { $top_level } {
+      lappend own $pin
+    }
+    dict for {corner time} $corners {
+      dict lappend all_times $corner $time
+      if { $top_level } {
+        dict lappend own_times $corner $time
+      }
+    }
+  }
+  if { ![llength $own] } {
+    error "$clock reaches no register of the top itself"
+  }
+  set mean [mean_by_corner $own_times]
+
+  # Rank by the largest distance at any corner, then by name
+  set ranked {}
+  foreach pin $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { ![dict exists $rising $clock] } {
+      continue
+    }
+    set off 0.0
+    dict for {corner time} [dict get $rising $clock] {
+      set off [expr {max($off, abs($time - [dict get $mean $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin [dict get $rising $clock]]
+  }
+  if { ![llength $ranked] } {
+    error "$clock reaches every register of the top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin arrival
+  return [dict create pin $pin name $name arrival $arrival mean $mean registers [llength $own] \
+    flat_mean [mean_by_corner $all_times] flat_registers [dict size [dict get $latencies $clock]]]
+}
+
+# Give a port delay the flat check's reference in place of at_mean_arrival's
+proc own_reference {words} {
+  set at [lsearch -exact $words -reference_pin]
+  if { $at < 0 } {
+    return $words
+  }
+  set clock_at [lsearch -exact $words -clock]
+  if { $clock_at < 0 } {
+    error "a port delay with a reference pin and no clock: $words"
+  }
+  set clock [get_name [sta::get_clock_error clock [lindex $words $clock_at+1]]]
+  set given [lindex $words $at+1]
+  set picks {}
+  foreach key [array names ::clock_arrival::chosen $clock,*] {
+    lappend picks $::clock_arrival::chosen($key)
+  }
+  if { $given ni $picks } {
+    return $words
+  }
+  set reference [port_reference $clock]
+  set sdc_arrival [dict get [::clock_arrival::at_vertex [lindex [$given vertices] 0] rise 1] $clock]
+  dict set ::references $clock [dict merge $reference [dict create sdc_name [get_full_name $given] \
+    sdc_arrival $sdc_arrival]]
+  return [lreplace $words $at+1 $at+1 [dict get $reference pin]]
+}
+
 # Read the mode's constraints, holding back false paths and clock groups
 # A path that they cut leaves no trace in the timer, so the crossings are
 # counted once without them and once with them.
@@ -34,7 +119,21 @@ foreach command {set_false_path set_clock_groups} {
   rename $command held_$command
   proc $command {args} "lappend ::held held_$command \$args"
 }
+foreach command {set_input_delay set_output_delay} {
+  rename $command sdc_$command
+  proc $command {args} "sdc_$command {*}\[own_reference \$args\]"
+}
 read_sdc $::env(CHECK_SDC)
+foreach command {set_input_delay set_output_delay} {
+  rename $command {}
+  rename sdc_$command $command
+}
+foreach key [array names ::clock_arrival::chosen] {
+  set clock [lindex [split $key ,] 0]
+  if { ![dict exists $references $clock] } {
+    error "the port budgets of $clock kept the reference pin that at_mean_arrival gave"
+  }
+}
 if { $::clock_tree_built } {
   foreach clock [all_clocks] {
     if { ![$clock is_virtual] } {
@@ -51,12 +150,16 @@ foreach name {clk_core clk_half clk_smp} {
     lappend family $name
   }
 }
+proc endpoint_names {launch capture} {
+  return [lmap path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+    -group_path_count $::path_limit -endpoint_path_count 1] {get_full_name [get_property $path_end endpoint]}]
+}
+
 set uncut [dict create]
 foreach launch $family {
   foreach capture $family {
     if { $launch ne $capture } {
-      dict set uncut $launch,$capture [llength [find_timing_paths -from [get_clocks $launch] \
-        -to [get_clocks $capture] -group_path_count $path_limit -endpoint_path_count 1]]
+      dict set uncut $launch,$capture [endpoint_names $launch $capture]
     }
   }
 }
@@ -85,24 +188,29 @@ proc path_record {path_end} {
     endpoint [json::write string [pin_name [get_property $path_end endpoint]]]]
 }
 
-# Record the worst path and the failing endpoints of one check
+# Record the worst path and every failing endpoint of one check
 proc worst {side args} {
   set ends [find_timing_paths -path_delay $side -group_path_count $::path_limit \
     -endpoint_path_count 1 -sort_by_slack {*}$args]
-  set failing 0
+  set misses {}
   set total 0.0
   foreach path_end $ends {
     set slack [$path_end slack]
     if { $slack < 0 } {
-      incr failing
+      lappend misses [path_record $path_end]
       set total [expr {$total + $slack}]
     }
   }
   if { [llength $ends] == 0 } {
-    return [json::write object endpoints 0]
+    return [json::write object endpoints 0 failing 0 misses [json::write array]]
   }
-  return [json::write object endpoints [llength $ends] failing $failing tns [ns $total] \
-    worst [path_record [lindex $ends 0]]]
+  return [json::write object endpoints [llength $ends] failing [llength $misses] tns [ns $total] \
+    worst [path_record [lindex $ends 0]] misses [json::write array {*}$misses]]
+}
+
+# Port budget references, at the session's one corner
+proc corner_value {by_corner} {
+  return [ns [lindex [dict values $by_corner] 0]]
 }
 
 # Latency of a clock's rising edge at a pin, midway between early and late
@@ -133,6 +241,15 @@ proc arrival {pin clock} {
 set result [dict create]
 dict set result mode [json::write string $mode]
 dict set result corner [json::write string $corner]
+dict set result references [json::write array {*}[lmap {clock reference} $references {
+  json::write object clock [json::write string $clock] \
+    pin [json::write string [dict get $reference name]] arrival [corner_value [dict get $reference arrival]] \
+    mean [corner_value [dict get $reference mean]] registers [dict get $reference registers] \
+    sdc_pin [json::write string [dict get $reference sdc_name]] \
+    sdc_arrival [corner_value [dict get $reference sdc_arrival]] \
+    flat_mean [corner_value [dict get $reference flat_mean]] \
+    flat_registers [dict get $reference flat_registers]
+}]]
 
 # Flat setup and hold
 puts "PROGRESS setup and hold"
@@ -153,10 +270,17 @@ foreach launch $family {
     set setup [worst max -from $from -to $to]
     set hold [worst min -from $from -to $to]
 
-    # Count the endpoints that a false path or clock group took away
-    set timed [llength [find_timing_paths -from $from -to $to -group_path_count $::path_limit \
-      -endpoint_path_count 1]]
-    set cut [expr {[dict get $uncut $launch,$capture] - $timed}]
+    # List the endpoints that a false path or clock group took away
+    set timed [dict create]
+    foreach name [endpoint_names $launch $capture] {
+      dict set timed $name 1
+    }
+    set cut {}
+    foreach name [dict get $uncut $launch,$capture] {
+      if { ![dict exists $timed $name] } {
+        lappend cut [json::write string $name]
+      }
+    }
 
     # Collect the register pairs of every crossing with clk_core for the alignment report
     set capped 0
@@ -176,8 +300,8 @@ foreach launch $family {
     }
     lappend pairs $launch $capture [dict keys $seen]
     lappend crossings [json::write object launch [json::write string $launch] \
-      capture [json::write string $capture] setup $setup hold $hold cut $cut \
-      capped_endpoints $capped]
+      capture [json::write string $capture] setup $setup hold $hold cut [llength $cut] \
+      cut_endpoints [json::write array {*}$cut] capped_endpoints $capped]
   }
 }
 dict set result crossings [json::write array {*}$crossings]
@@ -275,7 +399,10 @@ if { $::clock_tree_built } {
     lappend domains [json::write object clock [json::write string $name] sinks [llength $sinks] \
       earliest [ns $low] earliest_pin [json::write string $low_pin] \
       latest [ns $high] latest_pin [json::write string $high_pin] \
-      apart [json::write array {*}$apart]]
+      apart [json::write array {*}$apart] \
+      arrivals [json::write array {*}[lmap sink $sinks {
+        json::write array [json::write string [lindex $sink 1]] [ns [lindex $sink 0]]
+      }]]]
   }
 }
 dict set result clocks [json::write array {*}$domains]
