@@ -63,7 +63,8 @@
       "+test=backpressure",
       "+test=packets",
       "+test=contention",
-      "+test=stops"
+      "+test=stops",
+      "+test=shortest"
     ]
   },
   "spec": "doc/spec.rst",

@@ -175,6 +175,31 @@ A bank that has not been requested when the next swap comes is lost:
 ``ch_status.overrun`` is set and ``dump_ready`` stays high for the newer bank.
 A stream that has begun always runs to ``dump_last``.
 
+Conditions that the top never produces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some partition behaviour is defined for the partition alone. With the top in
+front of the partitions no input at the block ports reaches it, so the
+partition testbench (``tests/corr_channel_tb.sv``) tests it.
+
+* The top requests every finished bank well before the next swap, so
+  ``ch_status.overrun`` stays 0 at the block ports. Four channels that finish
+  together at the shortest interval, with every walk-back running to lag 0,
+  get their new words within 1,764 ``clk_core`` cycles of their last samples,
+  against 4,096 between swaps (testbench run ``test=shortest``).
+* The top requests a partition only after it has received the last word of
+  that partition's previous stream, so a request never waits behind a stream.
+  The first word reaches the dump scheduler a fixed 3 ``clk_half`` cycles
+  after the request, and the 14-cycle timeout ends only a request that a stop
+  left unanswered.
+* ``smp_valid`` is low only in the first sample slot after ``rst_n``, while
+  every partition is stopped. The ADC interface has no valid line.
+* A partition that broke the output timing of "Phase and port timing" would
+  launch ``dump_*`` and ``ch_status`` on the ``clk_half`` edge that captures
+  them. A simulation without delays can then give the top the same values in
+  the same cycles, so the rule is checked at the partition ports, by the
+  partition testbench and by the port-timing assertions in ``corr_channel``.
+
 Loop update
 ~~~~~~~~~~~
 

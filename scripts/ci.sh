@@ -41,7 +41,7 @@ step reset-check python3 scripts/reset_check.py
 
 # Testbench, coverage and mutants on the RTL
 step channel-function signoff_step "$out/channel-function.signoff" signoff/corr_channel.toml \
-    --only lock,design,bench -j "$jobs" --out "$out/signoff/channel-function"
+    --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/signoff/channel-function"
 step top-function signoff_step "$out/top-function.signoff" signoff/corr_top.toml \
     --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/signoff/top-function"
 

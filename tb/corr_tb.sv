@@ -1676,6 +1676,44 @@ module corr_tb;
         status_check("after the stop sweep");
     endtask
 
+    // Four channels at the shortest interval, started together, with every walk-back running to lag 0.
+    // The hub must request each bank within the 4,096 cycles before the next swap, so the status
+    // packet must show no overrun.
+    localparam int SHORTEST_INTERVALS = 8;
+
+    task automatic run_shortest();
+        if (!select_stream("e1_four")) begin
+            fail(stimulus_error);
+            return;
+        end
+        print_case("e1_four");
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            setups[channel] = default_setup($sformatf("e1_standin%0d", channel + 1), 0,
+                                            carrier_word(case_doppler["e1_four"][channel]));
+            setups[channel].pilot = channel % 2;
+            setups[channel].spacing = 2;
+            setups[channel].fraction = 0;
+            setups[channel].rise = 255;
+            setups[channel].track_point = 64 * 45;
+            setups[channel].target_lag = LAGS - 4;
+        end
+        configure_all();
+
+        // Start back to back, so the four interval ends fall within a few samples of each other
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            start(channel, 1);
+        end
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            wait_interval(channel, SHORTEST_INTERVALS - 1);
+            wait_waveforms(channel, SHORTEST_INTERVALS);
+        end
+        require(count_edge >= CHANNELS * SHORTEST_INTERVALS,
+                $sformatf("shortest: only %0d walk-backs reached lag 0", count_edge));
+        status_check("with four channels at the shortest interval, no overrun");
+        $display("[%0t] shortest: %0d intervals of four channels at 1,024 samples, worst loop latency %0d of 4,096 cycles",
+                 $time, SHORTEST_INTERVALS, latency_max);
+    endtask
+
     initial begin
         test_name = "workload";
         seed = 1;
@@ -1700,6 +1738,7 @@ module corr_tb;
             "packets": run_packets();
             "contention": run_contention();
             "stops": run_stops();
+            "shortest": run_shortest();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         if (!failed) begin
