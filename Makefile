@@ -157,6 +157,9 @@ top-gds: top-route
 # shift constraints
 TOP_ECO_ROUNDS ?= 2
 TOP_ECO_SHIFT_ROUNDS ?= 2
+# Antenna rounds after the shift pass's last reroute, which the stage's
+# antenna check then judges
+TOP_ECO_ANTENNA_ROUNDS ?= 3
 # The shift clock and the scan input that chain stitching tied to its first
 # flop meet logic without a port buffer; the ECO puts one behind each. Given
 # here, since the flow's variable export cannot carry brackets into Tcl.
@@ -172,7 +175,7 @@ $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) \
-	  ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc \
+	  ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_shift.log -exit flow/scripts/eco_route.tcl
 	$(TOP_FLOW) FLOW_VARIANT=eco do-finish
@@ -202,25 +205,75 @@ signoff: channel-views top-eco
 	done; \
 	echo "signoff: timing across the levels"; \
 	python3 scripts/timing_checks.py --jobs $(NUM_CORES) || status=1; \
+	echo "signoff: crossing and alignment reports"; \
+	python3 scripts/crossing_report.py $(REPORT_INPUTS) || status=1; \
+	python3 scripts/alignment_report.py $(REPORT_INPUTS) || status=1; \
+	$(LOG_STAGE); \
 	exit $$status
 
-# Views, layout and constraints of both levels for integration
+# Integration reports on the final databases of both levels
+REPORTS := $(CURDIR)/build/reports
+# One session per corner, each single-threaded, a top session about 3 GB
+REPORT_JOBS ?= 4
+REPORT_INPUTS = --channel $(CHANNEL_FINAL) --top $(TOP_FINAL) --jobs $(REPORT_JOBS)
+
+.PHONY: reports crossing-report alignment-report test-reports
+reports: crossing-report alignment-report
+
+crossing-report:
+	python3 scripts/crossing_report.py $(REPORT_INPUTS)
+
+alignment-report:
+	python3 scripts/alignment_report.py $(REPORT_INPUTS)
+
+# Each report and the hand-off check must fail on its bad case, and for that
+# case's reason
+test-reports:
+	@mkdir -p $(REPORTS)
+	@if python3 scripts/crossing_report.py $(REPORT_INPUTS) --corners slow \
+	    --extra-sdc tests/cases/reports/crossing_false_path.sdc --work $(REPORTS)/crossing_bad \
+	    --output $(REPORTS)/crossing_bad_report.txt >$(REPORTS)/crossing_bad.log 2>&1; then \
+	  echo "crossing_report passed a false path from clk_half to clk_core"; exit 1; \
+	elif grep -q "covers clk_half to clk_core" $(REPORTS)/crossing_bad.log; then \
+	  echo "crossing_report rejected the false path, as it must"; \
+	else echo "crossing_report failed for another reason, see $(REPORTS)/crossing_bad.log"; exit 1; fi
+	@if python3 scripts/alignment_report.py $(REPORT_INPUTS) \
+	    --extra-sdc tests/cases/reports/alignment_slow_mux.sdc --work $(REPORTS)/alignment_bad \
+	    --output $(REPORTS)/alignment_bad_report.txt >$(REPORTS)/alignment_bad.log 2>&1; then \
+	  echo "alignment_report passed a clk_half edge 1.2 ns late"; exit 1; \
+	elif grep -q "^clk_half .*FAIL" $(REPORTS)/alignment_bad.log; then \
+	  echo "alignment_report rejected the late clk_half edge, as it must"; \
+	else echo "alignment_report failed for another reason, see $(REPORTS)/alignment_bad.log"; exit 1; fi
+	@if python3 scripts/handoff_views.py --level corr_channel --check-only --results $(CHANNEL_FINAL) \
+	    --views $(HANDOFF)/corr_channel --out $(HANDOFF)/corr_channel \
+	    --extra-sdc tests/cases/reports/handoff_unmatched.sdc >$(REPORTS)/handoff_bad.log 2>&1; then \
+	  echo "handoff_views passed a constraint on a pin that the netlist does not hold"; exit 1; \
+	elif grep -q "u_no_such_register/D' not found" $(REPORTS)/handoff_bad.log; then \
+	  echo "handoff_views rejected the unmatched pin, as it must"; \
+	else echo "handoff_views failed for another reason, see $(REPORTS)/handoff_bad.log"; exit 1; fi
+
+# Views, layout and constraints of both levels for integration, checked as
+# integration reads them. The runs that built the databases are named in the
+# standalone constraints.
+CHANNEL_RUN ?= clean_01
+TOP_RUN ?= clean_01
 handoff: channel-views top-eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/corr_channel $(HANDOFF)/corr_top
-	for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
-	  cp $(CHANNEL_FINAL)/$$file $(HANDOFF)/corr_channel/corr_channel$${file#6_final}; \
-	  cp $(TOP_FINAL)/$$file $(HANDOFF)/corr_top/corr_top$${file#6_final}; \
-	done
+	cp $(CHANNEL_FINAL)/6_final.gds $(HANDOFF)/corr_channel/corr_channel.gds
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/corr_top/corr_top.gds
 	cp $(VIEWS)/corr_channel.lef $(VIEWS)/corr_channel_*.lib $(HANDOFF)/corr_channel/
 	$(TOP_FLOW) FLOW_VARIANT=eco vars
 	for corner in slow typ fast; do \
 	  FLOW_VARS=$(TOP_FINAL_VARS) VIEW_SOURCE=6_final VIEW_CORNER=$$corner VIEWS=$(HANDOFF)/corr_top \
 	    $(OPENROAD) -log $(TOP_REPORTS)/views_$$corner.log -exit flow/scripts/write_views.tcl || exit 1; \
 	done
-	for level in corr_channel corr_top; do \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc flow/$$level/pin_order.txt $(HANDOFF)/$$level/; \
-	done
+	@status=0; \
+	python3 scripts/handoff_views.py --level corr_channel --results $(CHANNEL_FINAL) --views $(HANDOFF)/corr_channel \
+	  --out $(HANDOFF)/corr_channel --run $(CHANNEL_RUN) --jobs $(REPORT_JOBS) || status=1; \
+	python3 scripts/handoff_views.py --level corr_top --results $(TOP_FINAL) --views $(HANDOFF)/corr_top \
+	  --partition-views $(VIEWS) --out $(HANDOFF)/corr_top --run $(TOP_RUN) --jobs $(REPORT_JOBS) || status=1; \
+	exit $$status
 
 # Continuous integration
 # Other checks join ci as prerequisites of their own.

@@ -1,94 +1,350 @@
 Integration notes
 =================
 
-Duboisia-CORR is delivered as one hard block, ``corr_top``, with its four
-``corr_channel`` partitions and 14 SRAMs inside. You place it as a macro and
-connect its clock, reset, ADC and fabric ports. This page says what the block
-expects of its surroundings. The ports and the packet protocol are given in
-:doc:`interface`.
+Duboisia-CORR is delivered as one hard block, ``corr_top``, a rectangle of
+4,267.20 by 2,135.70 um with its four ``corr_channel`` partitions and 14 SRAMs
+inside. You place it as a macro, feed its clocks, resets and supplies, and
+connect the ADC and the processor fabric. This page says what the chip around
+the block must provide and what it may assume. The ports and the packet
+protocol are given in :doc:`interface`, the constraints in
+:doc:`constraints`.
+
+Unless a row names another run, the figures here are those of the routed top
+of run top_route_06 and the channel's ECO variant (channel_eco_01), which
+sign-off judged as runs top_signoff_05 and ``runs/channel_route_02.rst``.
+Pin positions, supply straps and clock arrivals were read from those databases
+with ``scripts/handoff_views.py``. Figures marked ``[rebuild]`` must be taken
+from the clean rebuild once it has signed off.
+
+Placement and layers
+--------------------
+
+The block's LEF obstructs every routing layer, Metal1 to TopMetal2, over its
+outline apart from its pins. The obstructions end 10.84 um short of the east
+edge, at x = 4,256.36 um, where the block has no shape. Treat the whole
+outline as taken all the same: route nothing over the block and place nothing
+inside it. Inside the block, signals
+use Metal2 to TopMetal1, and TopMetal2 carries only the supply straps.
+
+The signal pins lie on three edges, none on the east edge.
+
+=========== ===== ========= =========== ==================================================================
+Edge        Pins  Layer     Pitch (um)  Contents, in order
+=========== ===== ========= =========== ==================================================================
+west        11    Metal3    4.2         ``clk_core``, ``rst_n``, ``adc_clk``, ``adc_data[0]`` to ``[7]``,
+                                        from y = 10.08 to 52.08 um
+north       72    Metal2    1.92        ``cfg_*``, ``clk_fab``, ``fab_rst_n``, ``wav_*``, from x = 2,066.40
+                                        to 2,202.72 um, above the channel between ``u_channel1`` and
+                                        ``u_channel2``
+south       23    Metal2    192.96      ``scan_clk``, ``test_mode``, ``scan_en``, then ``scan_in[k]`` and
+                                        ``scan_out[k]`` for k = 0 to 9, from x = 11.04 to 4,256.16 um
+=========== ===== ========= =========== ==================================================================
+
+Each pin is 0.4 um wide and 1.0 um deep from the edge. Leave a channel of your
+own along these three edges wide enough to reach them. The full list, with the
+position of every pin, is ``corr_top_pins.csv`` among the hand-off views, and
+the order that the flow placed them in is ``flow/corr_top/pin_order.txt``.
 
 Clocks
 ------
 
-Drive ``clk_core`` at 140 MHz from the chip clock pad into the pin at the SW
-corner. The block derives ``clk_half`` (70 MHz) and ``clk_smp`` (35 MHz)
-itself, and forwards ``clk_smp`` to the ADC on ``adc_clk``. ``clk_fab`` is
-the processor fabric's clock (50 MHz) and may have any phase or frequency
-relation to ``clk_core``. ``scan_clk`` is used in scan shift only.
+``clk_core`` enters at the SW corner, as the lowest pin of the west edge
+(x = 0.5, y = 10.08 um). Bring it there from the chip's clock pad in the same
+corner. ``clk_fab`` enters in the middle of the north pins and ``scan_clk`` at
+the west end of the south edge. The block derives ``clk_half`` (70 MHz) and
+``clk_smp`` (35 MHz) from ``clk_core`` itself. Every input, the clock pins
+included, is timed as driven by an ``sg13g2_buf_4``.
 
-The block's clock tree starts at its ``clk_core`` pin. Its insertion delay
-from that pin to any register, partitions included, is held to 5.1 ns at the
-slow corner, so you balance your own tree to the pin and not to the
-registers.
-
-Resets
-------
-
-``rst_n`` and ``fab_rst_n`` are asynchronous, active low, and may be asserted
-at any time, together or alone. Each is released through a synchronizer inside
-the block. Hold ``rst_n`` low for at least four ``clk_core`` cycles and
-``fab_rst_n`` for at least four ``clk_fab`` cycles. After either reset alone
-the fabric streams recover as :doc:`interface` describes, so the processor does
-not need to be reset with the block.
-
-ADC
----
-
-The ADC samples on the rising edge of ``adc_clk`` and drives ``adc_data`` with
-I on ``[7:4]`` and Q on ``[3:0]`` in two's complement. The block times
-``adc_data`` against the ``adc_clk`` pin with an input delay of 1.5 ns minimum
-and 13.0 ns maximum. Keep the board path inside that window.
-
-Fabric streams
---------------
-
-``cfg_*`` and ``wav_*`` are valid/ready streams on ``clk_fab`` at the north
-edge. The block allows 9 ns of input delay and 10 ns of output delay, because
-the processor sits across the die. Every packet must end with ``cfg_last``.
-The output stream may be held off with ``wav_ready`` for as long as needed.
-A waveform that is held off until a newer run overwrites it is flagged in its
-status word.
-
-Test
-----
-
-Ten scan chains run from ``scan_in[9:0]`` to ``scan_out[9:0]`` on the south
-edge: chains ``2k`` and ``2k+1`` through ``u_channelk`` and chains 8 and 9
-through the top. Set ``test_mode`` and ``scan_en`` to 1 and clock
-``scan_clk`` at 25 MHz or less to shift. In ``test_mode`` the dividers are
-bypassed, every clock gate is transparent and every internal reset is held
-inactive.
-
-Power
------
-
-``VDD`` and ``VSS`` are on TopMetal2. The block uses TopMetal1 and below for
-signals, so you can route over it on TopMetal2 only. The static IR drop inside
-the block is held to 1.0% in the top and 2.0% inside each partition, which
-leaves the rest of the 3% budget to your grid.
-
-Hand-off views
---------------
-
-``make handoff`` builds every view from the repository. They are written to
-``build/handoff/``.
+The block's own trees add the delays below from each clock pin to its
+registers. The mean is taken over every register of the clock, partitions
+included, midway between the earliest and latest arrival. The latest sink is
+that of ``scripts/timing_checks.py`` on top_route_06 at the slow corner,
+against the specification's 5.1 ns.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - Layout
-     - ``corr_top.gds``, ``corr_channel.gds``
-   * - Abstract
-     - ``corr_top.lef``, ``corr_channel.lef``
-   * - Timing models
-     - ``corr_top_<corner>.lib``, ``corr_channel_<corner>.lib`` for the slow,
-       typical and fast corners
-   * - Netlist
-     - ``corr_top.v``, ``corr_channel.v``
-   * - Parasitics
-     - ``corr_top_<corner>.spef``, ``corr_channel_<corner>.spef``
-   * - Constraints
-     - ``corr_top.func.sdc``, ``corr_top.shift.sdc``, ``corr_channel.func.sdc``,
-       ``corr_channel.shift.sdc``
+   * - Clock
+     - Pin
+     - Period (ns)
+     - Mean arrival, slow (ns)
+     - Mean arrival, typical (ns)
+     - Mean arrival, fast (ns)
+     - Latest sink, slow (ns)
+   * - ``clk_core``
+     - west
+     - 7.1428
+     - 3.444
+     - 2.230
+     - 1.542
+     - 3.713
+   * - ``clk_half``
+     - divided
+     - 14.2857
+     - 3.787
+     - 2.469
+     - 1.706
+     - 3.835
+   * - ``clk_smp``
+     - divided
+     - 28.5714
+     - 3.292
+     - 2.027
+     - 1.296
+     - 3.460
+   * - ``clk_fab``
+     - north
+     - 20.0
+     - 1.859
+     - 1.222
+     - 0.850
+     - 1.886
+   * - ``scan_clk``
+     - south
+     - 40.0, shift only
+     - 3.296
+     - 2.176
+     - 1.546
+     -
+
+The Liberty views carry this latency inside their arcs, so balance your own
+tree to the ``clk_core`` and ``clk_fab`` pins, not to the registers behind
+them. ``clk_fab`` may have any phase and frequency relation to ``clk_core``.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are 35 straps each on TopMetal2, 5.0 um wide and
+4,226.88 um long, running east to west from x = 20.16 to 4,247.04 um. Each
+net repeats every 60 um, ``VSS`` from y = 32.68 um and ``VDD`` from
+y = 42.68 um (the strap centres). TopMetal2 is the kit's top layer, so join
+the straps on TopMetal2, at their ends or by running your own straps onto
+them. Connect every strap.
+
+The specification's 3% static drop on each rail is shared between the block's
+levels: 1.0% in the top and 2.0% inside each partition. At sign-off the top
+dropped 1.653 mV (0.138%, top_signoff_05) and every partition passed its
+2.0% (``runs/channel_route_02.rst``). Sign-off holds every TopMetal2 strap at
+the supply along its whole length. The drop of your grid up to the straps,
+and along the straps if you feed them only at their ends, comes on top of the
+block's figure.
+
+Interface timing
+----------------
+
+Every budget of the table counts from a reference inside the block. For
+``clk_fab`` and ``scan_clk`` that is the clock's arrival at the register
+nearest its mean arrival, for ``adc_data`` the edge at the ``adc_clk`` pin.
+The hand-off constraints give each reference as numbers for each corner.
+
+================================================= ===== ============ ====================== ================ =================
+Ports                                             Mode  Clock        Reference              Input min, max   Output min, max
+                                                                                            (ns)             (ns)
+================================================= ===== ============ ====================== ================ =================
+``adc_data``                                      func  ``adc_clk``  ``adc_clk`` pin edge   1.5, 13.0
+``cfg_data``, ``cfg_last``, ``cfg_valid``,        func  ``clk_fab``  register nearest the   0.0, 9.0
+``wav_ready``                                                        mean
+``cfg_ready``, ``wav_data``, ``wav_last``,        func  ``clk_fab``  register nearest the                    0.0, 10.0
+``wav_valid``                                                        mean
+``rst_n``, ``fab_rst_n``                          both  none         none                   at most 7.0
+``scan_in``, ``scan_en`` and every data input     shift ``scan_clk`` register nearest the   0.0, 16.0
+                                                                     mean
+``scan_out`` and every data output                shift ``scan_clk`` register nearest the                    0.0, 16.0
+                                                                     mean
+================================================= ===== ============ ====================== ================ =================
+
+At the slow corner the ``clk_fab`` reference lies 1.756 to 1.957 ns after the
+edge at the ``clk_fab`` pin, so a fabric input must settle within about
+11.0 ns of that pin edge. The outputs are timed into 20 fF each.
+
+ADC clock
+---------
+
+``adc_clk`` forwards ``clk_smp``. It is taken from the ``clk_smp`` branch that
+clocks the ADC capture registers, so that hold on ``adc_data`` against its
+1.5 ns minimum holds at the block's pins. The window counts from the edge at
+the ``adc_clk`` pin: the path out to the ADC, the ADC's clock-to-output time
+and the path back to the ``adc_data`` pins must together lie between 1.5 and
+13.0 ns. Route ``adc_clk`` and ``adc_data`` side by side from the west edge to
+the ADC.
+
+The ``adc_clk`` edge leaves the block 3.24 to 3.61 ns (slow) and 1.25 to
+1.39 ns (fast) after the edge at the ``clk_core`` pin, earliest to latest with
+the 5% derates, as timed on the hand-off netlist, parasitics and constraints
+of top_route_06. The top's Liberty views give the ``adc_clk`` arc as related
+to ``adc_clk`` itself, so a chip-level timer does not see it from
+``clk_core``. Use these figures if you time the ADC against logic of yours
+that runs from the clock pad.
+
+Resets
+------
+
+``rst_n`` resets the ``clk_core`` family and ``fab_rst_n`` the ``clk_fab``
+domain. Both are active low, assert asynchronously at any time and in any
+order, and are released through two-stage synchronizers inside the block, so
+the clock of each domain must run while its reset is released. The divided
+domains leave reset two ``clk_core`` cycles after ``clk_core``. The four-state
+reset check holds each reset low for 8 cycles of its clock, and you should
+hold each for at least that long.
+
+A reset of one domain alone does the following (see :doc:`interface`, Resets):
+
+* either reset empties both FIFOs and returns the configuration decoder to
+  waiting for a header;
+* ``cfg_ready`` stays low until both domains have left reset, and
+  ``wav_valid`` is low while either is in reset;
+* after ``rst_n`` alone, configuration words are dropped up to the next
+  ``cfg_last``, and an output packet that the reset cut is closed with the
+  abort word ``0xF0000000`` and ``wav_last``;
+* after ``fab_rst_n`` alone, the next output packet starts with its header.
+
+The processor therefore needs no reset of its own when either of the block's
+resets is pulsed.
+
+Test
+----
+
+Tie ``test_mode``, ``scan_en`` and ``scan_clk`` low in functional use.
+``test_mode`` is static. At 1, every root clock mux selects ``scan_clk``, both
+dividers are bypassed, and every reset that the block distributes after its
+synchronizer is held inactive. ``scan_en`` at 1 then opens every clock gate
+and selects each flop's scan input. ``adc_clk`` forwards ``scan_clk`` in test
+mode. Hold both reset pins high and shift at 25 MHz or less.
+
+===== ================ ================= ============ ========================================
+Chain Ports            Runs through      Flops        Measured on
+===== ================ ================= ============ ========================================
+0, 1  ``scan_in[0:1]`` ``u_channel0``    3,310 each   ``scan_shift.py --level corr_channel``,
+                                                      channel_eco_01
+2, 3  ``scan_in[2:3]`` ``u_channel1``    3,310 each   same
+4, 5  ``scan_in[4:5]`` ``u_channel2``    3,310 each   same
+6, 7  ``scan_in[6:7]`` ``u_channel3``    3,310 each   same
+8     ``scan_in[8]``   the top           2,831        ``scan_shift.py --level corr_top``,
+                                                      top_route_06
+9     ``scan_in[9]``   the top           2,832        same
+===== ================ ================= ============ ========================================
+
+Each chain runs from ``scan_in[k]`` to ``scan_out[k]``, 32,143 flops in all.
+Chain 8 holds the two divider registers, then the ``clk_core``, ``clk_smp``
+and western ``clk_half`` flops, and chain 9 the eastern ``clk_half`` flops and
+the ``clk_fab`` flops. A lockup latch sits wherever a chain changes clock
+tree.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels to ``build/handoff/`` from
+the final databases. ``scripts/handoff_views.py`` writes the constraints,
+netlists, parasitics and pin list of a level and then reads them as you
+would: the LEF and the Liberty views in a fresh OpenROAD session beside the
+kit's LEF and Liberty, and the constraints on the written netlist, where any
+warning fails it. For the partition, replace ``corr_top`` by ``corr_channel``.
+
+=============================== ==================================================================
+File                            Contents
+=============================== ==================================================================
+``corr_top.gds``                layout, partitions included
+``corr_top.lef``                abstract
+``corr_top_<corner>.lib``       timing view at the slow, typ and fast corners
+``corr_top.v``                  final netlist without supply pins
+``corr_top_pg.v``               final netlist with ``VDD`` and ``VSS``
+``corr_top_<corner>.spef``      parasitics at each sign-off corner
+``corr_top.func.sdc``,          constraints of each mode
+``corr_top.shift.sdc``
+``corr_top_pins.csv``           every signal pin with its edge, layer and position, in order
+=============================== ==================================================================
+
+The project's constraints count the port budgets from each clock's arrival at
+the register nearest its mean, which a procedure of the sign-off installation
+measures at run time. The hand-off constraints source nothing: they give
+the earliest and latest arrival of that register at each corner as numbers,
+with a comment that names the run. Set ``sdc_corner`` before you read them::
+
+    set sdc_corner slow
+    read_sdc corr_top.func.sdc
+
+On top_route_06 every port's worst setup and hold slack under the hand-off
+constraints, on the written netlist, matched that under the project's
+constraints on the database within 1 ps, in both modes at all three corners,
+and neither level's constraints gave a warning. The same is true of the
+channel's ECO variant.
+
+Two faults of the Liberty views stand open, and the view check fails on
+both. Every view declares ``VDD`` and ``VSS`` as plain input pins, not as
+``pg_pin`` groups. The top's views also give ``adc_clk`` a timing group from
+the output port itself (``STA-1212``, six warnings over the three corners),
+where the arc should start at ``clk_core``. The top's views that were checked
+were written by ``flow/scripts/write_views.tcl`` from top_route_06 outside
+``make handoff``, which has not yet been run end to end.
+
+Crossing and alignment reports
+------------------------------
+
+Two reports go with the views. Both link both netlists flat, read each
+level's parasitics of one corner in a session of its own, and read the
+``func`` constraints. Sign-off's own extraction is taken where sign-off
+exported the same database, else the flow's, scaled as sign-off scales it.
+On top_route_06 the two gave the same slacks to the picosecond.
+
+``scripts/crossing_report.py`` lists every path among ``clk_core``,
+``clk_half`` and ``clk_smp``, by launch and capture clock and by the level at
+each end, with the path count and the worst setup and hold at the slow and
+the fast corner. It reads the constraints twice, once without their false
+paths and clock groups, and fails on any path that those remove, on a group
+that one partition has and another lacks, on an endpoint left unconstrained,
+on a setup edge pair other than the nearest rising edges, and on a false path
+or clock group that names two of the three clocks. It also lists each
+multicycle of ``constraints/*.sdc`` with its written reason.
+
+``scripts/alignment_report.py`` pairs every divided-clock register of a
+crossing with its ``clk_core`` partner and gives the divided edge minus the
+``clk_core`` edge, by the partner's level, against the specification's
+0.7 ns at both corners.
+
+On top_route_06, with sign-off's extraction of top_signoff_05:
+
+================================ ============ ========= ========= ========= =========
+Clock pair                       Endpoints    Setup,    Hold,     Setup,    Hold,
+                                 (paths)      slow (ns) slow (ns) fast (ns) fast (ns)
+================================ ============ ========= ========= ========= =========
+``clk_core`` to ``clk_half``     314 (314)    +0.476    +1.950    +4.429    +0.756
+``clk_core`` to ``clk_smp``      3 (3)        +0.872    +3.889    +1.998    +1.869
+``clk_half`` to ``clk_core``     476 (732)    +2.508    +1.141    +5.331    +0.363
+``clk_smp`` to ``clk_core``      452 (452)    +0.238    +1.671    +4.625    +0.425
+``clk_smp`` to ``clk_half``      65 (290)     +2.261    +2.396    +9.329    +0.724
+================================ ============ ========= ========= ========= =========
+
+No path runs from ``clk_half`` to ``clk_smp``. Every path is timed as
+synchronous at its default edge pair, which is one ``clk_core`` period for
+every pair but ``clk_smp`` to ``clk_half``, whose nearest edges lie one
+``clk_half`` period apart. The constraints hold no multicycle path, none of
+their four false paths covers a crossing, and no endpoint is left
+unconstrained. The divided edges lie within ``clk_half`` +0.327 ns (slow) and
++0.111 ns (fast) and ``clk_smp`` -0.430 ns (slow) and -0.451 ns (fast) of
+their partners, over 1,046 and 455 register pairs.
+
+On the clean rebuild: worst crossing setup ``[rebuild]``, worst crossing hold
+``[rebuild]``, ``clk_half`` offset ``[rebuild]``, ``clk_smp`` offset
+``[rebuild]``.
+
+Run them with::
+
+    python3 scripts/crossing_report.py --channel CHANNEL_RESULTS --top TOP_RESULTS
+    python3 scripts/alignment_report.py --channel CHANNEL_RESULTS --top TOP_RESULTS
+
+Each writes its report to ``build/reports/`` and takes about 3 minutes with
+two sessions side by side. Each script was seen to fail on a bad input in
+``tests/cases/reports/``, read after the constraints with ``--extra-sdc``:
+
+=========================== ==============================================================================
+Case                        Seen
+=========================== ==============================================================================
+``crossing_false_path.sdc`` the four ``clk_half`` to ``u_channelk`` groups lost all 183 register pairs
+                            each, and the false path was flagged in both exception tables: 36 passed,
+                            8 failed, exit 1
+``alignment_slow_mux.sdc``  ``clk_half`` at +1.290 ns (slow) and +1.224 ns (fast): 11 passed, 11 failed,
+                            exit 1
+``handoff_unmatched.sdc``   with ``--check-only`` on the channel's hand-off: each of the six sessions
+                            read the constraints with two warnings (``pin 'u_no_such_register/D' not
+                            found``) and failed, beside the Liberty faults above, exit 1
+=========================== ==============================================================================

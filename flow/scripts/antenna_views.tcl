@@ -49,6 +49,10 @@ proc add_pin_antennas { lef_file } {
     set diffusion 0.0
     foreach iterm [$net getITerms] {
       set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      # A partition's pin with no gate or diffusion inside carries no values
+      if { ![dict exists $areas $key] && [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
       if { ![dict exists $areas $key] } {
         incr missing
         utl::warn FLW 980 "No antenna area for $key on [$bterm getName]"
