@@ -156,3 +156,7 @@ export ROUTE_CLOCK_SLEW_LIMIT = 0.16
 # Each ECO round routes the clock trunks anew, since the detailed router's
 # repair around them cut three trunks in the first functional pass
 export ROUTE_REROUTE_NDR = 1
+# The ECO places and legalizes its own antenna diodes and routes what they
+# touch, since the router's rerun after repair_antennas stopped for good in
+# the shift pass (runs/top_route_07.rst)
+export ROUTE_ANTENNA_DIODES = 1

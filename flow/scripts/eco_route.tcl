@@ -144,6 +144,13 @@ while { 1 } {
   reroute_changed $before
 }
 
+# Antennas that the last reroute left, where the pass ends the stage
+set antenna_check [expr {![info exists ::env(ECO_ANTENNA_CHECK)] || $::env(ECO_ANTENNA_CHECK) != 0}]
+if { $antenna_check && [env_var_equals ROUTE_ANTENNA_DIODES 1] && [repair_antenna_rounds] > 0 } {
+  read_routed_parasitics ${mode}_antenna
+  misses 0
+}
+
 # Fill the rows again and connect the new cells
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -175,7 +182,7 @@ foreach net [$block getNets] {
 }
 # Antennas count only after the last pass, since each pass routes again
 set antenna_nets [check_antennas -report_file $::env(ECO_WORK_DIR)/${mode}_antenna.rpt]
-if { [info exists ::env(ECO_ANTENNA_CHECK)] && $::env(ECO_ANTENNA_CHECK) == 0 } {
+if { !$antenna_check } {
   set antenna_nets 0
 }
 misses 0

@@ -257,9 +257,96 @@ proc guide_signatures { } {
   return $signatures
 }
 
+# Name the nets and gate pins over the antenna ratio
+proc antenna_violators { } {
+  set report_file $::env(ECO_WORK_DIR)/antenna_check.rpt
+  check_antennas -report_file $report_file
+  set input [open $report_file]
+  set violators {}
+  set net ""
+  set pin ""
+  foreach line [split [read $input] "\n"] {
+    if { [regexp {^Net:\s+(\S+)} $line -> net] } {
+    } elseif { [regexp {^\s+Pin:\s+(\S+)} $line -> pin] } {
+    } elseif { [string match "*VIOLATED*" $line] && $net ne "" && $pin ne "" } {
+      if { ![dict exists $violators $net] || [lsearch -exact [dict get $violators $net] $pin] < 0 } {
+        dict lappend violators $net $pin
+      }
+    }
+  }
+  close $input
+  return $violators
+}
+
+# Put a diode beside each gate pin of a net over the ratio, since its new
+# wires can break the rule at another of its pins. The flow's repair_antennas
+# is not used here: after it, the router's rerun in the top's shift pass
+# stopped for good in one worker's rule-check set-up (runs/top_route_07.rst).
+proc place_antenna_diodes { violators } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  set count 0
+  dict for {name pins} $violators {
+    # The report escapes brackets as the database may or may not
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      set net [$block findNet [string map {"\\" ""} $name]]
+    }
+    if { $net eq "NULL" } {
+      utl::error FLW 984 "No net $name for its antenna diodes"
+    }
+    foreach pin $pins {
+      set split [string last "/" $pin]
+      set name [string range $pin 0 [expr {$split - 1}]]
+      if { [$block findInst $name] eq "NULL" && [$block findInst [string map {"\\" ""} $name]] eq "NULL" } {
+        utl::error FLW 986 "No instance for the antenna pin $pin"
+      }
+    }
+
+    # Skip a pin that has a diode of the net within 10 um
+    set diodes {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL" } {
+        lappend diodes [lrange [$iterm getAvgXY] 1 2]
+      } elseif { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set near 0
+      foreach diode $diodes {
+        if { abs([lindex $diode 0] - $x) + abs([lindex $diode 1] - $y) < $reach } {
+          set near 1
+        }
+      }
+      if { $near } {
+        continue
+      }
+      # Names go on from an earlier session's diodes
+      while { [$block findInst eco_antenna_[incr ::eco_antenna_index]] ne "NULL" } {
+      }
+      set diode [odb::dbInst_create $block $master eco_antenna_$::eco_antenna_index]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      lappend diodes [list $x $y]
+      incr count
+    }
+    $net setDoNotTouch $kept
+  }
+  global_connect
+  utl::info FLW 985 "Placed $count antenna diodes on [dict size $violators] nets"
+  return $count
+}
+
 # Route again every net whose pins changed since the signatures were taken,
-# protect the new wires against antennas, and route any net left without wires
-proc reroute_changed { before } {
+# and with trunks set, the nets with a non-default rule
+proc route_changes { before trunks } {
   set block [ord::get_db_block]
   set rerouted 0
   dict for {name pins} [net_signatures] {
@@ -278,15 +365,15 @@ proc reroute_changed { before } {
   # as well. The detailed router's repair in the top's first functional pass
   # cut three of them where it rerouted a stretch, and reported no violation
   # (runs/top_route_05.rst).
-  if { [env_var_equals ROUTE_REROUTE_NDR 1] } {
-    set trunks 0
+  if { $trunks } {
+    set count 0
     foreach net [$block getNets] {
       if { [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" } {
         odb::dbWire_destroy [$net getWire]
-        incr trunks
+        incr count
       }
     }
-    utl::info FLW 959 "Routing the $trunks nets with a non-default rule anew"
+    utl::info FLW 959 "Routing the $count nets with a non-default rule anew"
   }
   set guides [guide_signatures]
   global_route -end_incremental
@@ -304,9 +391,39 @@ proc reroute_changed { before } {
   }
   utl::info FLW 960 "Routing $moved more nets whose guides the global router moved"
   detailed_route {*}$::all_args
+}
+
+# Each antenna round legalizes its own diodes and routes every net that they
+# or the cells they moved touch, as a repair round does
+proc repair_antenna_rounds { } {
+  set round 0
+  while { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    set violators [antenna_violators]
+    if { [dict size $violators] == 0 } {
+      break
+    }
+    set before [net_signatures]
+    global_route -start_incremental
+    place_antenna_diodes $violators
+    detailed_placement
+    check_placement -verbose
+    route_changes $before 0
+    incr round
+  }
+  return $round
+}
+
+# Route the changed nets, protect the new wires against antennas, and route
+# any net left without wires
+proc reroute_changed { before } {
+  set block [ord::get_db_block]
+  route_changes $before [env_var_equals ROUTE_REROUTE_NDR 1]
 
   set round 0
-  while { [check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  if { [env_var_equals ROUTE_ANTENNA_DIODES 1] } {
+    set round [repair_antenna_rounds]
+  }
+  while { ![env_var_equals ROUTE_ANTENNA_DIODES 1] && [check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
     # A diode may go on a net that the clock tree marked as not to be
     # touched, such as a trunk rerouted after its neighbours moved
     set kept {}
