@@ -88,8 +88,9 @@ if { $mode ne "func" } {
   # inside it sends the trunks back to the router
   hold_clock_cells
 }
+set antenna_check [expr {![info exists ::env(ECO_ANTENNA_CHECK)] || $::env(ECO_ANTENNA_CHECK) != 0}]
 set round 0
-set electrical_rounds 0
+set extra_rounds 0
 while { 1 } {
   read_routed_parasitics ${mode}_$round
   if { $mode ne "func" && $round == 0 } {
@@ -99,22 +100,30 @@ while { 1 } {
   }
   set_propagated_clock [all_clocks]
   set missed [misses 0]
-  if { $missed == 0 } {
+  set antenna_nets 0
+  if { $antenna_check } {
+    set antenna_nets [check_antennas]
+  }
+  if { $missed + $antenna_nets == 0 } {
     break
   }
-  # Past the last round, a slew or capacitance miss that a reroute left gets
-  # rounds of its own, since sign-off fails on any
-  set electrical_only [expr {$round >= $::env(ECO_ROUNDS)}]
-  if { $electrical_only && ($::electrical_misses == 0 || $electrical_rounds == 2) } {
+
+  # Past the last round, up to two more rounds mend what sign-off would fail
+  # on and a reroute can leave: slew, capacitance, antennas and shift hold
+  set extra [expr {$round >= $::env(ECO_ROUNDS)}]
+  set hold_miss [expr {$mode ne "func" && [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
+  if { $extra && ($::electrical_misses + $antenna_nets + $hold_miss == 0 || $extra_rounds == 2) } {
     break
+  }
+  if { $extra } {
+    incr extra_rounds
+    utl::info FLW 974 "Round [expr {$round + 1}] follows the last: $::electrical_misses slew and capacitance misses, $antenna_nets antenna nets"
   }
   incr round
 
   set before [net_signatures]
   global_route -start_incremental
-  if { $electrical_only } {
-    incr electrical_rounds
-    utl::info FLW 974 "Round $round repairs slew and capacitance only"
+  if { $extra && $mode eq "func" } {
     repair_electrical $::env(ROUTE_SETUP_MARGIN) 1
     detailed_placement
     check_placement -verbose
@@ -145,7 +154,6 @@ while { 1 } {
 }
 
 # Antennas that the last reroute left, where the pass ends the stage
-set antenna_check [expr {![info exists ::env(ECO_ANTENNA_CHECK)] || $::env(ECO_ANTENNA_CHECK) != 0}]
 if { $antenna_check && [env_var_equals ROUTE_ANTENNA_DIODES 1] && [repair_antenna_rounds] > 0 } {
   read_routed_parasitics ${mode}_antenna
   misses 0
