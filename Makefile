@@ -251,6 +251,19 @@ test-reports:
 	elif grep -q "u_no_such_register/D' not found" $(REPORTS)/handoff_bad.log; then \
 	  echo "handoff_views rejected the unmatched pin, as it must"; \
 	else echo "handoff_views failed for another reason, see $(REPORTS)/handoff_bad.log"; exit 1; fi
+	@rm -rf $(REPORTS)/handoff_written $(REPORTS)/handoff_written_work
+	@mkdir -p $(REPORTS)/handoff_written
+	@cp -r $(CURDIR)/build/handoff_work/corr_top $(REPORTS)/handoff_written_work
+	@for file in $(HANDOFF)/corr_top/*; do ln -s $$file $(REPORTS)/handoff_written/; done
+	@rm $(REPORTS)/handoff_written/*.lib
+	@cp $(REPORTS)/handoff_written_work/views/*.lib $(REPORTS)/handoff_written/
+	@if python3 scripts/handoff_views.py --level corr_top --check-only --corners slow --results $(TOP_FINAL) \
+	    --partition-views $(VIEWS) --views $(REPORTS)/handoff_written --out $(REPORTS)/handoff_written \
+	    --work $(REPORTS)/handoff_written_work >$(REPORTS)/handoff_written.log 2>&1; then \
+	  echo "handoff_views passed the top's Liberty views as written"; exit 1; \
+	elif grep -q "timing group from output port" $(REPORTS)/handoff_written.log; then \
+	  echo "handoff_views rejected the views as written, as it must"; \
+	else echo "handoff_views failed for another reason, see $(REPORTS)/handoff_written.log"; exit 1; fi
 
 # Views, layout and constraints of both levels for integration, checked as
 # integration reads them. The runs that built the databases are named in the

@@ -51,10 +51,25 @@ sample inputs are timed from the pin edge of the clock that the ADC sees. In
 ``shift`` the same port forwards ``scan_clk``, and it is declared there too,
 so that it is a clock and not an output without a delay.
 
-``clk_core``, ``clk_half`` and ``clk_smp`` are one synchronous family. Every
-path among them is timed at the default edge pair, which is one ``clk_core``
-period. No path among them is false and none is a multicycle path.
-``clk_fab`` is asynchronous to all three (see Exceptions).
+``clk_core``, ``clk_half`` and ``clk_smp`` are one synchronous family, and
+all three rise together. Every path among them is timed at its default edge
+pair, which is the closest pair of a launching rising edge and a later
+capturing rising edge. A path to or from ``clk_core`` therefore gets one
+``clk_core`` period. A path between the two divided clocks gets one
+``clk_half`` period, since every ``clk_smp`` edge is also a ``clk_half`` edge.
+Hold is checked on coincident rising edges in every pair.
+
+============================================ =================
+Launch and capture clocks                    Setup window (ns)
+============================================ =================
+``clk_core`` to or from ``clk_half``         7.1428
+``clk_core`` to or from ``clk_smp``          7.1428
+``clk_smp`` to ``clk_half``                  14.2857
+``clk_half`` to ``clk_smp`` (no path runs)   14.2857
+============================================ =================
+
+No path among them is false and none is a multicycle path. ``clk_fab`` is
+asynchronous to all three (see Exceptions).
 
 Modes
 -----

@@ -157,6 +157,12 @@ At the slow corner the ``clk_fab`` reference lies 1.756 to 1.957 ns after the
 edge at the ``clk_fab`` pin, so a fabric input must settle within about
 11.0 ns of that pin edge. The outputs are timed into 20 fF each.
 
+The top's Liberty views hold no arc for ``adc_data``, ``scan_in[9]`` and
+``scan_out[8]``. Their registers run on ``clk_smp`` and ``clk_half``, which
+the block creates on its own clock muxes, and ``write_timing_model`` writes
+arcs only from clocks that are created on a port. For these ports use the
+hand-off constraints, which time them as the table above and ADC clock say.
+
 ADC clock
 ---------
 
@@ -168,13 +174,42 @@ and the path back to the ``adc_data`` pins must together lie between 1.5 and
 13.0 ns. Route ``adc_clk`` and ``adc_data`` side by side from the west edge to
 the ADC.
 
-The ``adc_clk`` edge leaves the block 3.24 to 3.61 ns (slow) and 1.25 to
-1.39 ns (fast) after the edge at the ``clk_core`` pin, earliest to latest with
-the 5% derates, as timed on the hand-off netlist, parasitics and constraints
-of top_route_06. The top's Liberty views give the ``adc_clk`` arc as related
-to ``adc_clk`` itself, so a chip-level timer does not see it from
-``clk_core``. Use these figures if you time the ADC against logic of yours
-that runs from the clock pad.
+Both edges of ``adc_clk`` leave on rising edges at the ``clk_core`` pin. It
+rises on every fourth one and falls two ``clk_core`` cycles later. The top's
+Liberty views therefore give ``adc_clk`` one arc, a ``rising_edge`` arc from
+``clk_core``. A Liberty view cannot declare a clock, so you must create the
+forwarded clock on the block's pin yourself and propagate it. The timer then
+takes its latency through that arc. With the block placed as ``u_corr``:
+
+.. code-block:: tcl
+
+   create_generated_clock -name adc_clk -source [get_pins u_corr/clk_core] \
+       -divide_by 4 [get_pins u_corr/adc_clk]
+   set_propagated_clock [get_clocks adc_clk]
+
+The ``adc_clk`` edges leave the block after the edge at the ``clk_core`` pin
+as below, earliest to latest, with ``clk_core`` driven by ``sg13g2_buf_4``,
+20 fF on ``adc_clk`` and the 5% derates. ``scripts/handoff_views.py`` timed
+the first two rows on the database of top_route_06 with the hand-off
+parasitics and the project's constraints, and the last two through the top's
+Liberty views in the same conditions, with the clock created as above.
+
+===================== ============== ============== ==============
+``adc_clk`` edge      Slow (ns)      Typical (ns)   Fast (ns)
+===================== ============== ============== ==============
+rising, database      3.268 to 3.636 1.997 to 2.229 1.272 to 1.417
+falling, database     3.153 to 3.513 1.923 to 2.147 1.245 to 1.388
+rising, view          3.102 to 3.429 2.006 to 2.217 1.352 to 1.495
+falling, view         3.001 to 3.316 1.929 to 2.132 1.317 to 1.455
+===================== ============== ============== ==============
+
+The views were written on the flow's own extraction at its nominal
+capacitance. The hand-off parasitics are sign-off's extraction, whose
+capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast one.
+On the flow's extraction, view and database agree within 0.03 ns. The arcs of
+the views are therefore short at the slow corner and long at the fast one, by
+about 0.2 ns and 0.08 ns on ``adc_clk``. Where the ADC timing of your chip is
+tight, use the database rows.
 
 Resets
 ------
@@ -235,17 +270,19 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to ``build/handoff/`` from
 the final databases. ``scripts/handoff_views.py`` writes the constraints,
-netlists, parasitics and pin list of a level and then reads them as you
-would: the LEF and the Liberty views in a fresh OpenROAD session beside the
-kit's LEF and Liberty, and the constraints on the written netlist, where any
-warning fails it. For the partition, replace ``corr_top`` by ``corr_channel``.
+netlists, parasitics and pin list of a level, rewrites its Liberty views, and
+then reads them as you would: the LEF and the Liberty views in a fresh
+OpenROAD session beside the kit's LEF and Liberty, each Liberty view in a
+harness that holds the block once, and the constraints on the written
+netlist. Any warning fails the check. For the partition, replace
+``corr_top`` by ``corr_channel``.
 
 =============================== ==================================================================
 File                            Contents
 =============================== ==================================================================
 ``corr_top.gds``                layout, partitions included
 ``corr_top.lef``                abstract
-``corr_top_<corner>.lib``       timing view at the slow, typ and fast corners
+``corr_top_<corner>.lib``       timing view at the slow, typ and fast corners, rewritten (below)
 ``corr_top.v``                  final netlist without supply pins
 ``corr_top_pg.v``               final netlist with ``VDD`` and ``VSS``
 ``corr_top_<corner>.spef``      parasitics at each sign-off corner
@@ -269,13 +306,49 @@ constraints on the database within 1 ps, in both modes at all three corners,
 and neither level's constraints gave a warning. The same is true of the
 channel's ECO variant.
 
-Two faults of the Liberty views stand open, and the view check fails on
-both. Every view declares ``VDD`` and ``VSS`` as plain input pins, not as
-``pg_pin`` groups. The top's views also give ``adc_clk`` a timing group from
-the output port itself (``STA-1212``, six warnings over the three corners),
-where the arc should start at ``clk_core``. The top's views that were checked
-were written by ``flow/scripts/write_views.tcl`` from top_route_06 outside
-``make handoff``, which has not yet been run end to end.
+``write_timing_model`` declares ``VDD`` and ``VSS`` as plain input pins. On
+the top it also relates ``adc_clk`` to the generated clock that the
+constraints create on that same output port, because ``clk_smp`` starts on a
+clock mux inside the block and ``clk_core`` never reaches the port under its
+own name. A timer warns on such a group (``STA-1212``) and disables it, so
+``adc_clk`` had no arc from ``clk_core`` at all. The hand-off copies of the
+views are therefore rewritten as follows:
+
+* ``VDD`` and ``VSS`` are ``pg_pin`` groups (``primary_power`` and
+  ``primary_ground``) with the ``voltage_map`` of the kit's SRAM Liberty at
+  the corner (1.08, 1.20 and 1.32 V), and every signal pin and bus names them
+  as its related power and ground pins.
+* On the top, the two ``adc_clk`` groups give way to one ``rising_edge`` group
+  from ``clk_core`` (see ADC clock). Its rise tables are taken from the
+  rising-edge group and its fall tables from the falling-edge group. The other
+  half of each group has no path behind it and is dropped.
+
+Each rewritten file begins with a comment that names the script and the run.
+The views under ``build/flow/views``, which the top's own flow links, are
+left as written.
+
+The check links the written and the rewritten view of each corner in the
+harness and compares every arc of the block, with the ports driven and loaded
+as the project's constraints do. Because the timer gives an arc's delay at one
+load only, it also compares every pin and bus group of the two files as text.
+It then times ``adc_clk`` through the rewritten view, created as in ADC clock,
+against the database on the extraction that the views were written from,
+within 0.05 ns.
+
+================================= ============= ============== ================ ====================
+Views                             Read warnings Arcs unchanged Pin groups alike ``adc_clk``, largest
+                                                                                difference (ns)
+================================= ============= ============== ================ ====================
+``corr_top``, top_route_06        none          137 of 137     110 of 110       0.029 (slow, fall)
+``corr_channel``, channel_eco_01  none          328 of 328     223 of 223       no forwarded clock
+================================= ============= ============== ================ ====================
+
+The same figures hold at all three corners. On the top, the arc from
+``adc_clk`` to itself was dropped and the one from ``clk_core`` added, and no
+other arc came or went. The top's views were written by
+``flow/scripts/write_views.tcl`` from top_route_06 outside ``make handoff``,
+and the channel's are those that its flow wrote. ``make handoff`` has not yet
+been run end to end.
 
 Crossing and alignment reports
 ------------------------------
@@ -346,5 +419,20 @@ Case                        Seen
                             exit 1
 ``handoff_unmatched.sdc``   with ``--check-only`` on the channel's hand-off: each of the six sessions
                             read the constraints with two warnings (``pin 'u_no_such_register/D' not
-                            found``) and failed, beside the Liberty faults above, exit 1
+                            found``) and failed: 15 passed, 6 failed, exit 1
 =========================== ==============================================================================
+
+The Liberty checks were seen to fail with ``--check-only --corners slow`` on
+two bad copies of the top's hand-off:
+
+================= ==============================================================================
+Bad copy          Seen
+================= ==============================================================================
+views as written  ``STA-1212`` twice on reading, ``VDD`` and ``VSS`` read as signal pins, no arc
+                  dropped or added, ``adc_clk`` at 0.000 ns from ``clk_core``: 8 passed,
+                  6 failed, exit 1
+altered view      the rewritten view with the ``adc_clk`` rise and fall delays swapped, and one
+                  ``cfg_ready`` and one ``wav_valid`` delay raised by 90 ns: one arc changed by
+                  27.692 ns, 108 of 110 pin groups alike, ``adc_clk`` rise -0.138 ns and fall
+                  +0.099 ns: 10 passed, 3 failed, exit 1
+================= ==============================================================================

@@ -77,7 +77,10 @@ Clocks and modes
 
 ``clk_half`` and ``clk_smp`` rise together with ``clk_core``. Every path
 among these three clocks is timed as synchronous at the default edge pair,
-which is one ``clk_core`` period. None is a false path and none is a
+the closest pair of a launching and a later capturing rising edge. That is one
+``clk_core`` period (7.1428 ns) for a path to or from ``clk_core``, and one
+``clk_half`` period (14.2857 ns) for a path from ``clk_smp`` to ``clk_half``.
+None is a false path and none is a
 multicycle path. ``clk_fab`` meets ``clk_half`` only in the two asynchronous
 FIFOs, whose Gray pointers cross through two-stage synchronizers. Those paths
 are bounded by ``set_max_delay -ignore_clock_latency`` of 7.0 ns at most, with

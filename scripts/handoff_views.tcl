@@ -48,26 +48,28 @@ proc port_slacks {} {
   return [json::write array {*}$records]
 }
 
-# Earliest and latest arrival (ns) of a clock's rising edge at a register clock pin
-proc edge_times {pin clock} {
+# Earliest and latest arrival (ns) of a clock edge at a pin
+proc edge_times {pin clock {edge rise}} {
   set vertex [lindex [$pin vertices] 0]
+  set mark [dict get {rise ^ fall v} $edge]
   set times {}
   foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
+    set paths [$vertex path_iterator $edge $side]
     while { [$paths has_next] } {
       set path [$paths next]
-      if { [regexp {\m(\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> name] && $name eq $clock } {
+      if { [regexp {\m(\S+) (\^|v) \(clock (prop|ideal)\)} [$path tag] -> name direction]
+           && $name eq $clock && $direction eq $mark } {
         lappend times [$path arrival]
       }
     }
     $paths finish
   }
   if { ![llength $times] } {
-    error "no $clock edge reaches [get_full_name $pin]"
+    error "no $clock $edge edge reaches [get_full_name $pin]"
   }
-  set edge [[sta::find_clock $clock] time rise]
+  set origin [[sta::find_clock $clock] time $edge]
   return [lmap time [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]] {
-    expr {($time - $edge) * 1e9}
+    expr {($time - $origin) * 1e9}
   }]
 }
 
@@ -167,7 +169,51 @@ proc measure_step {} {
     }
   }
   write_json [list arrivals [json::write object {*}$arrivals] means [json::write object {*}$means] \
-    ports [port_slacks]]
+    forwarded [forwarded_edges] ports [port_slacks]]
+}
+
+# The clock created on a port
+proc port_clock {port} {
+  foreach clock [all_clocks] {
+    if { $port in [lmap source [get_property $clock sources] { get_full_name $source }] } {
+      return [get_name $clock]
+    }
+  }
+  error "no clock is created on port $port"
+}
+
+# Edges of each clock forwarded on an output port, from the master clock's edge
+proc forwarded_edges {} {
+  set records {}
+  foreach port $::env(HANDOFF_FORWARDED_PORTS) {
+    set pin [sta::get_port_pin [get_ports $port]]
+    set clock [port_clock $port]
+    set times {}
+    foreach edge {rise fall} {
+      lassign [edge_times $pin $clock $edge] early late
+      lappend times $edge [json::write array [format %.4f $early] [format %.4f $late]]
+      puts "HANDOFF $clock $edge at port $port: early $early ns, late $late ns"
+    }
+    lappend records $port [json::write object clock [text $clock] \
+      period [format %.4f [expr {[get_property [get_clocks $clock] period] * 1.0}]] {*}$times]
+  }
+  return [json::write object {*}$records]
+}
+
+proc forwarded_step {} {
+  # Forwarded clock edges under the project's constraints, on the extraction
+  # that the level's views were written from
+  foreach path $::env(HANDOFF_LIBERTY) {
+    read_liberty $path
+  }
+  read_db $::env(HANDOFF_DATABASE)
+  read_spef $::env(HANDOFF_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(HANDOFF_SDC)
+  set_propagated_clock [all_clocks]
+  find_timing_paths -path_delay min_max -group_path_count 1
+  set master [get_clocks [port_clock $::env(HANDOFF_MASTER)]]
+  write_json [list master_period [format %.4f [get_property $master period]] forwarded [forwarded_edges]]
 }
 
 proc views_step {} {
@@ -246,6 +292,55 @@ proc constraints_step {} {
   }
   puts "HANDOFF constraints read"
   write_json [list ports [port_slacks]]
+}
+
+proc arcs_step {} {
+  # The level's Liberty view in a harness, as a chip-level timer links it
+  foreach path $::env(HANDOFF_LIBERTY) {
+    read_liberty $path
+  }
+  puts "HANDOFF reading the view"
+  read_liberty $::env(HANDOFF_VIEW)
+  puts "HANDOFF view read"
+  read_verilog $::env(HANDOFF_NETLISTS)
+  link_design $::env(HANDOFF_HARNESS)
+  read_sdc $::env(HANDOFF_SDC)
+
+  # List every arc of the block with its delays at the harness ports
+  set edges {}
+  foreach edge [concat {*}[get_timing_edges -of_objects [get_cells u_block]]] {
+    set delays {}
+    foreach side {min max} {
+      foreach transition {rise fall} {
+        lappend delays ${side}_$transition [format %.6f [get_property $edge delay_${side}_$transition]]
+      }
+    }
+    lappend edges [json::write object name [text [get_property $edge full_name]] {*}$delays]
+  }
+
+  # Time each forwarded clock from its master pin, as integration creates it
+  set forwarded {}
+  foreach {port master divisor period} $::env(HANDOFF_FORWARDED) {
+    if { ![llength [get_clocks -quiet $master]] } {
+      create_clock -name $master -period $period [get_ports $master]
+    }
+    create_generated_clock -name $port -source [get_ports $master] -divide_by $divisor [get_pins u_block/$port]
+    set_propagated_clock [all_clocks]
+    find_timing_paths -path_delay min_max -group_path_count 1
+    set times {}
+    foreach edge {rise fall} {
+      if { [catch { edge_times [get_pins u_block/$port] $port $edge } found] } {
+        puts "HANDOFF $found"
+        lappend times $edge [json::write array]
+        continue
+      }
+      lassign $found early late
+      lappend times $edge [json::write array [format %.4f $early] [format %.4f $late]]
+      puts "HANDOFF $port $edge at u_block/$port: early $early ns, late $late ns"
+    }
+    lappend forwarded $port [json::write object {*}$times]
+  }
+  write_json [list edges [json::write array {*}$edges] forwarded [json::write object {*}$forwarded]]
 }
 
 # Run the step, and stop with an error status on any error
