@@ -157,8 +157,8 @@ top-gds: top-route
 # shift constraints
 TOP_ECO_ROUNDS ?= 2
 TOP_ECO_SHIFT_ROUNDS ?= 2
-# Antenna rounds after the shift pass's last reroute, which the stage's
-# antenna check then judges
+# Antenna rounds after each reroute of the ECO, which the stage's antenna
+# check judges after the shift pass
 TOP_ECO_ANTENNA_ROUNDS ?= 3
 # The shift clock and the scan input that chain stitching tied to its first
 # flop meet logic without a port buffer; the ECO puts one behind each. Given
@@ -171,7 +171,7 @@ top-eco: top-gds
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP_FLOW) vars
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
-	  ECO_PORT_BUFFERS='$(TOP_PORT_BUFFERS)' ECO_ANTENNA_CHECK=0 \
+	  ECO_PORT_BUFFERS='$(TOP_PORT_BUFFERS)' ECO_ANTENNA_CHECK=0 ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) \

@@ -134,6 +134,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_antennas.tcl
 export ANTENNA_REPAIR_ITERATIONS = 2
 export ANTENNA_RATIO_MARGIN = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# The route stage takes no antenna round after detailed routing: the router's
+# rerun after repair_antennas stopped in a guide-tile iteration there as in
+# the ECO (runs/top_route_07.rst). The ECO's functional pass repairs them
+# with its own diodes.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Closing ECO
 # Slew, capacitance, setup and hold are repaired on the extracted wires by the
