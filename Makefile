@@ -191,12 +191,34 @@ place: channel-place top-place
 HANDOFF := $(CURDIR)/build/handoff
 
 .PHONY: signoff handoff
-signoff: channel-views top-eco
+SIGNOFF_DIR := $(CURDIR)/build/signoff
+
+# Each level's sign-off run keeps its verdict and log beside its folder, so
+# that the channel's can run while the top is still being built
+.PHONY: signoff-channel signoff-top
+signoff-channel: channel-views
+	$(MAKE) --no-print-directory $(SIGNOFF_DIR)/corr_channel.status
+
+signoff-top: signoff-channel top-eco
+	$(MAKE) --no-print-directory $(SIGNOFF_DIR)/corr_top.status
+
+$(SIGNOFF_DIR)/corr_channel.status: $(CHANNEL_FINAL)/6_final.gds $(VIEWS)/corr_channel.lef
+$(SIGNOFF_DIR)/corr_top.status: $(TOP_FINAL)/6_final.gds $(SIGNOFF_DIR)/corr_channel.status
+$(SIGNOFF_DIR)/%.status:
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$*.toml -j $(NUM_CORES) --record >$(SIGNOFF_DIR)/$*.log 2>&1; echo $$? >$@
+	tail -n 40 $(SIGNOFF_DIR)/$*.log
+	$(LOG_STAGE)
+
+signoff: signoff-top
 	@status=0; \
 	for level in corr_channel corr_top; do \
-	  echo "signoff: $$level"; \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) --record || status=1; \
+	  echo "signoff: $$level, exit status $$(cat $(SIGNOFF_DIR)/$$level.status)"; \
+	  grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL)' $(SIGNOFF_DIR)/$$level.log || status=1; \
+	  [ "$$(cat $(SIGNOFF_DIR)/$$level.status)" = 0 ] || status=1; \
 	done; \
+	echo "signoff: floorplan, utilization and scan targets"; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	echo "signoff: reset check"; \
 	python3 scripts/reset_check.py || status=1; \
 	for level in corr_channel corr_top; do \
