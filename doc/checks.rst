@@ -140,6 +140,20 @@ the worst slack with its endpoint, for setup (with recovery) and for hold
 (with removal). Paths inside a partition are timed with the top's clock tree
 in front of them, which the levels' own runs do not see.
 
+The top's port budgets count from the register that sign-off counts them
+from (see the specification, "Clocks and modes"). Linked flat,
+``at_mean_arrival`` would also average the partitions' registers, so the
+session replaces the reference pin that the SDC passes, and a note under the
+table names both registers and both means for each mode and corner. Every
+failing endpoint is listed below its table with its slack and start point,
+and so are the endpoints that a false path cut, the alignment pairs over
+0.7 ns, and the clock sinks over the insertion limit or more than 0.7 ns after
+the earliest. The check also fails if a tool prints a line other than its
+progress and Warning 1010 for ``clk_half`` and ``clk_fab``, or if a session's
+result cannot be read. Run the reference's failing cases with
+``python3 tests/test_timing_reference.py --jobs 2``. It needs a sign-off run
+on the current layout for its mean comparison, and takes about 7 minutes.
+
 Crossing report
 ~~~~~~~~~~~~~~~
 
@@ -203,9 +217,12 @@ Each check was seen to fail on a bad input kept in ``tests/cases/checks/``.
    * - ``scan_bad_channel.v``
      - A flop held in reset while ``scan_en`` is high, and a ``scan_out`` bit that keeps its tie cell
      - Chain 0: reset seen, 2 known bits before cycle 3, 58 wrong bits. Chain 1: two drivers, 66 wrong bits
+   * - ``timing_port_hold.sdc``
+     - 5 ns of output hold in ``shift`` from the reference register
+     - All 45 outputs fail at both corners, worst -4.808 ns at slow and -4.911 ns at fast
    * - ``timing_bad.sdc``
      - 5 ns of setup uncertainty on ``clk_core``, a false path and a multicycle inside the family, 1 ns of source latency on ``clk_half`` and 6 ns on ``clk_fab``
-     - 480 ``clk_half`` to ``clk_core`` endpoints cut at both corners, and both exceptions fail the exceptions table. On a trial clock tree the ``clk_fab`` insertion read 9.1 ns, against 3.1 ns without the case
+     - 476 ``clk_half`` to ``clk_core`` endpoints cut at both corners, and both exceptions fail the exceptions table. On a trial clock tree the ``clk_fab`` insertion read 9.1 ns, against 3.1 ns without the case
 
 Run them with::
 

@@ -96,6 +96,15 @@ A partition runs on ``clk_core`` alone. It sees the divided clocks' phase as
 drives ``ch_phase`` from one counter on the balanced ``clk_core`` tree, through
 a pipeline whose depth is allowed for.
 
+A port's budget counts from one register of the top, the reference of the
+budget's clock. It is the register of the top itself, not of a partition or a
+memory, whose clock arrival lies nearest the mean arrival of that clock over
+the top's own flip-flops and latches, taken at each corner from the midpoint
+of the early and late arrival of the active edge. Clock gates and dividers are
+left out of the mean, since their outputs are clocks, and the reference must
+see a rising, uninverted edge. Sign-off picks this register, and the project's
+flat timing check, which links the partitions' netlists, uses the same one.
+
 Resets
 ------
 
