@@ -168,13 +168,19 @@ TOP_PORT_BUFFERS = scan_clk sg13g2_buf_8 scan_in[9] sg13g2_buf_4
 top-eco: top-gds
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
 
-$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+# The functional pass keeps its result, so that the shift pass can be run
+# again on its own
+$(TOP_FINAL)/5_route_func.odb: $(TOP_RESULTS)/6_final.odb
 	$(TOP_FLOW) vars
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 	  ECO_PORT_BUFFERS='$(TOP_PORT_BUFFERS)' ECO_ANTENNA_CHECK=0 ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
-	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) \
+	cp $(TOP_FINAL)/5_route.odb $@
+	$(LOG_STAGE)
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_route_func.odb
+	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$< ECO_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) \
 	  ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_shift.log -exit flow/scripts/eco_route.tcl

@@ -16,7 +16,7 @@ if { $mode eq "func" } {
 } else {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(ECO_RESULTS_DIR)/5_route.odb
+  read_db [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$::env(ECO_RESULTS_DIR)/5_route.odb"}]
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 source $::env(FLOW_SCRIPTS)/route_repair.tcl
