@@ -49,8 +49,10 @@ in ``flow/scripts/route_repair.tcl``:
 
 * the failing nets come from ``check_antennas``;
 * each gate pin of such a net gets an ``sg13g2_antennanp`` beside it, unless
-  a diode of the net stands within 10 um, since the new wires can break the
-  rule at another pin of the same net;
+  a diode of the net stands within 3 um, since the new wires can break the
+  rule at another pin of the same net (10 um in the test below, where a
+  diode placed for one pin left the next pin of the net, on another branch,
+  over the ratio);
 * ``detailed_placement`` legalizes them, and every net whose pins changed or
   moved is routed anew, as in a repair round.
 

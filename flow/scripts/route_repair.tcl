@@ -285,7 +285,7 @@ proc antenna_violators { } {
 proc place_antenna_diodes { violators } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
   set count 0
   dict for {name pins} $violators {
     # The report escapes brackets as the database may or may not
@@ -304,7 +304,7 @@ proc place_antenna_diodes { violators } {
       }
     }
 
-    # Skip a pin that has a diode of the net within 10 um
+    # Skip a pin that has a diode of the net within 3 um
     set diodes {}
     set sinks {}
     foreach iterm [$net getITerms] {
