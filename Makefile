@@ -87,14 +87,18 @@ channel-gds: channel-route
 
 # Closing ECO on the routed channel against its own extraction, scaled to the
 # sign-off corners, then metal fill, the final report and the GDS of the result
-# in the flow variant eco
+# in the flow variant eco. The ECO reads 3% more capacitance at the slow
+# corner than the flow's extraction gives, because sign-off's read one
+# channel load at 300.8 fF where the ECO saw it under the 300 fF limit
+# (runs/clean_01.rst).
+ECO_CAP_MARGIN = 1.03
 .PHONY: channel-eco
 channel-eco: channel-gds
 	$(MAKE) --no-print-directory $(CHANNEL_FINAL)/6_final.gds
 
 $(CHANNEL_FINAL)/6_final.gds: $(CHANNEL_RESULTS)/6_final.odb
 	$(CHANNEL_FLOW) vars
-	FLOW_VARS=$(CHANNEL_VARS) ECO_RESULTS_DIR=$(CHANNEL_FINAL) ECO_ROUNDS=3 \
+	FLOW_VARS=$(CHANNEL_VARS) ECO_RESULTS_DIR=$(CHANNEL_FINAL) ECO_ROUNDS=3 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_WORK_DIR=$(BUILD)/corr_channel/objects/ihp-sg13g2/corr_channel/eco \
 	  $(OPENROAD) -log $(CHANNEL_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
 	$(CHANNEL_FLOW) FLOW_VARIANT=eco do-finish
@@ -172,7 +176,7 @@ top-eco: top-gds
 # again on its own
 $(TOP_FINAL)/5_route_func.odb: $(TOP_RESULTS)/6_final.odb
 	$(TOP_FLOW) vars
-	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_PORT_BUFFERS='$(TOP_PORT_BUFFERS)' ECO_ANTENNA_CHECK=0 ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
@@ -180,7 +184,7 @@ $(TOP_FINAL)/5_route_func.odb: $(TOP_RESULTS)/6_final.odb
 	$(LOG_STAGE)
 
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_route_func.odb
-	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$< ECO_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) \
+	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$< ECO_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_shift.log -exit flow/scripts/eco_route.tcl

@@ -9,7 +9,10 @@ proc read_routed_parasitics { name } {
   set ::env(EXTRACT_SPEF) $::env(ECO_WORK_DIR)/$name.spef
   write_db $::env(EXTRACT_DB)
   exec openroad -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/extract_route.tcl >@ stdout 2>@ stderr
-  set factors [dict create slow $::env(ROUTE_CAP_SCALE_SLOW) fast $::env(ROUTE_CAP_SCALE_FAST)]
+  # The ECO may read the slow corner with a margin on capacitance, since
+  # sign-off's own extraction reads a little more (runs/clean_01.rst)
+  set margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 1.0}]
+  set factors [dict create slow [expr {$::env(ROUTE_CAP_SCALE_SLOW) * $margin}] fast $::env(ROUTE_CAP_SCALE_FAST)]
   foreach corner $::env(CORNERS) {
     set spef_file $::env(ECO_WORK_DIR)/${name}_$corner.spef
     exec python3 $::env(FLOW_SCRIPTS)/scale_spef.py $::env(EXTRACT_SPEF) $spef_file [dict get $factors $corner] >@ stdout
