@@ -13,7 +13,8 @@ VIEWS := $(BUILD)/views
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
-# Each finished stage adds a line with its time, thread count and commit
+# Each stage outside the flow's own adds a line with its time, thread count
+# and commit when it finishes; the flow's stages log their times in logs/
 STAGE_LOG = $(BUILD)/stages.log
 LOG_STAGE = mkdir -p $(BUILD) && echo "$$(date -u '+%Y-%m-%d %H:%M:%S') $@ threads=$(NUM_CORES) commit=$$(git rev-parse --short HEAD)" >>$(STAGE_LOG)
 
@@ -53,15 +54,12 @@ help:
 .PHONY: channel-synth channel-floorplan channel-place channel-checks channel-cts channel-route channel-gds channel-views
 channel-synth:
 	$(CHANNEL_FLOW) synth
-	$(LOG_STAGE)
 
 channel-floorplan: channel-synth
 	$(CHANNEL_FLOW) floorplan
-	$(LOG_STAGE)
 
 channel-place: channel-floorplan
 	$(CHANNEL_FLOW) place
-	$(LOG_STAGE)
 	$(MAKE) --no-print-directory $(CHANNEL_REPORTS)/place_timing.json
 
 $(CHANNEL_REPORTS)/place_timing.json: $(CHANNEL_RESULTS)/3_place.odb
@@ -73,17 +71,14 @@ channel-checks:
 
 channel-cts: channel-place
 	$(CHANNEL_FLOW) cts
-	$(LOG_STAGE)
 
 # Global and detailed routing, antenna repair and fill cells
 channel-route: channel-cts
 	$(CHANNEL_FLOW) route
-	$(LOG_STAGE)
 
 # Metal fill, extraction, the final report and the GDS
 channel-gds: channel-route
 	$(CHANNEL_FLOW) finish
-	$(LOG_STAGE)
 
 # Closing ECO on the routed channel against its own extraction, scaled to the
 # sign-off corners, then metal fill, the final report and the GDS of the result
@@ -124,15 +119,12 @@ $(VIEWS)/corr_channel.lef: $(CHANNEL_FINAL)/6_final.gds
 .PHONY: top-synth top-floorplan top-place top-checks top-cts top-route top-gds
 top-synth: | $(VIEWS)/corr_channel.lef
 	$(TOP_FLOW) synth
-	$(LOG_STAGE)
 
 top-floorplan: top-synth
 	$(TOP_FLOW) floorplan
-	$(LOG_STAGE)
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
-	$(LOG_STAGE)
 	$(MAKE) --no-print-directory $(TOP_REPORTS)/place_timing.json
 
 $(TOP_REPORTS)/place_timing.json: $(TOP_RESULTS)/3_place.odb
@@ -144,17 +136,14 @@ top-checks:
 
 top-cts: top-place
 	$(TOP_FLOW) cts
-	$(LOG_STAGE)
 
 # Antenna diodes at the partitions, global and detailed routing, fill cells
 top-route: top-cts
 	$(TOP_FLOW) route
-	$(LOG_STAGE)
 
 # Metal fill, extraction, the final report and the GDS
 top-gds: top-route
 	$(TOP_FLOW) finish
-	$(LOG_STAGE)
 
 # Closing ECO on the routed top, as on the channel, in the flow variant eco:
 # repair rounds with the functional constraints, then hold repair with the
