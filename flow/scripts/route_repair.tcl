@@ -347,6 +347,29 @@ proc place_antenna_diodes { violators } {
   return $count
 }
 
+# Run the detailed router. With ROUTE_DRT_ITERATIONS, each call stops after
+# that many iterations and the call is repeated until no violation is left:
+# on the top, the guide-tile iterations that follow the third stopped for
+# good twice in one worker's rule-check set-up (runs/top_route_07.rst),
+# while the first three, which cover the whole die, converge.
+proc route_detailed { } {
+  if { ![info exists ::env(ROUTE_DRT_ITERATIONS)] } {
+    detailed_route {*}$::all_args
+    return
+  }
+  set arguments [lreplace $::all_args [lsearch -exact $::all_args -droute_end_iter] \
+    [expr {[lsearch -exact $::all_args -droute_end_iter] + 1}] -droute_end_iter $::env(ROUTE_DRT_ITERATIONS)]
+  for {set call 1} {$call <= 8} {incr call} {
+    detailed_route {*}$arguments
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 987 "Router call $call left $violations violations"
+    if { $violations == 0 } {
+      return
+    }
+  }
+  utl::error FLW 988 "The router left $violations violations after $call calls"
+}
+
 # Route again every net whose pins changed since the signatures were taken,
 # and with trunks set, the nets with a non-default rule
 proc route_changes { before trunks } {
@@ -393,7 +416,7 @@ proc route_changes { before trunks } {
     }
   }
   utl::info FLW 960 "Routing $moved more nets whose guides the global router moved"
-  detailed_route {*}$::all_args
+  route_detailed
 }
 
 # Each antenna round legalizes its own diodes and routes every net that they
@@ -440,7 +463,7 @@ proc reroute_changed { before } {
     foreach net $kept {
       $net setDoNotTouch 1
     }
-    detailed_route {*}$::all_args
+    route_detailed
     incr round
   }
 
@@ -459,6 +482,6 @@ proc reroute_changed { before } {
       $iterm connect $net
     }
     global_route -end_incremental
-    detailed_route {*}$::all_args
+    route_detailed
   }
 }
