@@ -1,0 +1,105 @@
+Clean 01: both levels from a clean checkout
+===========================================
+
+Both levels were built by ``make`` in a fresh clone whose ``build/`` linked to
+an empty folder under ``/var/cache``, at 10 threads (``NUM_CORES`` in the
+Makefile), stage by stage, and the stages that the flow does not time itself
+logged their end in ``build/flow/stages.log``. Fixes found on the way were
+committed and pulled into the clone before the stage that reads them, so each
+stage ran at the commit named below. Only files that no earlier stage had
+read changed in between, except where this record says otherwise.
+
+Channel
+-------
+
+=================== ================= ========================================
+Stage               Wall time         Commit and notes
+=================== ================= ========================================
+synthesis           11 s              f480d90
+floorplan           7 s               f480d90
+placement           70 s              f480d90
+clock tree          33 s              f480d90
+global route        2 min 34 s        f480d90
+detailed route      26 min 53 s       f480d90; repair on the extracted wires,
+                                      two antenna rounds (20, 2, 0 nets)
+fill, report, GDS   1 min 40 s        154df2c
+ECO, first          6 min             154df2c; one round, 16 slew and
+                                      capacitance misses mended
+views               48 s              154df2c; one corner a session, 209 pins
+                                      with antenna values
+ECO, second         20 min            0ccd356; the same ECO with 3% more
+                                      capacitance at slow, three rounds
+views, again        1 min             0ccd356
+sign-off            13 min            0ccd356, ``make signoff-channel``
+=================== ================= ========================================
+
+The first ECO ended its stage checks clean (0 slew, capacitance, fanout and
+antenna misses) with the flow's worst setup at +0.007 ns. Sign-off then
+failed one item::
+
+    FAIL  electrical   17 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout8000/X 300.8 fF (at most 300)
+
+Sign-off's extraction reads that load 0.3% above the ECO's own, scaled the
+same way (1.12 at slow). The ECO now reads the slow corner with 3% more
+capacitance (``ECO_CAP_MARGIN`` in the Makefile), and the channel's ECO ran
+again from the routed database::
+
+    round 0: Worst setup -0.167 ns, worst hold 0.032 ns, 21 slew and capacitance violations
+    round 1: Worst setup 0.037 ns, worst hold 0.032 ns, 3 slew and capacitance violations
+    round 2: Worst setup 0.059 ns, worst hold 0.031 ns, 1 slew and capacitance violations
+    round 3: Worst setup 0.059 ns, worst hold 0.031 ns, 0 slew and capacitance violations
+    Stage checks: 0 slew and capacitance misses, 0 fanout misses, 0 antenna nets
+
+``signoff run signoff/corr_channel.toml -j 10 --record``::
+
+    SIGNOFF PASS corr_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    setup_slack_ns=0.17672 hold_slack_ns=0.030739 power_mw=63.286 die_area_um2=1.6572e+06
+
+Against the hand-built layout (run channel_route_02, commit 965b841), setup
+went from +0.062 to +0.177 ns and hold from +0.031 to +0.031 ns.
+
+The top's stages through routing ran on the views of the first ECO, and its
+ECO and sign-off read those of the second. The second ECO started again from
+the routed database, so it replaced the first's changes; the two sets of
+views were not compared, since the second overwrote the first. A clean
+``make`` at the final commit builds the top on the second's views from the
+start.
+
+Top
+---
+
+=================== ================= ========================================
+Stage               Wall time         Commit and notes
+=================== ================= ========================================
+synthesis           22 s              08e9fb8
+floorplan           8 s               08e9fb8
+placement           3 min 27 s        08e9fb8
+clock tree          2 min 22 s        08e9fb8
+global route        2 min 16 s        08e9fb8; no overflow
+detailed route      41 min            ba512d9; 0 violations
+fill, report        2 min 25 s        ba512d9
+=================== ================= ========================================
+
+The first detailed route (commit 08e9fb8) ended clean in 31 minutes, and the
+flow's antenna round after it found 212 nets, most of them into the
+partitions, whose pins now carry their gate area. ``repair_antennas`` put in
+509 diodes and moved 42 cells, and the router's rerun went from 19,887
+violations to 63 in five iterations, then sat at 70% of its fifth, a
+guide-tile iteration, with 45 violations and one worker in maze search, and
+was stopped 20 minutes later. The route stage now leaves antennas to the ECO
+(``SKIP_ANTENNA_REPAIR_POST_DRT``), and ran again from its global route.
+
+The ECO's functional pass (commit 0ccd356) started at::
+
+    round 0: Worst setup -3.367 ns, worst hold -0.702 ns, 506 slew and capacitance violations
+
+Its first round changed 419, 175, 23 and 23 cells, rerouted 3,599 nets and
+the 40 trunk nets (router clean), then placed 595 diodes on the 212 antenna
+nets. The router's rerun went 19,614, 3,156, 2,555 and 98 violations and then
+stopped at 80% of its fourth iteration, a guide-tile iteration, with one
+worker in the rule checker's set-up as in ``runs/top_route_07.rst``, and was
+stopped after 17 minutes of that worker's time. Each router call of the top's
+ECO now stops after its first three iterations, which cover the whole die,
+and is repeated until no violation is left (``ROUTE_DRT_ITERATIONS``), and
+the pass ran again from the routed database at commit 4f37281.
