@@ -64,6 +64,12 @@ The same layout with the new repair::
     antenna round 3: 1 net, 3 diodes; 0 nets left
     stage checks:    0 slew and capacitance misses, 0 fanout misses, 0 antenna nets
 
+With a single antenna round, the first test ended with two nets over the
+ratio, and the new stage check failed it as it must::
+
+    [INFO FLW-0976] Stage checks: 0 slew and capacitance misses, 0 fanout misses, 2 antenna nets
+    [ERROR FLW-0977] The shift pass ends with electrical or antenna misses
+
 The reroutes took the flow's shift hold from +0.010 to -0.034 ns (fast). Each
 pass of the ECO now takes up to two rounds past its last for slew,
 capacitance, antennas and, in the shift pass, hold, and then ends with a
@@ -84,6 +90,11 @@ kit's LEFs by ``flow/scripts/antenna_views.tcl``: 124 gate and 85 diffusion
 values over 209 pins (``smp_valid``: 0.1807 um2 on Metal2). The SRAMs' LEFs
 in the kit already carry them (``A_ADDR[0]``: ``ANTENNAGATEAREA 0.20085
 LAYER Metal2``), and OpenROAD reads them, so no run-time copy was needed.
+
+The abstract's writer stops on a pin that reaches a library pin without
+antenna values (FLW-0981). It stopped so on the top's own abstract, at the
+partitions' ``test_mode`` pins, which reach no gate inside the partition and
+so carry no value; a partition pin without values now counts as none.
 
 Not run
 -------
