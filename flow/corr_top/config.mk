@@ -165,7 +165,3 @@ export ROUTE_REROUTE_NDR = 1
 # touch, since the router's rerun after repair_antennas stopped for good in
 # the shift pass (runs/top_route_07.rst)
 export ROUTE_ANTENNA_DIODES = 1
-# Each router call of the ECO stops after its first three iterations, which
-# cover the whole die, and is repeated until no violation is left, since a
-# guide-tile iteration after them stopped for good twice
-export ROUTE_DRT_ITERATIONS = 3

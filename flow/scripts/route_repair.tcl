@@ -307,13 +307,17 @@ proc place_antenna_diodes { violators } {
       }
     }
 
-    # Skip a pin that has a diode of the net within 3 um
+    # Skip a pin that has a diode of the net within 3 um. With
+    # ROUTE_ANTENNA_ALL_PINS every gate pin of the net gets one, else only
+    # the pins over the ratio.
     set diodes {}
     set sinks {}
+    set failing [lmap pin $pins {string map {"\\" ""} $pin}]
     foreach iterm [$net getITerms] {
+      set name [string map {"\\" ""} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if { [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL" } {
         lappend diodes [lrange [$iterm getAvgXY] 1 2]
-      } elseif { [$iterm isInputSignal] } {
+      } elseif { [$iterm isInputSignal] && ([env_var_equals ROUTE_ANTENNA_ALL_PINS 1] || $name in $failing) } {
         lappend sinks $iterm
       }
     }
@@ -417,6 +421,9 @@ proc route_changes { before trunks } {
   }
   utl::info FLW 960 "Routing $moved more nets whose guides the global router moved"
   route_detailed
+
+  # Keep each routed state, so that a stopped pass can be studied or resumed
+  write_db $::env(ECO_WORK_DIR)/routed_[incr ::routed_index].odb
 }
 
 # Each antenna round legalizes its own diodes and routes every net that they
