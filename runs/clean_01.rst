@@ -82,8 +82,11 @@ fill, report        2 min 25 s        ba512d9
 =================== ================= ========================================
 
 The first detailed route (commit 08e9fb8) ended clean in 31 minutes, and the
-flow's antenna round after it found 212 nets, most of them into the
-partitions, whose pins now carry their gate area. ``repair_antennas`` put in
+flow's antenna round after it found 212 nets. Their 248 failing pins are
+inputs of the top's own cells (51 ``sg13g2_buf_1``, 47 ``sg13g2_buf_2``, then
+gates and scan flops, and 8 SRAM inputs), on Metal3 (235 pin-layer pairs) and
+Metal4 (106), as ``check_antennas`` read them on the routed database of the
+second attempt; no partition pin is among them. ``repair_antennas`` put in
 509 diodes and moved 42 cells, and the router's rerun went from 19,887
 violations to 63 in five iterations, then sat at 70% of its fifth, a
 guide-tile iteration, with 45 violations and one worker in maze search, and
