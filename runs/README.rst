@@ -58,6 +58,9 @@ top_signoff_03   corr_top     whole sign-off run   0.180             -0.159    0
 top_route_06     corr_top     ECO shift round, GDS               0.025     0        0
 top_signoff_04   corr_top     stopped in sign-off
 top_signoff_05   corr_top     whole sign-off run   0.181             0.025     0        0   772,508 cells
+top_route_07     corr_top     ECO antenna test                       0.036              0
+clean_01         corr_channel ECO, sign-off PASS   0.177             0.031     0        0   737,643
+clean_01         corr_top     routed, ECO stopped                              0        0
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -110,6 +113,11 @@ Records
 * ``channel_route_02.rst``: the channel on the 480 um hub outline, its
   sign-off run and the closing ECO (channel_place_05, channel_route_04 and
   channel_eco_01).
+* ``top_route_07.rst``: the router's stop after antenna repair in the shift
+  pass, the ECO's own diodes and stage checks, and the partitions' antenna
+  values, tested on the layout of top_route_06.
+* ``clean_01.rst``: both levels from a clean checkout with ``make`` at 10
+  threads; the channel signs off, and the top's ECO is not finished.
 
 The clock tree rows give the flow's own figures after the repair that
 follows the tree, at both corners with placement parasitics, and their area
@@ -128,6 +136,11 @@ flow now runs. Runs 04 and eco_01 are on the 480 um hub outline. That
 extraction is nominal, and sign-off, which scales it by 1.12 at the slow
 corner, read -0.074 ns on run 04 (``channel_route_02.rst``). The ECO row is
 the one that sign-off judges.
+
+The clean_01 rows give sign-off's figures for the channel (setup at slow,
+hold at any corner, standard-cell area) and the route stage's for the top.
+The top_route_07 row gives the flow's shift hold at fast after the test's
+last round.
 
 The top's route rows from top_route_04 give the figures that the ECO stage
 prints on its last extraction, scaled as sign-off scales it: setup in the
