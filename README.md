@@ -10,53 +10,58 @@ packets with the processor. The block holds 14 SRAMs: a code memory and two
 coherent accumulators in each partition, and two incoherent accumulators in
 the hub.
 
-![corr_top routed](doc/images/corr_top_route.png)
+<img src="doc/images/corr_top_route.png" alt="corr_top routed" width="600">
 
-**The channel partition is signed off (SIGNOFF PASS). The top is routed to GDS and its whole sign-off run is SIGNOFF OPEN: 27 checks pass, every setup and hold item among them, and antenna (15 nets), electrical (one load 2% over) and mutants stay open.** The
-status of every target is in the table below and every open item in
-`signoff/pending`. The RTL is frozen at commit 4946733 (see the
-specification's section "RTL freeze").
+The routed top of run top_route_06, built by hand with the committed
+configuration. The routed channel at the end of this page is that of run
+clean_01.
+
+**The block is not signed off.** From a clean `make` at 10 threads (run
+clean_01, `runs/clean_01.rst`), the channel partition says SIGNOFF PASS at
+commit 0ccd356. The top of the same build is routed (no overflow, no
+violation) but its closing ECO has not finished, so it has no sign-off from
+the clean build. Its last whole sign-off run, on a layout built by hand in
+a work folder of its own (top_signoff_05), was SIGNOFF OPEN on antenna,
+electrical and mutants. The status of every target is in the table below
+and every open item in `signoff/pending`. The RTL is frozen at commit
+4946733 (see the specification's section "RTL freeze").
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Throughput | 4.0 `clk_core` cycles per sample | 4.000 | testbench `test=workload`, `signoff run signoff/corr_channel.toml --record`, 965b841 | met |
+| Throughput | 4.0 `clk_core` cycles per sample | 4.000 | testbench `test=workload`, sign-off of run clean_01, 0ccd356 | met |
 | Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | same run | met |
-| Testbench runs | all pass | 10 of 10, and the partition bench from two seeds | same run | met |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches (channel), 98.8% and 98.2% (top) | same run; `signoff run signoff/corr_top.toml --only coverage`, 5155b5a | met |
-| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20; top 25 of 30 (bar 26) and 16 of 20 | same runs | channel met, top open in `signoff/pending` |
+| Testbench runs | all pass | top 11 of 11, channel 10 of 10, and the partition bench from two seeds | same run; `signoff run signoff/corr_top.toml --only lock,design,bench,mutants -j 2`, 01fb80d | met |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches (channel), 98.8% and 98.2% (top) | same runs; `signoff run signoff/corr_top.toml --only coverage`, 5155b5a | met |
+| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20; top 25 of 30 (bar 26) and 16 of 20, each survivor argued unreachable from the block ports | same runs | channel met, top open in `signoff/pending` |
 | Lags per channel | 64 to 128, nearest 16,000 cells | 96 (11,747 cells at 64, 15,892 at 96, 20,342 at 128) | first Yosys count of `corr_channel`, 168e8f7 | met |
-| Partition utilization at the floorplan | 53% | 53.0% (1,026.72 x 1,614.06 um) | `make channel-floorplan`, c1740a6 | met |
-| Top outline | 2:1 rectangle | 4,267.20 x 2,135.70 um, hub 476.3 um | `make top-floorplan`, c1740a6 | met |
-| Channels between partitions | 40 um at most | 39.84 um | same run | met |
-| Placed setup, channel, slow corner | about -0.36 ns at worst | +0.011 ns | `make channel-place`, run channel_place_05, c1740a6 | met |
-| Placed setup, top, slow corner | about -0.36 ns at worst | +0.477 ns | `make top-place`, run top_place_16, `runs/top_place_06.rst`, 6105c8c | met |
-| Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.062 ns, hold +0.031 ns, DRC, LVS, antenna, IR drop, gatesim | `signoff run signoff/corr_channel.toml -j 5 --record` on the ECO variant, `runs/channel_route_02.rst`, 965b841 | met |
-| Insertion delay, block port to any sink | 5.1 ns | 3.713 ns (`clk_core`), 3.835 ns (`clk_half`), 3.460 ns (`clk_smp`), 1.886 ns (`clk_fab`) at slow on the routed top | `scripts/timing_checks.py` on run top_route_06, da2f93c | met |
-| Skew within a domain | 0.7 ns | at most 0.674 ns (`clk_half`, slow) | same | met |
-| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.310 / +0.111 ns, `clk_smp` -0.482 / -0.445 ns (slow / fast) | same | met |
-| Top global route | no overflow | 0 gcells (Metal3 and Metal5 given whole) | `make top-gds`, `runs/top_route_03.rst`, 6105c8c | met |
-| Top detailed route and GDS | no violations | 0 after each ECO round; DRC and LVS pass at sign-off | `make top-eco` as runs top_route_05 and 06, `runs/top_route_05.rst`, da2f93c | met |
-| Top routed timing, scaled extraction | no negative slack, no slew or capacitance miss | before repair: setup -1.047 ns, hold -0.723 ns, 422 slew and capacitance misses; after the ECO, at sign-off: setup +0.181 ns, hold +0.025 ns (both modes, every corner), one load of 611.9 fF against 600 | runs top_route_06 and top_signoff_05, da2f93c | timing met, one load open |
-| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (slack, DRC, LVS, gatesim, equivalence, crossings, clocks, IR drop 1.65 mV, power 285.8 mW); open: antenna (15 nets), electrical (1 load), mutants | `signoff run signoff/corr_top.toml -j 14 --record`, `runs/top_signoff_05.rst`, `signoff/pending`, da2f93c | open |
+| Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | sign-off of run clean_01, 0ccd356 | met |
+| Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | `make top-floorplan`, c1740a6; top_signoff_05 | met |
+| Channels between partitions | 40 um at most | 39.84 um | same | met |
+| Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), run clean_01, 0ccd356 | met |
+| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations after 41 min of detailed routing | `make top-gds`, run clean_01, ba512d9 | met |
+| Top closing ECO | stage checks clean | not finished in run clean_01 (`runs/clean_01.rst`) | run clean_01 | open |
+| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | not run on the clean build. Hand-built layout: SIGNOFF OPEN, 27 checks pass, setup +0.181 ns, hold +0.025 ns, power 285.8 mW, IR drop 1.65 mV; open: antenna (15 nets), electrical (1 load, 611.9 fF against 600), mutants | `signoff run signoff/corr_top.toml -j 14 --record`, run top_signoff_05, da2f93c | open |
+| Insertion delay, block port to any sink | 5.1 ns | 3.824 ns (`clk_core`), 3.956 ns (`clk_half`), 3.644 ns (`clk_smp`), 1.971 ns (`clk_fab`) at slow | `scripts/timing_checks.py` on the hand-built top of top_route_06 with sign-off's extraction, 08e9fb8 | met |
+| Skew within a domain | 0.7 ns | 0.699 ns (`clk_half`, slow), 1 ps of margin | same | met |
+| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.327 / +0.111 ns, `clk_smp` -0.430 / -0.451 ns (slow / fast), 22 items pass | `scripts/alignment_report.py` on top_route_06, ea3b2aa | met |
+| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | 43 items pass, worst setup +0.238 ns, worst hold +0.363 ns, no multicycle, nothing untimed | `scripts/crossing_report.py` on top_route_06, ea3b2aa | met |
+| Flat timing across the levels | no negative slack | 32 passed: setup and hold in both modes at slow and fast, port budgets from sign-off's reference register (shift output hold +0.192 ns slow, +0.089 ns fast) | `scripts/timing_checks.py` on top_route_06, 08e9fb8 | met on the hand-built top |
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `python3 scripts/reset_check.py`, bbf33ad | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `python3 scripts/scan_shift.py --level corr_channel`, 965b841 | met |
-| Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 of 2,831 and 2,832 through the lockup latches), 13 passed | `python3 scripts/scan_shift.py --level corr_top` on run top_route_06, da2f93c | met |
-| Flat timing across the levels | no negative slack | setup met in both modes and func hold met; shift hold -0.438 ns at slow and -0.154 ns at fast at the outputs (`wav_data[18]`, `scan_out[9]`), whose flat budgets count from a mean that includes the partitions' registers | `scripts/timing_checks.py` on run top_route_06, da2f93c | open |
+| Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 through the lockup latches), 13 passed | `python3 scripts/scan_shift.py --level corr_top` on top_route_06, da2f93c | met on the hand-built top |
+| Hand-off views | load as integration reads them | top 43 of 43 checks, channel 35 of 35 | `scripts/handoff_views.py` on top_route_06 and channel_eco_01, 052d564 | met on the hand-built layouts |
 
-What was not run: `make signoff` and `make handoff` have not been run end to
-end from a clean checkout. The routed top of runs top_route_05 and 06 was
-built in a work folder of its own with the committed configuration and 8
-threads and copied into `build/flow/corr_top`; its functional ECO pass ran
-before each round routed the clock trunks anew (`ROUTE_REROUTE_NDR`), and its
-shift pass ran as two sessions of one round each, so a rebuild differs from
-it in detail. The channel's ECO was rerun from its routed
-database at 4 threads with the ECO scripts as they stood before the antenna,
-guide and trunk steps of commit 6a1f0c8 were added, and printed the same worst
-slacks as the signed-off layout (+0.062 ns setup, +0.031 ns hold); that
-result was not carried to GDS or signed off, and the final scripts were not
-rerun on the channel.
+What was not run: `make signoff` has not reached the top's sign-off from a
+clean checkout. In run clean_01 the top's closing ECO stopped twice in the
+detailed router (a guide-tile iteration that never ended, then repeated
+short router calls that did not converge), and it was running again when
+this was written (`runs/clean_01.rst`, `runs/top_route_07.rst`). The own
+checks (flat timing, crossings, alignment, scan shift, hand-off views) ran
+on the hand-built layouts of top_route_06 and channel_eco_01, not on the
+clean build. `make handoff` has not been run end to end, and no release was
+made.
 
 ## Using the repository
 
@@ -65,9 +70,17 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's self-tests, the four-state reset check, the
-testbench with coverage and mutants through `signoff`, the channel's flow
-through placement with its floorplan and scan checks, and the early sign-off
-of both levels.
+testbench with coverage and mutants of both levels through `signoff`, the
+channel's flow through placement with its floorplan and scan checks, and the
+early sign-off of both levels. It takes about 25 minutes at 4 jobs.
+
+Every stage of the flow and of sign-off runs at 10 threads (`NUM_CORES` in
+the Makefile), since placement and routing results depend on the count, and
+the figures above come from that count unless their run says otherwise. The
+stages resume from each stage's saved database, so a build longer than one
+session can go on with `make signoff` in the same folder. Stages outside the
+flow's own log their end, thread count and commit in
+`build/flow/stages.log`.
 
 | Command | What it does |
 |---|---|
@@ -76,17 +89,39 @@ of both levels.
 | `make channel-eco` | the closing ECO on the routed channel, then its GDS (flow variant `eco`) |
 | `make channel-views` | the channel's LEF and Liberty views, one corner a session |
 | `make top-gds` | the top to GDS on the channel's views |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make top-eco` | the top's closing ECO (functional pass, kept as `5_route_func.odb`, then shift pass), then its GDS |
+| `make signoff-channel`, `make signoff-top` | `signoff run` of one level on its final layout, with `--record`; the verdict and log stay in `build/signoff/` |
+| `make signoff` | every level from a clean checkout to GDS, both levels' sign-off, then the own checks and both reports |
+| `make reports` | the crossing and divider-alignment reports of both final layouts |
+| `make test-reports` | both reports and the hand-off check on their failing cases |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, standalone SDC and pin order of both levels in `build/handoff/`, checked as integration reads them |
 | `make images` | the layout pictures in `doc/images/` |
 | `python3 tests/test_model.py` | the reference model's self-tests |
 | `python3 -m model` | the reference model on a test case |
 
 The tools are those installed on the build machine: the `signoff` command
-(the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys
+(the project's sign-off, and the only judge of "signed off"), OpenROAD-flow-scripts with OpenROAD and Yosys
 (`read_slang`), Verilator, Icarus Verilog, KLayout, ImageMagick (for
 `make images` only) and Python 3 with NumPy. The IHP SG13G2 PDK is read from
 `$PDK_ROOT`. `build/` holds every generated file and starts empty.
+
+## Hand-off views
+
+`make handoff` writes these for L = `corr_channel` and `corr_top` under
+`build/handoff/L/`. They are not committed. The views listed were built
+and checked on the hand-built layouts (channel_eco_01 and top_route_06);
+the clean build has not reached them.
+
+| File | Contents | Written by |
+|---|---|---|
+| `L.gds` | layout | `make channel-eco`, `make top-eco` |
+| `L.lef` | abstract, with each pin's antenna gate and diffusion area | `flow/scripts/write_views.tcl`, slow session |
+| `L_slow.lib`, `L_typ.lib`, `L_fast.lib` | timing views with supply pins | `write_views.tcl`, one corner a session, then `scripts/handoff_views.py` |
+| `L.v`, `L_pg.v` | final netlist without and with `VDD` and `VSS` | `scripts/handoff_views.py` |
+| `L_slow.spef`, `L_typ.spef`, `L_fast.spef` | parasitics at each sign-off corner | `scripts/handoff_views.py` |
+| `L.func.sdc`, `L.shift.sdc` | standalone constraints, the reference arrivals written as numbers | `scripts/handoff_views.py` |
+| `L_pins.csv` | pin order and positions | `scripts/handoff_views.py` |
+| `build/reports/crossing_report.txt`, `alignment_report.txt` | the two reports | `make reports` |
 
 ## Documents
 
