@@ -13,6 +13,9 @@ VIEWS := $(BUILD)/views
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
+# The flow's vars target appends to an existing file, so a setting taken out
+# of a configuration would stay; each recipe removes the files first.
+
 # Each stage outside the flow's own adds a line with its time, thread count
 # and commit when it finishes; the flow's stages log their times in logs/
 STAGE_LOG = $(BUILD)/stages.log
@@ -63,6 +66,7 @@ channel-place: channel-floorplan
 	$(MAKE) --no-print-directory $(CHANNEL_REPORTS)/place_timing.json
 
 $(CHANNEL_REPORTS)/place_timing.json: $(CHANNEL_RESULTS)/3_place.odb
+	rm -f $(basename $(CHANNEL_VARS)).*
 	$(CHANNEL_FLOW) vars
 	FLOW_VARS=$(CHANNEL_VARS) $(OPENROAD) -log $(CHANNEL_REPORTS)/place_timing.log -exit flow/scripts/report_place.tcl
 
@@ -92,6 +96,7 @@ channel-eco: channel-gds
 	$(MAKE) --no-print-directory $(CHANNEL_FINAL)/6_final.gds
 
 $(CHANNEL_FINAL)/6_final.gds: $(CHANNEL_RESULTS)/6_final.odb
+	rm -f $(basename $(CHANNEL_VARS)).*
 	$(CHANNEL_FLOW) vars
 	FLOW_VARS=$(CHANNEL_VARS) ECO_RESULTS_DIR=$(CHANNEL_FINAL) ECO_ROUNDS=3 ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_WORK_DIR=$(BUILD)/corr_channel/objects/ihp-sg13g2/corr_channel/eco \
@@ -105,6 +110,7 @@ channel-views: channel-eco
 	$(MAKE) --no-print-directory $(VIEWS)/corr_channel.lef
 
 $(VIEWS)/corr_channel.lef: $(CHANNEL_FINAL)/6_final.gds
+	rm -f $(basename $(CHANNEL_FINAL_VARS)).*
 	$(CHANNEL_FLOW) FLOW_VARIANT=eco vars
 	for corner in slow typ fast; do \
 	  FLOW_VARS=$(CHANNEL_FINAL_VARS) VIEW_SOURCE=6_final VIEW_CORNER=$$corner VIEWS=$(VIEWS) \
@@ -128,6 +134,7 @@ top-place: top-floorplan
 	$(MAKE) --no-print-directory $(TOP_REPORTS)/place_timing.json
 
 $(TOP_REPORTS)/place_timing.json: $(TOP_RESULTS)/3_place.odb
+	rm -f $(basename $(TOP_VARS)).*
 	$(TOP_FLOW) vars
 	FLOW_VARS=$(TOP_VARS) $(OPENROAD) -log $(TOP_REPORTS)/place_timing.log -exit flow/scripts/report_place.tcl
 
@@ -164,6 +171,7 @@ top-eco: top-gds
 # The functional pass keeps its result, so that the shift pass can be run
 # again on its own
 $(TOP_FINAL)/5_route_func.odb: $(TOP_RESULTS)/6_final.odb
+	rm -f $(basename $(TOP_VARS)).*
 	$(TOP_FLOW) vars
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_PORT_BUFFERS='$(TOP_PORT_BUFFERS)' ECO_ANTENNA_CHECK=0 ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
@@ -297,6 +305,7 @@ handoff: channel-views top-eco
 	cp $(CHANNEL_FINAL)/6_final.gds $(HANDOFF)/corr_channel/corr_channel.gds
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/corr_top/corr_top.gds
 	cp $(VIEWS)/corr_channel.lef $(VIEWS)/corr_channel_*.lib $(HANDOFF)/corr_channel/
+	rm -f $(basename $(TOP_FINAL_VARS)).*
 	$(TOP_FLOW) FLOW_VARIANT=eco vars
 	for corner in slow typ fast; do \
 	  FLOW_VARS=$(TOP_FINAL_VARS) VIEW_SOURCE=6_final VIEW_CORNER=$$corner VIEWS=$(HANDOFF)/corr_top \
@@ -322,6 +331,7 @@ CI_VIEWS = $(BUILD)/views_placed
 
 .PHONY: ci-views ci-top-synth
 ci-views: channel-place
+	rm -f $(basename $(CHANNEL_VARS)).*
 	$(CHANNEL_FLOW) vars
 	for corner in slow typ fast; do \
 	  FLOW_VARS=$(CHANNEL_VARS) VIEW_SOURCE=3_place VIEW_CORNER=$$corner VIEWS=$(CI_VIEWS) \
