@@ -102,7 +102,24 @@ the 40 trunk nets (router clean), then placed 595 diodes on the 212 antenna
 nets. The router's rerun went 19,614, 3,156, 2,555 and 98 violations and then
 stopped at 80% of its fourth iteration, a guide-tile iteration, with one
 worker in the rule checker's set-up as in ``runs/top_route_07.rst``, and was
-stopped after 17 minutes of that worker's time. Each router call of the top's
-ECO now stops after its first three iterations, which cover the whole die,
-and is repeated until no violation is left (``ROUTE_DRT_ITERATIONS``), and
-the pass ran again from the routed database at commit 4f37281.
+stopped after 17 minutes of that worker's time.
+
+The pass then ran again (commit 4f37281) with each router call stopped after
+its first iterations and repeated until no violation was left
+(``ROUTE_DRT_ITERATIONS = 3``). The first call on the same reroute went
+19,006, 2,904, 2,466 and 126 violations (its last iteration ran as an
+ordinary one), but the calls after it did not converge::
+
+    [INFO FLW-0987] Router call 1 left 126 violations
+    [INFO FLW-0987] Router call 2 left 179 violations
+    [INFO FLW-0987] Router call 3 left 232 violations
+
+The 232 were Metal2 shorts (147) and spacing misses (85) in a cluster of the
+hub near (2,100, 375) um. The setting was taken out again (commit 7a15c92),
+and the antenna rounds now place diodes at the failing pins only, since
+both stops followed the largest diode rounds (21 and 595 diodes).
+
+A third start still ran with the repeated calls: the flow's ``vars`` target
+appends to an existing file, so the setting taken out of the configuration
+stayed in ``vars.tcl``. Each recipe now removes the files first (commit
+a156fc4), and the pass started again from the routed database at 03:53.
