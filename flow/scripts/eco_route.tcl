@@ -109,9 +109,9 @@ while { 1 } {
   }
 
   # Past the last round, up to two more rounds mend what sign-off would fail
-  # on and a reroute can leave: slew, capacitance, antennas and shift hold
+  # on and a reroute can leave: slew, capacitance, antennas and hold
   set extra [expr {$round >= $::env(ECO_ROUNDS)}]
-  set hold_miss [expr {$mode ne "func" && [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
+  set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
   if { $extra && ($::electrical_misses + $antenna_nets + $hold_miss == 0 || $extra_rounds == 2) } {
     break
   }
@@ -125,6 +125,10 @@ while { 1 } {
   global_route -start_incremental
   if { $extra && $mode eq "func" } {
     repair_electrical $::env(ROUTE_SETUP_MARGIN) 1
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
+    if { [env_var_equals ROUTE_HOLD_DELAY_CELLS 1] } {
+      delay_hold_endpoints
+    }
     detailed_placement
     check_placement -verbose
   } elseif { $mode eq "func" } {
