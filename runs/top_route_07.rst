@@ -72,7 +72,8 @@ ratio, and the new stage check failed it as it must::
 
 The reroutes took the flow's shift hold from +0.010 to -0.034 ns (fast). Each
 pass of the ECO now takes up to two rounds past its last for slew,
-capacitance, antennas and, in the shift pass, hold, and then ends with a
+capacitance, antennas and hold (at first in the shift pass only, see
+``runs/clean_01.rst``), and then ends with a
 check that fails the stage on any slew, capacitance, fanout or antenna miss
 (fanout counts no diode, as sign-off's does not). The functional pass, which
 the shift pass routes again, leaves antennas to it.
