@@ -165,3 +165,5 @@ export ROUTE_REROUTE_NDR = 1
 # touch, since the router's rerun after repair_antennas stopped for good in
 # the shift pass (runs/top_route_07.rst)
 export ROUTE_ANTENNA_DIODES = 1
+# A memory input whose slew misses gets a buffer beside it (runs/clean_01.rst)
+export ROUTE_MACRO_INPUT_BUFFER = 1

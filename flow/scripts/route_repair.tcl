@@ -115,6 +115,28 @@ proc move_load_beside { pin resized_name insert } {
   return 1
 }
 
+# Put a buffer beside a macro's input pin for that pin alone, just outside
+# the macro's edge
+proc buffer_at_load { pin } {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set step [expr {8 * [$block getDbUnitsPerMicron]}]
+  set x [expr {min(max($x, [$box xMin] - $step), [$box xMax] + $step)}]
+  if { $y - [$box yMin] < [$box yMax] - $y } {
+    set y [expr {[$box yMin] - $step}]
+  } else {
+    set y [expr {[$box yMax] + $step}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set index [incr ::eco_buffer_index]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_input_buffer_$index -net_name eco_input_net_$index
+  return 1
+}
+
 # Mend slew and capacitance violations and the slow stages of failing setup
 # paths, and return how many cells changed. With insert set, a driver that
 # has no larger size gets a buffer beside it.
@@ -128,6 +150,17 @@ proc repair_electrical { margin insert } {
     }
     set pin [get_pins -quiet $name]
     if { $pin eq "" } {
+      continue
+    }
+    # With ROUTE_MACRO_INPUT_BUFFER, a macro input at the far end of a long
+    # wire gets a buffer of its own beside it, since a stronger driver at the
+    # near end leaves the slew there (a 1.9 mm mask net of run clean_01 read
+    # 0.96 ns at a 0.60 ns pin)
+    if { [env_var_equals ROUTE_MACRO_INPUT_BUFFER 1] && [$pin is_load]
+         && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+         && ![dict exists $resized [get_full_name $pin]] } {
+      incr changed [buffer_at_load $pin]
+      dict set resized [get_full_name $pin] sg13g2_buf_4
       continue
     }
     set driver $pin
