@@ -60,7 +60,7 @@ top_signoff_04   corr_top     stopped in sign-off
 top_signoff_05   corr_top     whole sign-off run   0.181             0.025     0        0   772,508 cells
 top_route_07     corr_top     ECO antenna test                       0.036              0
 clean_01         corr_channel ECO, sign-off PASS   0.177             0.031     0        0   737,643
-clean_01         corr_top     routed, ECO stopped                              0        0
+clean_01         corr_top     routed, ECO failed   -0.343            -0.094    0        0
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -138,7 +138,9 @@ corner, read -0.074 ns on run 04 (``channel_route_02.rst``). The ECO row is
 the one that sign-off judges.
 
 The clean_01 rows give sign-off's figures for the channel (setup at slow,
-hold at any corner, standard-cell area) and the route stage's for the top.
+hold at any corner, standard-cell area), and for the top the figures that
+its functional ECO pass printed when its stage check failed it, with the
+route stage's overflow and violations.
 The top_route_07 row gives the flow's shift hold at fast after the test's
 last round.
 

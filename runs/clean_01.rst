@@ -123,3 +123,48 @@ A third start still ran with the repeated calls: the flow's ``vars`` target
 appends to an existing file, so the setting taken out of the configuration
 stayed in ``vars.tcl``. Each recipe now removes the files first (commit
 a156fc4), and the pass started again from the routed database at 03:53.
+
+The fourth start (commit a156fc4, at 03:53) ran the full pass in 65 minutes
+without a stop::
+
+    round 0: Worst setup -3.367 ns, worst hold -0.702 ns, 506 slew and capacitance violations
+             passes changed 419, 175, 23 and 23 cells; rerouted 3,603 nets and the 40 trunks
+             antenna rounds: 215 nets (251 diodes), 27 nets (28), 3 nets (3); router clean each time
+    round 1: Worst setup -0.477 ns, worst hold -0.282 ns, 31 slew and capacitance violations
+             72 hold buffers; rerouted 785 nets and the trunks; antenna rounds: 15 nets, 1 net
+    round 2: Worst setup -0.326 ns, worst hold -0.096 ns, 6 slew and capacitance violations
+             (extra round: slew and capacitance only)
+    round 3: Worst setup -0.343 ns, worst hold -0.090 ns, 3 slew and capacitance violations
+             (extra round)
+    round 4: Worst setup -0.343 ns, worst hold -0.094 ns, 3 slew and capacitance violations
+    [INFO FLW-0976] Stage checks: 3 slew and capacitance misses, 0 fanout misses, 0 antenna nets
+    [ERROR FLW-0977] The func pass ends with electrical or antenna misses
+
+The stage check failed the pass, so ``5_route_func.odb`` was not written and
+the shift pass did not start. The three misses are inputs of the hub's
+accumulator memories (``A_BM[24]`` of ``g_macro[1]`` at 0.96 ns against its
+0.60 ns limit, ``A_BM[31]`` at 0.74, ``A_DIN[13]`` of ``g_macro[0]`` at
+0.61). ``A_BM[24]`` hangs at the end of a 1.9 mm net that an
+``sg13g2_buf_16`` drives from x = 688 um to the memory at x = 2,609 um. The
+repair put a buffer beside the driver each round, which leaves the long wire
+in front of the pin. A memory input that misses its slew now gets a buffer
+of its own beside the pin (``ROUTE_MACRO_INPUT_BUFFER``, commit b510e67), and
+the extra rounds repair hold in the functional pass too (commit 75a330c), since
+its -0.096 ns stayed. Neither change has run yet.
+
+The worst setup that the flow's two-corner session prints (-0.343 ns) is of
+the kind described in ``runs/top_route_05.rst``, a recovery path into the
+``clk_smp`` reset synchronizer that sign-off read at +0.8 ns on the
+hand-built top. It was not judged by sign-off here.
+
+Left for the next run
+---------------------
+
+* The functional pass again, then the shift pass, the GDS, ``make
+  signoff-top`` and the own checks, in the same folder: ``make signoff``
+  resumes from the routed top of this run (the route stage's
+  ``6_final.odb``).
+* The channel needs nothing more unless its inputs change.
+* Each stop in this run left the routed states of the ECO in
+  ``objects/.../eco/routed_N.odb``.
+
