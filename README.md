@@ -19,8 +19,8 @@ clean_01.
 **The block is not signed off.** From a clean `make` at 10 threads (run
 clean_01, `runs/clean_01.rst`), the channel partition says SIGNOFF PASS at
 commit 0ccd356. The top of the same build is routed (no overflow, no
-violation) but its closing ECO has not finished, so it has no sign-off from
-the clean build. Its last whole sign-off run, on a layout built by hand in
+violation), but its closing ECO failed its own stage check, so it has no
+sign-off from the clean build. Its last whole sign-off run, on a layout built by hand in
 a work folder of its own (top_signoff_05), was SIGNOFF OPEN on antenna,
 electrical and mutants. The status of every target is in the table below
 and every open item in `signoff/pending`. The RTL is frozen at commit
@@ -41,7 +41,7 @@ and every open item in `signoff/pending`. The RTL is frozen at commit
 | Channels between partitions | 40 um at most | 39.84 um | same | met |
 | Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), run clean_01, 0ccd356 | met |
 | Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations after 41 min of detailed routing | `make top-gds`, run clean_01, ba512d9 | met |
-| Top closing ECO | stage checks clean | not finished in run clean_01 (`runs/clean_01.rst`) | run clean_01 | open |
+| Top closing ECO | stage checks clean | functional pass failed its stage check on 3 slew misses at memory inputs (worst 0.96 ns against 0.60); 0 antenna nets after its own diodes; the shift pass did not run | run clean_01, a156fc4 (`runs/clean_01.rst`) | open |
 | Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | not run on the clean build. Hand-built layout: SIGNOFF OPEN, 27 checks pass, setup +0.181 ns, hold +0.025 ns, power 285.8 mW, IR drop 1.65 mV; open: antenna (15 nets), electrical (1 load, 611.9 fF against 600), mutants | `signoff run signoff/corr_top.toml -j 14 --record`, run top_signoff_05, da2f93c | open |
 | Insertion delay, block port to any sink | 5.1 ns | 3.824 ns (`clk_core`), 3.956 ns (`clk_half`), 3.644 ns (`clk_smp`), 1.971 ns (`clk_fab`) at slow | `scripts/timing_checks.py` on the hand-built top of top_route_06 with sign-off's extraction, 08e9fb8 | met |
 | Skew within a domain | 0.7 ns | 0.699 ns (`clk_half`, slow), 1 ps of margin | same | met |
@@ -54,10 +54,13 @@ and every open item in `signoff/pending`. The RTL is frozen at commit
 | Hand-off views | load as integration reads them | top 43 of 43 checks, channel 35 of 35 | `scripts/handoff_views.py` on top_route_06 and channel_eco_01, 052d564 | met on the hand-built layouts |
 
 What was not run: `make signoff` has not reached the top's sign-off from a
-clean checkout. In run clean_01 the top's closing ECO stopped twice in the
-detailed router (a guide-tile iteration that never ended, then repeated
-short router calls that did not converge), and it was running again when
-this was written (`runs/clean_01.rst`, `runs/top_route_07.rst`). The own
+clean checkout. In run clean_01 the top's closing ECO stopped once in the
+detailed router (a guide-tile iteration that never ended), once on short
+router calls that did not converge, and then ran through its functional
+pass, which its new stage check failed on three slew misses at memory
+inputs (`runs/clean_01.rst`, `runs/top_route_07.rst`). The repair for those
+(a buffer beside the memory pin) and hold repair in the functional pass's
+extra rounds are committed and have not run. The own
 checks (flat timing, crossings, alignment, scan shift, hand-off views) ran
 on the hand-built layouts of top_route_06 and channel_eco_01, not on the
 clean build. `make handoff` has not been run end to end, and no release was
