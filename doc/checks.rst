@@ -270,16 +270,16 @@ them.
        routing layers, chains 8 and 9 of 2,831 and 2,832 flops through the
        lockup latches, no chain ending on a synchronizer's first stage.
    * - ``timing_checks.py``, flat, on top_route_06
-     - 30 passed, 2 failed. Setup passes in both modes at both corners
-       (``func`` +0.459 ns at slow, inside ``u_channel3``), and so does
-       ``func`` hold (+0.014 ns at fast). ``shift`` hold fails on 17
-       endpoints at slow (worst -0.438 ns, the output ``wav_data[18]``) and
-       8 at fast (worst -0.154 ns, ``scan_out[9]``); the script names the
-       worst endpoint only. Flat, the mean arrival of ``scan_clk`` counts the
-       partitions' registers too, which moves the output budgets later than
-       sign-off's, where every shift hold item passes. (On top_route_05,
-       before the second shift round: ``func`` hold -0.002 ns on 2
-       endpoints, ``shift`` hold -0.621 ns at slow on 38.)
+     - 32 passed, 0 failed with sign-off's extraction and reference register
+       (commit 08e9fb8). ``func`` setup +0.062 ns at slow (inside
+       ``u_channel0``), ``func`` hold +0.025 ns at fast, ``shift`` hold
+       +0.146 ns at slow and +0.015 ns at fast; output hold in ``shift`` is
+       +0.192 ns at slow (``wav_data[18]``) and +0.089 ns at fast
+       (``scan_out[9]``), as sign-off's ``output_hold`` items read them.
+       Before the reference was sign-off's, the same layout gave 30 passed
+       and 2 failed (``shift`` hold -0.438 ns at slow and -0.154 ns at fast
+       at those outputs), because the flat mean of ``scan_clk`` also counted
+       the partitions' registers and lay 0.59 ns later.
    * - ``timing_checks.py``, crossing, on top_route_06
      - Every crossing group timed, nothing cut, setup and hold met at both
        corners: worst setup +0.663 ns (``clk_smp`` to ``clk_core``, slow),
