@@ -115,14 +115,15 @@ proc move_load_beside { pin resized_name insert } {
   return 1
 }
 
-# Put a buffer beside a macro's input pin for that pin alone, just outside
-# the macro's edge
+# Put a buffer beside a macro's input pin for that pin alone, past the
+# macro's 20 um keep-out. At 8 um, inside it, the legalizer moved the buffer
+# away and the pin's slew grew from 0.96 to 1.47 ns (runs/clean_01.rst).
 proc buffer_at_load { pin } {
   set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
   set box [[$iterm getInst] getBBox]
-  set step [expr {8 * [$block getDbUnitsPerMicron]}]
+  set step [expr {22 * [$block getDbUnitsPerMicron]}]
   set x [expr {min(max($x, [$box xMin] - $step), [$box xMax] + $step)}]
   if { $y - [$box yMin] < [$box yMax] - $y } {
     set y [expr {[$box yMin] - $step}]
@@ -134,6 +135,7 @@ proc buffer_at_load { pin } {
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_input_buffer_$index -net_name eco_input_net_$index
+  utl::info FLW 989 "Buffer eco_input_buffer_$index beside [get_full_name $pin]"
   return 1
 }
 
