@@ -156,9 +156,11 @@ Both ran once, as one extra round on the failed pass's database in a work
 folder of its own (``ECO_ROUNDS=0``, 8 threads): hold went from -0.094 to
 +0.042 ns (17 hold buffers), ``A_DIN[13]`` passed, but ``A_BM[24]`` grew
 from 0.96 to 1.47 ns and ``A_BM[31]`` from 0.74 to 1.29 ns. The buffer was
-put 8 um below the memory, inside its 20 um keep-out, where the legalizer
-cannot leave it; it now goes 22 um out, as the buffers behind the memories'
-outputs do, and the ECO logs where each one goes. That version has not run.
+put 8 um below the memory, inside its 20 um keep-out, so the legalizer had
+to move it, and where it went was not logged; the growth suggests a spot far
+from the pin, which was not checked. It now goes 22 um out, as the buffers
+behind the memories' outputs do, and the ECO logs each one. That version has
+not run.
 
 The worst setup that the flow's two-corner session prints (-0.343 ns) is of
 the kind described in ``runs/top_route_05.rst``, a recovery path into the

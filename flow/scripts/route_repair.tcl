@@ -116,8 +116,8 @@ proc move_load_beside { pin resized_name insert } {
 }
 
 # Put a buffer beside a macro's input pin for that pin alone, past the
-# macro's 20 um keep-out. At 8 um, inside it, the legalizer moved the buffer
-# away and the pin's slew grew from 0.96 to 1.47 ns (runs/clean_01.rst).
+# macro's 20 um keep-out. At 8 um, inside it, the legalizer had to move the
+# buffer, and the pin's slew grew from 0.96 to 1.47 ns (runs/clean_01.rst).
 proc buffer_at_load { pin } {
   set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin $pin]
