@@ -34,7 +34,7 @@ and every open item in `signoff/pending`. The RTL is frozen at commit
 | Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | same run | met |
 | Testbench runs | all pass | top 11 of 11, channel 10 of 10, and the partition bench from two seeds | same run; `signoff run signoff/corr_top.toml --only lock,design,bench,mutants -j 2`, 01fb80d | met |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches (channel), 98.8% and 98.2% (top) | same runs; `signoff run signoff/corr_top.toml --only coverage`, 5155b5a | met |
-| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20; top 25 of 30 (bar 26) and 16 of 20, each survivor argued unreachable from the block ports | same runs | channel met, top open in `signoff/pending` |
+| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20; top 26 caught and 4 equivalent of 30 in the all-modules draw (2 set aside by the tool's rule and redrawn), 16 of 20 in control | channel: sign-off of run clean_01; top: CI's `signoff run signoff/corr_top.toml --only lock,design,bench,coverage,mutants -j 4` with `signoff` 1.6d, fd4aadd | met |
 | Lags per channel | 64 to 128, nearest 16,000 cells | 96 (11,747 cells at 64, 15,892 at 96, 20,342 at 128) | first Yosys count of `corr_channel`, 168e8f7 | met |
 | Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | sign-off of run clean_01, 0ccd356 | met |
 | Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | `make top-floorplan`, c1740a6; top_signoff_05 | met |
