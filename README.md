@@ -22,7 +22,8 @@ commit 0ccd356. The top of the same build is routed (no overflow, no
 violation), but its closing ECO failed its own stage check, so it has no
 sign-off from the clean build. Its last whole sign-off run, on a layout built by hand in
 a work folder of its own (top_signoff_05), was SIGNOFF OPEN on antenna,
-electrical and mutants. The status of every target is in the table below
+electrical and mutants; the top's mutants have since passed (26 of 30 with
+`signoff` 1.6d), which leaves antenna and electrical. The status of every target is in the table below
 and every open item in `signoff/pending`. The RTL is frozen at commit
 4946733 (see the specification's section "RTL freeze").
 
