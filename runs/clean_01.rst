@@ -152,10 +152,12 @@ of its own beside the pin (``ROUTE_MACRO_INPUT_BUFFER``, commit b510e67), and
 the extra rounds repair hold in the functional pass too (commit 75a330c), since
 its -0.096 ns stayed.
 
-Both ran once, as one extra round on the failed pass's database in a work
-folder of its own (``ECO_ROUNDS=0``, 8 threads): hold went from -0.094 to
-+0.042 ns (17 hold buffers), ``A_DIN[13]`` passed, but ``A_BM[24]`` grew
-from 0.96 to 1.47 ns and ``A_BM[31]`` from 0.74 to 1.29 ns. The buffer was
+Both ran once, as extra rounds on the failed pass's database in a work
+folder of its own (``ECO_ROUNDS=0``, 8 threads). After the first, hold went
+from -0.094 to +0.042 ns (17 hold buffers) and ``A_DIN[13]`` passed, but
+``A_BM[24]`` grew from 0.96 to 1.47 ns and ``A_BM[31]`` from 0.74 to
+1.29 ns. The second put another buffer beside each and left them at 1.10
+and 0.89 ns (hold +0.044 ns), and the stage check failed the pass again. The buffer was
 put 8 um below the memory, inside its 20 um keep-out, so the legalizer had
 to move it, and where it went was not logged; the growth suggests a spot far
 from the pin, which was not checked. It now goes 22 um out, as the buffers
