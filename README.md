@@ -22,8 +22,7 @@ commit 0ccd356. The top of the same build is routed (no overflow, no
 violation), but its closing ECO failed its own stage check, so it has no
 sign-off from the clean build. Its last whole sign-off run, on a layout built by hand in
 a work folder of its own (top_signoff_05), was SIGNOFF OPEN on antenna,
-electrical and mutants; the top's mutants have since passed (26 of 30 with
-`signoff` 1.6d), which leaves antenna and electrical. The status of every target is in the table below
+electrical and mutants. The status of every target is in the table below
 and every open item in `signoff/pending`. The RTL is frozen at commit
 4946733 (see the specification's section "RTL freeze").
 
@@ -35,7 +34,7 @@ and every open item in `signoff/pending`. The RTL is frozen at commit
 | Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | same run | met |
 | Testbench runs | all pass | top 11 of 11, channel 10 of 10, and the partition bench from two seeds | same run; `signoff run signoff/corr_top.toml --only lock,design,bench,mutants -j 2`, 01fb80d | met |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches (channel), 98.8% and 98.2% (top) | same runs; `signoff run signoff/corr_top.toml --only coverage`, 5155b5a | met |
-| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20; top 26 caught and 4 equivalent of 30 in the all-modules draw (2 set aside by the tool's rule and redrawn), 16 of 20 in control | channel: sign-off of run clean_01; top: CI's `signoff run signoff/corr_top.toml --only lock,design,bench,coverage,mutants -j 4` with `signoff` 1.6d, fd4aadd | met |
+| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20; top 25 caught and 4 equivalent of 30 (bar 26), 16 of 20 in control, each survivor argued unreachable from the block ports; one run that set mutant 29 aside by the tool's rule and drew another caught 26 | channel: sign-off of run clean_01; top: CI's `signoff run signoff/corr_top.toml --only lock,design,bench,coverage,mutants -j 4` with `signoff` 1.6d, 920a2e1 and fd4aadd | channel met, top open in `signoff/pending` |
 | Lags per channel | 64 to 128, nearest 16,000 cells | 96 (11,747 cells at 64, 15,892 at 96, 20,342 at 128) | first Yosys count of `corr_channel`, 168e8f7 | met |
 | Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | sign-off of run clean_01, 0ccd356 | met |
 | Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | `make top-floorplan`, c1740a6; top_signoff_05 | met |
