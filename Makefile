@@ -304,11 +304,13 @@ handoff: channel-views top-eco
 	mkdir -p $(HANDOFF)/corr_channel $(HANDOFF)/corr_top
 	cp $(CHANNEL_FINAL)/6_final.gds $(HANDOFF)/corr_channel/corr_channel.gds
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/corr_top/corr_top.gds
-	cp $(VIEWS)/corr_channel.lef $(VIEWS)/corr_channel_*.lib $(HANDOFF)/corr_channel/
-	rm -f $(basename $(TOP_FINAL_VARS)).*
+	rm -f $(basename $(CHANNEL_FINAL_VARS)).* $(basename $(TOP_FINAL_VARS)).*
+	$(CHANNEL_FLOW) FLOW_VARIANT=eco vars
 	$(TOP_FLOW) FLOW_VARIANT=eco vars
 	for corner in slow typ fast; do \
-	  FLOW_VARS=$(TOP_FINAL_VARS) VIEW_SOURCE=6_final VIEW_CORNER=$$corner VIEWS=$(HANDOFF)/corr_top \
+	  FLOW_VARS=$(CHANNEL_FINAL_VARS) VIEW_SOURCE=6_final VIEW_CORNER=$$corner VIEWS=$(HANDOFF)/corr_channel VIEW_SCALE_CAP=1 \
+	    $(OPENROAD) -log $(CHANNEL_REPORTS)/handoff_views_$$corner.log -exit flow/scripts/write_views.tcl || exit 1; \
+	  FLOW_VARS=$(TOP_FINAL_VARS) VIEW_SOURCE=6_final VIEW_CORNER=$$corner VIEWS=$(HANDOFF)/corr_top VIEW_SCALE_CAP=1 \
 	    $(OPENROAD) -log $(TOP_REPORTS)/views_$$corner.log -exit flow/scripts/write_views.tcl || exit 1; \
 	done
 	@status=0; \

@@ -535,15 +535,22 @@ def rewrite_views(args, level, corners, files):
 
 def measure_forwarded(args, level, corners, database, spef, sdc):
     """Forwarded clock edges on the database under the project's constraints, one session a corner."""
-    progress(f"{level}: forwarded clocks on {spef.name}, {len(corners)} sessions")
+    progress(f"{level}: forwarded clocks on {spef.name} scaled to each corner, {len(corners)} sessions")
     master = sorted(set(FORWARDED_CLOCKS[level].values()))
     if len(master) != 1:
         raise CheckFailure(f"forwarded clocks of more than one master: {', '.join(master)}")
+
+    # Scale the capacitance as the view writer does at each corner
+    scaled = {}
+    for corner in corners:
+        scaled[corner] = args.work / f"forwarded_{corner}.spef"
+        scaled_spef(spef, scaled[corner], CAPACITANCE_SCALE[corner])
+
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = [pool.submit(
             session, "openroad", "forwarded", args.work / f"forwarded_{corner}.log", args.timeout,
             liberty=" ".join(map(str, platform_liberty(corner, level, args.partition_views))), database=database,
-            spef=spef, sdc=sdc, master=master[0], forwarded_ports=" ".join(FORWARDED_CLOCKS[level]),
+            spef=scaled[corner], sdc=sdc, master=master[0], forwarded_ports=" ".join(FORWARDED_CLOCKS[level]),
             output=args.work / f"forwarded_{corner}.json") for corner in corners]
         for future in futures:
             future.result()
@@ -744,7 +751,8 @@ def check_arcs(args, level, corners, netlist, measured, arcs, forwarded):
     if FORWARDED_CLOCKS.get(level):
         masters = " and ".join(sorted(set(FORWARDED_CLOCKS[level].values())))
         forwarded.note(f"earliest to latest after the {masters} edge at the block's pin, under the project's "
-                       "drivers, loads and derates, on the flow's extraction that the views were written from")
+                       "drivers, loads and derates, on the flow's extraction scaled to the corner as the views "
+                       "were written")
     else:
         forwarded.note(f"{level} forwards no clock")
 

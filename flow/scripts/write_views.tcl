@@ -31,6 +31,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set spef_file $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 set routed [file exists $spef_file]
 if { $routed } {
+  # Scale the capacitance to sign-off's extraction at the corner for the
+  # hand-off views. The top's own flow reads the views at nominal, as its
+  # databases were built on them.
+  if { [env_var_equals VIEW_SCALE_CAP 1] && $view_corner ne "typ" } {
+    set factor $::env(ROUTE_CAP_SCALE_[string toupper $view_corner])
+    set scaled_spef $::env(OBJECTS_DIR)/view_$view_corner.spef
+    exec python3 $::env(FLOW_SCRIPTS)/scale_spef.py $spef_file $scaled_spef $factor >@ stdout
+    set spef_file $scaled_spef
+  }
   read_spef $spef_file
 } else {
   estimate_parasitics -placement
