@@ -4,6 +4,8 @@
 # slow corner is over the limit, and give it those pins. Such a group hangs
 # at the far end of a long leaf wire, where a tree builder's cluster reached
 # across the die, and the wire's own resistance slows its edge whatever drives it.
+# The pins of one net are grouped by place first, since one buffer at the
+# middle of pins 1.5 mm apart left them at 0.33 ns (run clean_01).
 proc repair_clock_slew { limit } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -17,29 +19,63 @@ proc repair_clock_slew { limit } {
   }
   set inserted 0
   dict for {name sinks} $groups {
-    set pins {}
-    set sx 0
-    set sy 0
-    foreach sink $sinks {
-      set pin [get_pins [lindex $sink 0]]
-      lappend pins $pin
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
+    foreach cluster [clock_pin_clusters $sinks [expr {100 * $dbu}]] {
+      incr inserted [buffer_clock_pins $name $cluster $limit]
     }
-    set x [expr {double($sx) / [llength $pins] / $dbu}]
-    set y [expr {double($sy) / [llength $pins] / $dbu}]
-    set index [incr ::eco_buffer_index]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
-    set net [$block findNet eco_clock_net_$index]
-    if { $net ne "NULL" } {
-      $net setSigType CLOCK
-    }
-    utl::info FLW 968 "Clock net $name: [llength $pins] pins over [format %.3f $limit] ns (worst [format %.3f [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]]) get a buffer at ([format %.1f $x], [format %.1f $y])"
-    incr inserted
   }
   return $inserted
+}
+
+# Split slow clock pins into groups whose pins lie within reach of the
+# group's first pin
+proc clock_pin_clusters { sinks reach } {
+  set placed {}
+  foreach sink $sinks {
+    lassign [[sta::sta_to_db_pin [get_pins [lindex $sink 0]]] getAvgXY] found x y
+    lappend placed [list {*}$sink $x $y]
+  }
+  set clusters {}
+  foreach sink [lsort -integer -index 2 $placed] {
+    lassign $sink pin slew x y
+    set joined 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index 0] first_pin first_slew first_x first_y
+      if { abs($x - $first_x) + abs($y - $first_y) <= $reach } {
+        lset clusters $index [linsert [lindex $clusters $index] end $sink]
+        set joined 1
+        break
+      }
+    }
+    if { !$joined } {
+      lappend clusters [list $sink]
+    }
+  }
+  return $clusters
+}
+
+proc buffer_clock_pins { name sinks limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  set sx 0
+  set sy 0
+  foreach sink $sinks {
+    lassign $sink pin_name slew x y
+    lappend pins [get_pins $pin_name]
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set x [expr {double($sx) / [llength $pins] / $dbu}]
+  set y [expr {double($sy) / [llength $pins] / $dbu}]
+  set index [incr ::eco_buffer_index]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+  set net [$block findNet eco_clock_net_$index]
+  if { $net ne "NULL" } {
+    $net setSigType CLOCK
+  }
+  utl::info FLW 968 "Clock net $name: [llength $pins] pins over [format %.3f $limit] ns (worst [format %.3f [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]]) get a buffer at ([format %.1f $x], [format %.1f $y])"
+  return 1
 }
 
 # Hold the clock tree's own cells where they stand, so that legalizing the
