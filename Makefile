@@ -180,11 +180,19 @@ $(TOP_FINAL)/5_route_func.odb: $(TOP_RESULTS)/6_final.odb
 	cp $(TOP_FINAL)/5_route.odb $@
 	$(LOG_STAGE)
 
-$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_route_func.odb
+# The shift pass repairs hold at the partitions' inputs against 0.12 ns of
+# uncertainty, 0.07 ns over the clock's own
+TOP_PARTITION_HOLD_UNCERTAINTY ?= 0.12
+$(TOP_FINAL)/5_route_shift.odb: $(TOP_FINAL)/5_route_func.odb
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$< ECO_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
+	  ECO_PARTITION_HOLD_UNCERTAINTY=$(TOP_PARTITION_HOLD_UNCERTAINTY) ECO_PARTITION_CLOCK_PINS='u_channel*/clk_core' \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_shift.log -exit flow/scripts/eco_route.tcl
+	cp $(TOP_FINAL)/5_route.odb $@
+	$(LOG_STAGE)
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_route_shift.odb
 	$(TOP_FLOW) FLOW_VARIANT=eco do-finish
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 	$(LOG_STAGE)

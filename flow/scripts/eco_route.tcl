@@ -97,6 +97,13 @@ while { 1 } {
     # The port budgets count from the mean clock arrival of the built tree
     set ::clock_tree_built 1
     read_sdc $::env(ECO_SDC)
+    # Repair hold at the partitions' inputs against a larger uncertainty,
+    # since their fast view, written on the flow's nominal extraction, read
+    # 0.056 ns more hold slack at u_channel0/reg_wdata[21] than flat timing
+    # on sign-off's extraction (run clean_01)
+    if { [info exists ::env(ECO_PARTITION_HOLD_UNCERTAINTY)] } {
+      set_clock_uncertainty -hold $::env(ECO_PARTITION_HOLD_UNCERTAINTY) [get_pins $::env(ECO_PARTITION_CLOCK_PINS)]
+    }
   }
   set_propagated_clock [all_clocks]
   set missed [misses 0]
