@@ -169,14 +169,69 @@ the kind described in ``runs/top_route_05.rst``, a recovery path into the
 ``clk_smp`` reset synchronizer that sign-off read at +0.8 ns on the
 hand-built top. It was not judged by sign-off here.
 
-Left for the next run
----------------------
+The functional pass, the shift pass and a first sign-off
+---------------------------------------------------------
 
-* The functional pass again, then the shift pass, the GDS, ``make
-  signoff-top`` and the own checks, in the same folder: ``make signoff``
-  resumes from the routed top of this run (the route stage's
-  ``6_final.odb``).
-* The channel needs nothing more unless its inputs change.
-* Each stop in this run left the routed states of the ECO in
-  ``objects/.../eco/routed_N.odb``.
+With the buffer 22 um out from the memory pin (commit b510e67 and later),
+``make signoff`` resumed in the same folder at commit ba9441c and ran the
+functional pass from the routed database in 85 minutes::
 
+    round 0: Worst setup -3.367 ns, worst hold -0.702 ns, 506 slew and capacitance violations
+    round 1: Worst setup -0.348 ns, worst hold -0.288 ns, 35 slew and capacitance violations
+    round 2: Worst setup -0.308 ns, worst hold -0.021 ns, 3 slew and capacitance violations
+    round 3: Worst setup -0.327 ns, worst hold 0.039 ns, 1 slew and capacitance violations
+    round 4: Worst setup -0.326 ns, worst hold 0.040 ns, 0 slew and capacitance violations
+    Stage checks: 0 slew and capacitance misses, 0 fanout misses, 0 antenna nets
+
+Four memory inputs got a buffer of their own 22 um out, and the antenna
+rounds put in 263, 21, 1 and 6 diodes. The -0.326 ns is the recovery path
+into the ``clk_smp`` reset synchronizer that the two-corner session reads;
+with one corner loaded the same database reads +0.845 ns. The shift pass
+(17 minutes) ended at a worst hold of +0.021 ns with its stage checks clean,
+and left 17 register clock pins over the 0.16 ns clock slew that it aims
+for. Fill and GDS took 3 minutes, and ``make signoff-top`` 20 minutes::
+
+    SIGNOFF FAIL corr_top
+    FAIL  clocks      slew at typical 328.79 ps against 150 (8 of 5,667 register clock pins)
+    FAIL  antenna     passes, but a pending row still named it
+    FAIL  electrical  passes, but a pending row still named it
+    OPEN  mutants     25 of 30 under its pending row
+    setup_slack_ns=0.585 hold_slack_ns=0.021 power_mw=285.9 cells=42,983
+    die_area_um2=9.1135e+06 die_aspect=1.998
+
+Every other check passed, DRC, LVS, routing, IR drop, gatesim and levels
+among them. The eight slow clock pins were registers of the channel ports'
+``clk_smp`` stage behind one slew buffer that the shift pass had put at the
+middle of pins 1.5 mm apart; the slew repair now groups a net's pins by
+place first (commit f8c9a2d), and the two rows that passed were taken off
+the pending list.
+
+The project's own checks on that database: floorplan and scan targets met,
+reset check 22 passed, scan shift 4 passed (channel) and 13 passed (top),
+crossing report 43 items and alignment report 22 items passed. The flat
+timing check passed 30 items and failed 2:
+
+* shift mode, fast corner: hold at three inputs of ``u_channel0``, worst
+  -0.018 ns (``reg_wdata[21]`` to ``code_data[21]``), where the channel's
+  fast view read the path 0.056 ns better than flat timing. The shift pass
+  now repairs hold at the partitions' clock pins against 0.12 ns of
+  uncertainty (commit cc6f9e9).
+* slow corner: ``clk_smp`` spread 0.714 ns against 0.7 (``clk_half``
+  0.686 ns). A scratch shift pass with the grouped slew buffers on the same
+  functional database cleared the clock slew (no pin over 0.16 ns) but read
+  the ``clk_smp`` spread at 0.730 ns on the ECO's extraction, the latest
+  pins behind the slew buffers (``port0`` sample registers and
+  ``adc_capture.sample_valid``, 3.68 ns) and the earliest the ADC capture
+  registers on the plain leaves (2.95 ns).
+
+The machine running this folder was replaced while the next shift pass
+ran, and the folder was lost with it; run clean_02 rebuilt both levels
+from a clean checkout.
+
+Where it ended
+--------------
+
+The run left no database: its folder was lost with the machine before the
+second shift pass finished. The figures above come from the logs and
+sign-off output read while it ran. Run clean_02 (``runs/clean_02.rst``)
+starts again from a clean checkout.
