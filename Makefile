@@ -183,10 +183,18 @@ $(TOP_FINAL)/5_route_func.odb: $(TOP_RESULTS)/6_final.odb
 # The shift pass repairs hold at the partitions' inputs against 0.12 ns of
 # uncertainty, 0.07 ns over the clock's own
 TOP_PARTITION_HOLD_UNCERTAINTY ?= 0.12
+# It also holds the spread of the clk_smp tree under 0.66 ns at the slow
+# corner, 0.04 ns inside the specification's 0.7, by putting a buffer in
+# front of the early registers, since the slew buffers delayed the latest
+# ones and the flat check read 0.714 ns (run clean_01)
+TOP_SKEW_ROOTS = u_clock_generator.u_smp_mux.u_cell/X
+TOP_SKEW_LIMIT ?= 0.66
+TOP_SKEW_TARGET ?= 0.62
 $(TOP_FINAL)/5_route_shift.odb: $(TOP_FINAL)/5_route_func.odb
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$< ECO_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  ECO_PARTITION_HOLD_UNCERTAINTY=$(TOP_PARTITION_HOLD_UNCERTAINTY) ECO_PARTITION_CLOCK_PINS='u_channel*/clk_core' \
+	  ECO_SKEW_ROOTS='$(TOP_SKEW_ROOTS)' ECO_SKEW_LIMIT=$(TOP_SKEW_LIMIT) ECO_SKEW_TARGET=$(TOP_SKEW_TARGET) ECO_SKEW_BUFFER=sg13g2_buf_2 \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_shift.log -exit flow/scripts/eco_route.tcl
 	cp $(TOP_FINAL)/5_route.odb $@

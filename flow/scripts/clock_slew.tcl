@@ -98,3 +98,133 @@ proc hold_clock_cells { } {
   }
   utl::info FLW 969 "Held $held clock tree cells in place"
 }
+
+# Register clock pins below a clock root, through buffers, inverters,
+# delay cells and clock gates
+proc clock_tree_sinks { root } {
+  set sinks {}
+  set nets [list [[sta::sta_to_db_pin [get_pins $root]] getNet]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] } {
+        continue
+      }
+      set pin_name [[$iterm getMTerm] getName]
+      set output ""
+      foreach other [$inst getITerms] {
+        if { [$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL" } {
+          set output $other
+        }
+      }
+      if { [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] && $output ne "" } {
+        lappend nets [$output getNet]
+      } elseif { [$master findMTerm GCLK] ne "NULL" && $pin_name eq "CLK" && $output ne "" } {
+        lappend nets [$output getNet]
+      } elseif { $pin_name in {CLK GATE GATE_N} } {
+        dict set sinks "[$inst getName]/$pin_name" 1
+      }
+    }
+  }
+  return $sinks
+}
+
+# Spread of the active-edge latency over the registers below each root, at
+# one corner: {root {name {pin arrival}}}, keyed by the database's names,
+# which escape brackets unlike the timer's
+proc clock_tree_arrivals { roots corner } {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set found {}
+  foreach root $roots {
+    set sinks [clock_tree_sinks $root]
+    set arrivals {}
+    dict for {clock pins} $latencies {
+      dict for {pin corners} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if { $iterm eq "NULL" } {
+          continue
+        }
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if { [dict exists $sinks $name] && [dict exists $corners $corner] } {
+          dict set arrivals $name [list $pin [expr {[dict get $corners $corner] * 1e9}]]
+        }
+      }
+    }
+    if { [dict size $arrivals] == 0 } {
+      utl::error FLW 991 "No register found below $root"
+    }
+    utl::info FLW 993 "Clock below $root: [dict size $sinks] register pins in the tree, [dict size $arrivals] timed at $corner"
+    dict set found $root $arrivals
+  }
+  return $found
+}
+
+# Count the trees whose spread is over the limit
+proc clock_skew_misses { roots limit corner } {
+  set missed 0
+  dict for {root arrivals} [clock_tree_arrivals $roots $corner] {
+    set values [lmap entry [dict values $arrivals] {lindex $entry 1}]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    utl::info FLW 990 "Clock below $root: [dict size $arrivals] registers, spread [format %.3f $spread] ns at $corner"
+    if { $spread > $limit } {
+      incr missed
+    }
+  }
+  return $missed
+}
+
+# Delay the early registers of each tree whose spread is over the limit,
+# eight at most behind one buffer, so that the spread comes under the target
+proc repair_clock_skew { roots limit target corner buffer_cell } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  dict for {root arrivals} [clock_tree_arrivals $roots $corner] {
+    set values [lmap entry [dict values $arrivals] {lindex $entry 1}]
+    set latest [tcl::mathfunc::max {*}$values]
+    if { $latest - [tcl::mathfunc::min {*}$values] <= $limit } {
+      continue
+    }
+    set early {}
+    dict for {name entry} $arrivals {
+      lassign $entry pin arrival
+      if { $arrival < $latest - $target } {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict lappend early [$net getName] [list $pin $arrival]
+      }
+    }
+    dict for {net_name sinks} $early {
+      for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+        set group [lrange $sinks $first [expr {$first + 7}]]
+        set pins {}
+        set sx 0
+        set sy 0
+        foreach sink $group {
+          set pin [lindex $sink 0]
+          lappend pins $pin
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+        set index [incr ::eco_buffer_index]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+          -location [list [expr {double($sx) / [llength $pins] / $dbu}] [expr {double($sy) / [llength $pins] / $dbu}]] \
+          -buffer_name eco_skew_buffer_$index -net_name eco_skew_net_$index
+        set net [$block findNet eco_skew_net_$index]
+        if { $net ne "NULL" } {
+          $net setSigType CLOCK
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 1}]]
+        utl::info FLW 992 "Clock net $net_name: [llength $pins] registers from [format %.3f $earliest] ns, [format %.3f [expr {$latest - $earliest}]] ns before the latest, get a buffer"
+        incr inserted
+      }
+    }
+  }
+  return $inserted
+}

@@ -56,6 +56,16 @@ proc clock_slew_limit { } {
   return ""
 }
 
+# Clock trees whose spread the shift pass holds under a limit, in shift
+# mode, where scan_clk reaches every tree and the spread below each root is
+# that of its own clock
+proc clock_skew_roots { } {
+  if { $::mode ne "func" && [info exists ::env(ECO_SKEW_ROOTS)] } {
+    return $::env(ECO_SKEW_ROOTS)
+  }
+  return ""
+}
+
 # Count the misses that sign-off would fail on
 proc misses { margin } {
   with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
@@ -79,7 +89,11 @@ proc misses { margin } {
     }
     utl::info FLW 972 "$clock register clock pins with a slew over [clock_slew_limit] ns"
   }
-  return [expr {$electrical + $clock + ($setup < $margin) + ($hold < 0)}]
+  set ::skew_misses 0
+  if { [clock_skew_roots] ne "" } {
+    set ::skew_misses [clock_skew_misses [clock_skew_roots] $::env(ECO_SKEW_LIMIT) slow]
+  }
+  return [expr {$electrical + $clock + $::skew_misses + ($setup < $margin) + ($hold < 0)}]
 }
 
 remove_fillers
@@ -119,12 +133,12 @@ while { 1 } {
   # on and a reroute can leave: slew, capacitance, antennas and hold
   set extra [expr {$round >= $::env(ECO_ROUNDS)}]
   set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
-  if { $extra && ($::electrical_misses + $antenna_nets + $hold_miss == 0 || $extra_rounds == 2) } {
+  if { $extra && ($::electrical_misses + $antenna_nets + $hold_miss + $::skew_misses == 0 || $extra_rounds == 2) } {
     break
   }
   if { $extra } {
     incr extra_rounds
-    utl::info FLW 974 "Round [expr {$round + 1}] follows the last: $::electrical_misses slew and capacitance misses, $antenna_nets antenna nets"
+    utl::info FLW 974 "Round [expr {$round + 1}] follows the last: $::electrical_misses slew and capacitance misses, $antenna_nets antenna nets, $::skew_misses clock trees over their spread"
   }
   incr round
 
@@ -150,6 +164,11 @@ while { 1 } {
   } else {
     if { $round == 1 && [clock_slew_limit] ne "" } {
       repair_clock_slew [clock_slew_limit]
+    }
+    # Once the slew buffers are routed, delay the early registers of a tree
+    # that spreads too far
+    if { $round >= 2 && [clock_skew_roots] ne "" } {
+      repair_clock_skew [clock_skew_roots] $::env(ECO_SKEW_LIMIT) $::env(ECO_SKEW_TARGET) slow $::env(ECO_SKEW_BUFFER)
     }
     # Slew and capacitance hold in every mode, so mend what the functional
     # pass left; with the shift constraints no setup path is near failing
