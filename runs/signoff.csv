@@ -1,18 +1,18 @@
 name,figure,value
 corr_channel,bench_cycles_per_sample,4
 corr_channel,bench_loop_latency_cycles,1976
-corr_channel,cell_area_um2,737572
+corr_channel,cell_area_um2,737643
 corr_channel,core_area_um2,1.634e+06
 corr_channel,die_area_um2,1.65719e+06
 corr_channel,excepted_endpoints,0
 corr_channel,exceptions,4
-corr_channel,hold_slack_ns,0.031278
+corr_channel,hold_slack_ns,0.030739
 corr_channel,period_ns,7.1428
-corr_channel,power_mw,63.2838
-corr_channel,setup_slack_ns,0.061811
+corr_channel,power_mw,63.2861
+corr_channel,setup_slack_ns,0.176718
 corr_channel,synth_cells,25828
 corr_channel,timed_endpoints,27464
-corr_channel,wire_length_um,2.51541e+06
+corr_channel,wire_length_um,2.51544e+06
 corr_top,bench_cycles_per_sample,4
 corr_top,bench_loop_latency_cycles,1976
 corr_top,cell_area_um2,772508
