@@ -199,6 +199,12 @@ partition testbench (``tests/corr_channel_tb.sv``) tests it.
   them. A simulation without delays can then give the top the same values in
   the same cycles, so the rule is checked at the partition ports, by the
   partition testbench and by the port-timing assertions in ``corr_channel``.
+* The top changes every ``clk_half`` input of a partition (``nco_*``,
+  ``reg_*``, ``dump_start``) only at the start of the ``clk_core`` cycle in
+  which ``half_phase`` is 0, resets included, and samples ``dump_*`` and
+  ``ch_status`` only on ``clk_half`` edges. Partition logic that acts in
+  the other cycle as well (a register that loads in both phases, a read
+  taken one cycle early) therefore gives the block ports the same values.
 
 Loop update
 ~~~~~~~~~~~

@@ -40,3 +40,89 @@ picosecond::
     round 3: Worst setup 0.059 ns, worst hold 0.031 ns, 0 slew and capacitance violations
     Stage checks: 0 slew and capacitance misses, 0 fanout misses, 0 antenna nets
 
+``make signoff-channel`` (``signoff run signoff/corr_channel.toml -j 10
+--record``, 20 minutes beside the top's stages) gave the same verdict and
+figures as clean_01::
+
+    SIGNOFF PASS corr_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    setup_slack_ns=0.17672 hold_slack_ns=0.030739 power_mw=63.286 die_area_um2=1.6572e+06
+
+The figures are in ``runs/signoff.csv`` (commit 82396c5).
+
+Channel release
+---------------
+
+``signoff run signoff/corr_channel.toml --release -j 4`` on the same build
+(46 minutes at a lower priority) passed every check but one::
+
+    FAIL  mutants  1 of 2 items passed
+            fail control: 60 % (at least 70), 12 of 20 caught (4 others proved equivalent)
+    SIGNOFF FAIL corr_channel (not signed off): 28 passed; failed: mutants
+
+At a release only the design's own bench counts, and the channel's own
+bench is the top's testbench around ``u_channel0``; the partition
+testbench, an extra bench, brings the control draw to 14 of 20 outside a
+release. The normal run says so in a note (``control: 60.0% by the
+design's own bench alone, which is what binds at a release``). The eight
+survivors:
+
+==== ================================================= =====================
+No.  Change                                            Where
+==== ================================================= =====================
+91   ``capture_last`` inverted                         sample capture
+93   ``phase[0]`` stuck at 0 as the status load's      channel status
+     condition
+100  ``next_arrival[1]`` stuck at 1 as the             code generator
+     ``next_word`` load's condition
+104  ``drain_first`` stuck at 0 in the coherent        accumulate engine
+     memory's read enable
+107  ``!half_phase`` stuck at 1 in the carrier word's  channel registers
+     load
+108  ``half_phase`` stuck at 0 in ``dump_i``'s load    dump streamer
+110  ``queued`` never cleared                          dump streamer
+112  ``phase == 0`` stuck at 1 as ``flush_first``'s    sample capture
+     condition
+==== ================================================= =====================
+
+Each of the eight changes what the partition does in the ``clk_core`` cycle
+between two ``clk_half`` edges, or needs a request queued behind a running
+stream. The top changes every ``clk_half`` input of a partition only at the
+start of the even cycle and samples its outputs only on ``clk_half`` edges,
+and its scheduler never requests a partition whose stream still runs
+(Interface, "Conditions that the top never produces"). A scratch probe, not
+committed, ran the top's testbench with an unmutated copy of the channel
+beside ``u_channel0`` on the same inputs, for each survivor and each of the
+eleven runs: no output bit of the two differed at any ``clk_core`` edge (a
+caught mutant, number 0, differed and failed, as a check of the probe). No
+test at the block ports was found that reaches them, so the release bar
+stays unmet for the channel. The ways left are the partition testbench as
+the channel's own bench, with the top's testbench as its extra bench, or a
+listed miss; a pending row cannot hold it, since outside a release the
+check passes and a pending row on a passing check fails sign-off.
+
+Top
+---
+
+=================== ================= ========================================
+Stage               Wall time         Notes
+=================== ================= ========================================
+synthesis           1 min 8 s
+floorplan           26 s
+placement           7 min 41 s        worst setup +0.114 ns, hold +0.006 ns
+                                      (slow, placement parasitics)
+clock tree          5 min 48 s
+global route        5 min 12 s        no overflow, 5,411,116 um
+detailed route      stopped           see below
+=================== ================= ========================================
+
+Detailed routing went 31,974, 11,973, 10,898, 466, 104 and 91 violations in
+its first six iterations (48 minutes), and then sat at 70% of its seventh,
+a guide-tile iteration, with 77 violations. One thread was busy and the
+other nine idle, in the same place as the router's stops of
+``runs/top_route_07.rst`` and clean_01::
+
+    drt::FlexGCWorker::Impl::initNet_pins_polygonCorners_helper(drt::gcNet*, drt::gcPin*)
+    drt::FlexGCWorker::Impl::init(drt::frDesign const*)
+
+The same stage routed clean twice in clean_01 (31 and 41 minutes), on the
+views of the channel's first ECO; this run reads the views of its final one.

@@ -12,59 +12,64 @@ the hub.
 
 <img src="doc/images/corr_top_route.png" alt="corr_top routed" width="600">
 
-The routed top of run top_route_06, built by hand with the committed
-configuration. The routed channel at the end of this page is that of run
-clean_01.
+The routed top of run clean_01 after its closing ECO, the layout of its
+first sign-off run. The routed channel at the end of this page is that of
+run clean_02.
 
-**The block is not signed off.** From a clean `make` at 10 threads (run
-clean_01, `runs/clean_01.rst`), the channel partition says SIGNOFF PASS at
-commit 0ccd356. The top of the same build is routed (no overflow, no
-violation), but its closing ECO failed its own stage check, so it has no
-sign-off from the clean build. Its last whole sign-off run, on a layout built by hand in
-a work folder of its own (top_signoff_05), was SIGNOFF OPEN on antenna,
-electrical and mutants. The status of every target is in the table below
-and every open item in `signoff/pending`. The RTL is frozen at commit
-4946733 (see the specification's section "RTL freeze").
+**The block is not signed off.** From a clean `make` at 10 threads, the
+channel partition says SIGNOFF PASS in two runs with the same figures
+(clean_01 at commit 0ccd356 and clean_02 at 8e93412, `runs/clean_02.rst`).
+The top of run clean_01 went through its closing ECO and a whole sign-off
+run (SIGNOFF FAIL on clock slew at typical, 8 of 5,667 register clock pins,
+with mutants open), and the project's flat check missed shift hold at three
+partition inputs by up to 0.018 ns and the `clk_smp` spread by 0.014 ns
+(`runs/clean_01.rst`). The fixes for all three are committed and have not
+run: that build was lost with its machine before its second shift pass
+ended. In run clean_02 the top's detailed routing stopped in a guide-tile
+iteration of the router. `signoff run --release` fails for the channel on
+its control mutants (12 of 20 with its own bench, against 14), and was not
+run for the top. The status of every target is in the table below and
+every open item in `signoff/pending`. The RTL is frozen at commit 4946733
+(see the specification's section "RTL freeze").
 
 ## Targets and results
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Throughput | 4.0 `clk_core` cycles per sample | 4.000 | testbench `test=workload`, sign-off of run clean_01, 0ccd356 | met |
+| Throughput | 4.0 `clk_core` cycles per sample | 4.000 | testbench `test=workload`, sign-off of run clean_02, 8e93412 | met |
 | Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | same run | met |
 | Testbench runs | all pass | top 11 of 11, channel 10 of 10, and the partition bench from two seeds | same run; `signoff run signoff/corr_top.toml --only lock,design,bench,mutants -j 2`, 01fb80d | met |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches (channel), 98.8% and 98.2% (top) | same runs; `signoff run signoff/corr_top.toml --only coverage`, 5155b5a | met |
-| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20; top 25 caught and 4 equivalent of 30 (bar 26), 16 of 20 in control, each survivor argued unreachable from the block ports; one run that set mutant 29 aside by the tool's rule and drew another caught 26 | channel: sign-off of run clean_01; top: CI's `signoff run signoff/corr_top.toml --only lock,design,bench,coverage,mutants -j 4` with `signoff` 1.6d, 920a2e1 and fd4aadd | channel met, top open in `signoff/pending` |
+| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20 with the partition testbench, 12 of 20 in control with its own bench alone, which binds at a release; top 25 caught and 4 equivalent of 30 (bar 26), 16 of 20 in control, each survivor argued unreachable from the block ports | channel: sign-off and `--release` of run clean_02, 8e93412; top: CI's `signoff run signoff/corr_top.toml --only lock,design,bench,coverage,mutants -j 4`, 920a2e1 and fd4aadd | channel met outside a release, open at a release; top open in `signoff/pending` |
 | Lags per channel | 64 to 128, nearest 16,000 cells | 96 (11,747 cells at 64, 15,892 at 96, 20,342 at 128) | first Yosys count of `corr_channel`, 168e8f7 | met |
-| Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | sign-off of run clean_01, 0ccd356 | met |
-| Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | `make top-floorplan`, c1740a6; top_signoff_05 | met |
+| Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | sign-off of run clean_02, 8e93412 | met |
+| Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | `make top-floorplan`, c1740a6; sign-off of run clean_01, ba9441c | met |
 | Channels between partitions | 40 um at most | 39.84 um | same | met |
-| Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), run clean_01, 0ccd356 | met |
-| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations after 41 min of detailed routing | `make top-gds`, run clean_01, ba512d9 | met |
-| Top closing ECO | stage checks clean | functional pass failed its stage check on 3 slew misses at memory inputs (worst 0.96 ns against 0.60); 0 antenna nets after its own diodes; the shift pass did not run | run clean_01, a156fc4 (`runs/clean_01.rst`) | open |
-| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | not run on the clean build. Hand-built layout: SIGNOFF OPEN, 27 checks pass, setup +0.181 ns, hold +0.025 ns, power 285.8 mW, IR drop 1.65 mV; open: antenna (15 nets), electrical (1 load, 611.9 fF against 600), mutants | `signoff run signoff/corr_top.toml -j 14 --record`, run top_signoff_05, da2f93c | open |
+| Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants; the same figures in clean_01 and clean_02 | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), run clean_02, 8e93412 | met |
+| Top global and detailed route | no overflow, no violations | clean_01: 0 overflow, 0 violations after 41 min of detailed routing; clean_02: 0 overflow, detailed routing stopped in its seventh iteration (77 violations, one router thread busy) | `make top-gds`, runs clean_01 (ba512d9) and clean_02 (8e93412) | met in clean_01, open in clean_02 |
+| Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses, hold +0.040 ns; shift pass: stage checks clean, hold +0.021 ns, 17 register clock pins left over 0.16 ns | `make top-eco`, run clean_01, ba9441c (`runs/clean_01.rst`) | met in clean_01 |
+| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF FAIL: clock slew at typical 328.79 ps against 150 (8 of 5,667 register clock pins); antenna and electrical passed but failed on pending rows that still named them; mutants open; setup +0.585 ns, hold +0.021 ns, power 285.9 mW, DRC, LVS, IR drop, gatesim and levels pass | `make signoff-top`, run clean_01, ba9441c | open |
 | Insertion delay, block port to any sink | 5.1 ns | 3.824 ns (`clk_core`), 3.956 ns (`clk_half`), 3.644 ns (`clk_smp`), 1.971 ns (`clk_fab`) at slow | `scripts/timing_checks.py` on the hand-built top of top_route_06 with sign-off's extraction, 08e9fb8 | met |
-| Skew within a domain | 0.7 ns | 0.699 ns (`clk_half`, slow), 1 ps of margin | same | met |
-| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.327 / +0.111 ns, `clk_smp` -0.430 / -0.451 ns (slow / fast), 22 items pass | `scripts/alignment_report.py` on top_route_06, ea3b2aa | met |
-| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | 43 items pass, worst setup +0.238 ns, worst hold +0.363 ns, no multicycle, nothing untimed | `scripts/crossing_report.py` on top_route_06, ea3b2aa | met |
-| Flat timing across the levels | no negative slack | 32 passed: setup and hold in both modes at slow and fast, port budgets from sign-off's reference register (shift output hold +0.192 ns slow, +0.089 ns fast) | `scripts/timing_checks.py` on top_route_06, 08e9fb8 | met on the hand-built top |
+| Skew within a domain | 0.7 ns | `clk_smp` 0.714 ns at slow, `clk_half` 0.686 ns | `scripts/timing_checks.py` in `make signoff`, run clean_01, ba9441c | open; the shift pass now holds `clk_smp` under 0.66 ns (8e93412), not yet run |
+| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | 22 items pass | `scripts/alignment_report.py` in `make signoff`, run clean_01, ba9441c | met in clean_01 |
+| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | 43 items pass, no multicycle, nothing untimed | `scripts/crossing_report.py` in `make signoff`, run clean_01, ba9441c | met in clean_01 |
+| Flat timing across the levels | no negative slack | 30 passed, 2 failed: shift hold at the fast corner at three inputs of `u_channel0` (worst -0.018 ns, `reg_wdata[21]` to `code_data[21]`), and the `clk_smp` spread above | `scripts/timing_checks.py` in `make signoff`, run clean_01, ba9441c | open; the shift pass now repairs partition inputs against 0.12 ns (cc6f9e9), not yet run |
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `python3 scripts/reset_check.py`, bbf33ad | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `python3 scripts/scan_shift.py --level corr_channel`, 965b841 | met |
-| Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 through the lockup latches), 13 passed | `python3 scripts/scan_shift.py --level corr_top` on top_route_06, da2f93c | met on the hand-built top |
+| Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 through the lockup latches), 13 passed | `python3 scripts/scan_shift.py --level corr_top` in `make signoff`, run clean_01, ba9441c | met in clean_01 |
 | Hand-off views | load as integration reads them | top 43 of 43 checks, channel 35 of 35 | `scripts/handoff_views.py` on top_route_06 and channel_eco_01, 052d564 | met on the hand-built layouts |
 
-What was not run: `make signoff` has not reached the top's sign-off from a
-clean checkout. In run clean_01 the top's closing ECO stopped once in the
-detailed router (a guide-tile iteration that never ended), once on short
-router calls that did not converge, and then ran through its functional
-pass, which its new stage check failed on three slew misses at memory
-inputs (`runs/clean_01.rst`, `runs/top_route_07.rst`). The repair for those
-(a buffer beside the memory pin) and hold repair in the functional pass's
-extra rounds are committed and have not run. The own
-checks (flat timing, crossings, alignment, scan shift, hand-off views) ran
-on the hand-built layouts of top_route_06 and channel_eco_01, not on the
-clean build. `make handoff` has not been run end to end, and no release was
-made.
+What was not run: no `make signoff` has reached both levels' sign-off with
+the committed scripts. Run clean_01 reached the top's sign-off and own
+checks at ba9441c, and the three fixes that followed (clock slew buffers
+grouped by place, hold at the partition inputs against 0.12 ns, the
+`clk_smp` spread held in the shift pass) have run only in part: the slew
+grouping in a scratch shift pass (no clock pin over 0.16 ns), the spread
+repair on the channel's clock-tree database as a test of its tree walk and
+buffering. Run clean_02 stopped in the top's detailed routing. The
+hand-off views and the integration figures come from the hand-built
+layouts of top_route_06 and channel_eco_01; `make handoff` has not been
+run end to end, and no release was made.
 
 ## Using the repository
 
