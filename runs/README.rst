@@ -55,12 +55,15 @@ top_signoff_01   corr_top     whole sign-off run   -1.047            -0.820    0
 top_route_05     corr_top     ECO passes, GDS      -0.315            -0.159    0        0
 top_signoff_02   corr_top     stopped in sign-off
 top_signoff_03   corr_top     whole sign-off run   0.180             -0.159    0        0   769,944 cells
-top_route_06     corr_top     ECO shift round, GDS               0.025     0        0
+top_route_06     corr_top     ECO shift round, GDS                   0.025     0        0
 top_signoff_04   corr_top     stopped in sign-off
 top_signoff_05   corr_top     whole sign-off run   0.181             0.025     0        0   772,508 cells
 top_route_07     corr_top     ECO antenna test                       0.036              0
 clean_01         corr_channel ECO, sign-off PASS   0.177             0.031     0        0   737,643
 clean_01         corr_top     routed, ECO failed   -0.343            -0.094    0        0
+clean_01         corr_top     sign-off FAIL        0.585             0.021     0        0
+clean_02         corr_channel ECO, sign-off PASS   0.177             0.031     0        0   737,643
+clean_02         corr_top     stopped in routing                               0        91
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -117,7 +120,11 @@ Records
   pass, the ECO's own diodes and stage checks, and the partitions' antenna
   values, tested on the layout of top_route_06.
 * ``clean_01.rst``: both levels from a clean checkout with ``make`` at 10
-  threads; the channel signs off, and the top's ECO is not finished.
+  threads; the channel signs off, and the top goes through its ECO to a
+  sign-off run that fails on clock slew.
+* ``clean_02.rst``: both levels again from a clean checkout; the channel
+  signs off with the same figures and fails its release on control mutants,
+  and the top's detailed routing stops in a guide-tile iteration.
 
 The clock tree rows give the flow's own figures after the repair that
 follows the tree, at both corners with placement parasitics, and their area
@@ -137,10 +144,14 @@ extraction is nominal, and sign-off, which scales it by 1.12 at the slow
 corner, read -0.074 ns on run 04 (``channel_route_02.rst``). The ECO row is
 the one that sign-off judges.
 
-The clean_01 rows give sign-off's figures for the channel (setup at slow,
-hold at any corner, standard-cell area), and for the top the figures that
-its functional ECO pass printed when its stage check failed it, with the
-route stage's overflow and violations.
+The clean_01 and clean_02 rows give sign-off's figures for the channel
+(setup at slow, hold at any corner, standard-cell area). For the top, the
+first clean_01 row gives the figures that its functional ECO pass printed
+when its stage check failed it, with the route stage's overflow and
+violations, and the second the sign-off run on the finished ECO (setup and
+hold over both modes and all corners). The clean_02 top row gives the global
+route's overflow and the violations after the detailed router's sixth
+iteration.
 The top_route_07 row gives the flow's shift hold at fast after the test's
 last round.
 

@@ -126,3 +126,17 @@ other nine idle, in the same place as the router's stops of
 
 The same stage routed clean twice in clean_01 (31 and 41 minutes), on the
 views of the channel's first ECO; this run reads the views of its final one.
+
+The 91 violations left after the sixth iteration (74 shorts, 17 spacing
+misses, ``5_route_drc.rpt-5.rpt``) all lie in the hub between x = 2,400 and
+2,800 um and y = 200 and 450 um, around the east end of the second
+incoherent accumulator memory, on Metal2 (33), Metal5 (22), Metal4 (18)
+and Metal3. The nets among them include long partition buses
+(``nco_carrier``, ``reg_wdata``), two ``clk_half`` leaf nets and the
+memory's read data; global routing's fifth congestion iteration had
+reported the same spot (capacity 31, usage 32 at (2,678, 230) um) before it
+ended without overflow. A guide-tile iteration gives each violation a
+worker over the global-route guides of its nets, so a long bus among them
+makes a worker that reaches across the hub. The cluster in front of this
+memory is the next work: the ECO's router stop of clean_01 lay in the same
+part of the hub, near (2,100, 375) um.
