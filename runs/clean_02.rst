@@ -136,7 +136,20 @@ and Metal3. The nets among them include long partition buses
 memory's read data; global routing's fifth congestion iteration had
 reported the same spot (capacity 31, usage 32 at (2,678, 230) um) before it
 ended without overflow. A guide-tile iteration gives each violation a
-worker over the global-route guides of its nets, so a long bus among them
-makes a worker that reaches across the hub. The cluster in front of this
-memory is the next work: the ECO's router stop of clean_01 lay in the same
-part of the hub, near (2,100, 375) um.
+worker over each global-route guide of its nets that meets it. Read from
+``route.guide`` against the iteration's violation report, the 91
+violations meet 390 guides, and the largest are Metal5 guides of
+partition buses and hub nets that run along the hub::
+
+    1152.0 x 7.2 um  nco_carrier[106]  Metal5 at (2527.2, 381.6)
+    1065.6 x 7.2 um  net18067          Metal5 at (1562.4, 396.0)
+    1029.6 x 7.2 um  net15352          Metal5 at (1497.6, 410.4)
+     993.6 x 7.2 um  nco_carrier[100]  Metal5 at (2534.4, 381.6)
+
+A worker over 1.15 mm of the hub must set up the rule checker for every
+shape in that strip, rails and cell pins included, against about 50 um for
+an ordinary worker; one thread doing that set-up is what the stack shows.
+The cluster of violations in front of this memory is the next work, so that
+the router ends in its ordinary iterations or leaves only short nets to the
+guide-tile ones; the ECO's router stop of clean_01 lay in the same part of
+the hub, near (2,100, 375) um.
