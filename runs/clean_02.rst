@@ -117,7 +117,8 @@ detailed route      stopped           see below
 
 Detailed routing went 31,974, 11,973, 10,898, 466, 104 and 91 violations in
 its first six iterations (48 minutes), and then sat at 70% of its seventh,
-a guide-tile iteration, with 77 violations. One thread was busy and the
+a guide-tile iteration, with 77 violations, for over 80 minutes until the
+run was stopped. One thread was busy and the
 other nine idle, in the same place as the router's stops of
 ``runs/top_route_07.rst`` and clean_01::
 
@@ -149,7 +150,10 @@ partition buses and hub nets that run along the hub::
 A worker over 1.15 mm of the hub must set up the rule checker for every
 shape in that strip, rails and cell pins included, against about 50 um for
 an ordinary worker; one thread doing that set-up is what the stack shows.
-The cluster of violations in front of this memory is the next work, so that
+Cell density is not the cause: in 100 by 50 um bins of the
+global-routed database the cluster's bins hold 14 to 63% of their area in
+cells, while one bin between the two memories holds 85%. The cluster of
+violations in front of this memory is the next work, so that
 the router ends in its ordinary iterations or leaves only short nets to the
 guide-tile ones; the ECO's router stop of clean_01 lay in the same part of
 the hub, near (2,100, 375) um.
