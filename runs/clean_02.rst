@@ -100,6 +100,20 @@ the channel's own bench, with the top's testbench as its extra bench, or a
 listed miss; a pending row cannot hold it, since outside a release the
 check passes and a pending row on a passing check fails sign-off.
 
+Channel hand-off views
+----------------------
+
+The channel's half of ``make handoff`` ran on the same build, by hand from
+its recipe (views at the three corners on the scaled extraction, then
+``scripts/handoff_views.py --level corr_channel --run clean_02``), since the
+target also needs the top::
+
+    Clock arrival at the register nearest the mean, earliest and latest (ns)
+    func   clk_core  2.035, 2.250 (2.142)  1.302, 1.439 (1.371)  0.901, 0.996 (0.949)  pass
+    Liberty arcs: 328 compared at each corner, 0 changed, 223 of 223 pin groups alike
+    Standalone constraints: 0 warnings, 209 ports, largest slack change 0.0001 ns in both modes
+    35 passed, 0 failed
+
 Top
 ---
 

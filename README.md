@@ -57,7 +57,7 @@ every open item in `signoff/pending`. The RTL is frozen at commit 4946733
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `python3 scripts/reset_check.py`, bbf33ad | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `python3 scripts/scan_shift.py --level corr_channel`, 965b841 | met |
 | Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 through the lockup latches), 13 passed | `python3 scripts/scan_shift.py --level corr_top` in `make signoff`, run clean_01, ba9441c | met in clean_01 |
-| Hand-off views | load as integration reads them | top 43 of 43 checks, channel 35 of 35 | `scripts/handoff_views.py` on top_route_06 and channel_eco_01, 052d564 | met on the hand-built layouts |
+| Hand-off views | load as integration reads them | channel 35 of 35 checks on the clean build; top 43 of 43 on the hand-built layout | `scripts/handoff_views.py`, channel on run clean_02 (8e93412), top on top_route_06 (052d564) | met for the channel; the top's open until its clean build signs off |
 
 What was not run: no `make signoff` has reached both levels' sign-off with
 the committed scripts. Run clean_01 reached the top's sign-off and own
@@ -117,8 +117,9 @@ The tools are those installed on the build machine: the `signoff` command
 
 `make handoff` writes these for L = `corr_channel` and `corr_top` under
 `build/handoff/L/`. They are not committed. The views listed were built
-and checked on the hand-built layouts (channel_eco_01 and top_route_06);
-the clean build has not reached them.
+and checked on the hand-built layouts (channel_eco_01 and top_route_06), and
+the channel's again on run clean_02 (35 of 35 checks); the top's clean
+build has not reached them.
 
 | File | Contents | Written by |
 |---|---|---|
