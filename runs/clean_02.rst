@@ -126,13 +126,20 @@ placement           7 min 41 s        worst setup +0.114 ns, hold +0.006 ns
                                       (slow, placement parasitics)
 clock tree          5 min 48 s
 global route        5 min 12 s        no overflow, 5,411,116 um
-detailed route      stopped           see below
+detailed route      2 h 47 min        0 violations after a guide-tile
+                                      iteration of 1 h 33 min (below); 187
+                                      antenna nets left to the ECO
+fill, report, GDS   5 min
+ECO, functional     started           round 0 as below; stopped with the
+                                      session
 =================== ================= ========================================
 
 Detailed routing went 31,974, 11,973, 10,898, 466, 104 and 91 violations in
 its first six iterations (48 minutes), and then sat at 70% of its seventh,
-a guide-tile iteration, with 77 violations, for over 80 minutes until the
-run was stopped. One thread was busy and the
+a guide-tile iteration, with 77 violations. That iteration ended after
+1 h 32 min 33 s with 33 violations (30 on Metal2), almost all of it in one
+worker; the two guide-tile iterations after it took under a minute each
+and left 32, and the stubborn-tile iteration after them ended at 0. One thread was busy and the
 other nine idle, in the same place as the router's stops of
 ``runs/top_route_07.rst`` and clean_01::
 
@@ -163,7 +170,9 @@ partition buses and hub nets that run along the hub::
 
 A worker over 1.15 mm of the hub must set up the rule checker for every
 shape in that strip, rails and cell pins included, against about 50 um for
-an ordinary worker; one thread doing that set-up is what the stack shows.
+an ordinary worker; one thread doing that set-up is what the stack shows,
+and it ends, slowly. The stops of clean_01 and ``runs/top_route_07.rst``,
+each ended by hand after 20 to 29 minutes, may have been the same.
 Cell density is not the cause: in 100 by 50 um bins of the
 global-routed database the cluster's bins hold 14 to 63% of their area in
 cells, while one bin between the two memories holds 85%. The cluster of
@@ -171,3 +180,11 @@ violations in front of this memory is the next work, so that
 the router ends in its ordinary iterations or leaves only short nets to the
 guide-tile ones; the ECO's router stop of clean_01 lay in the same part of
 the hub, near (2,100, 375) um.
+
+The ECO's functional pass started from the routed top at 14:29 UTC::
+
+    round 0: Worst setup -2.461 ns, worst hold -0.712 ns, 415 slew and capacitance violations
+
+against -3.367 ns, -0.702 ns and 506 in clean_01. It was stopped with the
+session during its first round; ``make signoff`` in the same folder starts
+it again from the route stage's ``6_final.odb``.

@@ -25,8 +25,9 @@ with mutants open), and the project's flat check missed shift hold at three
 partition inputs by up to 0.018 ns and the `clk_smp` spread by 0.014 ns
 (`runs/clean_01.rst`). The fixes for all three are committed and have not
 run: that build was lost with its machine before its second shift pass
-ended. In run clean_02 the top's detailed routing stopped in a guide-tile
-iteration of the router. `signoff run --release` fails for the channel on
+ended. In run clean_02 the top routed clean after one guide-tile iteration
+of the router that took 1 h 33 min, and its closing ECO had just started
+when this landing was made. `signoff run --release` fails for the channel on
 its control mutants (12 of 20 with its own bench, against 14), and was not
 run for the top. The status of every target is in the table below and
 every open item in `signoff/pending`. The RTL is frozen at commit 4946733
@@ -46,7 +47,7 @@ every open item in `signoff/pending`. The RTL is frozen at commit 4946733
 | Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | `make top-floorplan`, c1740a6; sign-off of run clean_01, ba9441c | met |
 | Channels between partitions | 40 um at most | 39.84 um | same | met |
 | Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants; the same figures in clean_01 and clean_02 | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), run clean_02, 8e93412 | met |
-| Top global and detailed route | no overflow, no violations | clean_01: 0 overflow, 0 violations after 41 min of detailed routing; clean_02: 0 overflow, detailed routing stopped in its seventh iteration (77 violations, one router thread busy) | `make top-gds`, runs clean_01 (ba512d9) and clean_02 (8e93412) | met in clean_01, open in clean_02 |
+| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations in both clean runs (41 min of detailed routing in clean_01, 2 h 47 min in clean_02 on a slower machine) | `make top-gds`, runs clean_01 (ba512d9) and clean_02 (8e93412) | met |
 | Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses, hold +0.040 ns; shift pass: stage checks clean, hold +0.021 ns, 17 register clock pins left over 0.16 ns | `make top-eco`, run clean_01, ba9441c (`runs/clean_01.rst`) | met in clean_01 |
 | Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF FAIL: clock slew at typical 328.79 ps against 150 (8 of 5,667 register clock pins); antenna and electrical passed but failed on pending rows that still named them; mutants open; setup +0.585 ns, hold +0.021 ns, power 285.9 mW, DRC, LVS, IR drop, gatesim and levels pass | `make signoff-top`, run clean_01, ba9441c | open |
 | Insertion delay, block port to any sink | 5.1 ns | 3.824 ns (`clk_core`), 3.956 ns (`clk_half`), 3.644 ns (`clk_smp`), 1.971 ns (`clk_fab`) at slow | `scripts/timing_checks.py` on the hand-built top of top_route_06 with sign-off's extraction, 08e9fb8 | met |
@@ -66,7 +67,7 @@ grouped by place, hold at the partition inputs against 0.12 ns, the
 `clk_smp` spread held in the shift pass) have run only in part: the slew
 grouping in a scratch shift pass (no clock pin over 0.16 ns), the spread
 repair on the channel's clock-tree database as a test of its tree walk and
-buffering. Run clean_02 stopped in the top's detailed routing. The
+buffering. Run clean_02 reached the top's closing ECO. The
 hand-off views and the integration figures come from the hand-built
 layouts of top_route_06 and channel_eco_01; `make handoff` has not been
 run end to end, and no release was made.
