@@ -100,6 +100,17 @@ the channel's own bench, with the top's testbench as its extra bench, or a
 listed miss; a pending row cannot hold it, since outside a release the
 check passes and a pending row on a passing check fails sign-off.
 
+The first way was tried in a scratch clone of commit 835706f, with the
+partition testbench as the channel's own bench (four seeds) and no extra
+bench: ``signoff run signoff/corr_channel.toml --only coverage,mutants -j 4``
+passed both checks (5 min 20 s), with survivors 15 and 25 in the
+all-modules draw and 91, 100, 104, 107, 108 and 112 in control, so 93 and
+110 are caught there. The change was not made. The specification has the
+top's testbench test the partitions where they stand and its workload give
+the activity for power, and the channel's power would then come from the
+partition testbench, whose runs stop and restart the channel. The control
+bar at a release therefore stays a listed miss for the channel.
+
 Channel hand-off views
 ----------------------
 
@@ -130,8 +141,11 @@ detailed route      2 h 47 min        0 violations after a guide-tile
                                       iteration of 1 h 33 min (below); 187
                                       antenna nets left to the ECO
 fill, report, GDS   5 min
-ECO, functional     started           round 0 as below; stopped with the
-                                      session
+ECO, functional     1 h 43 min        resumed in a later session from the
+                                      route stage's ``6_final.odb``; rounds
+                                      below
+ECO, shift          1 h 31 min        rounds below
+fill, report, GDS   4 min             flow variant ``eco``
 =================== ================= ========================================
 
 Detailed routing went 31,974, 11,973, 10,898, 466, 104 and 91 violations in
@@ -186,5 +200,100 @@ The ECO's functional pass started from the routed top at 14:29 UTC::
     round 0: Worst setup -2.461 ns, worst hold -0.712 ns, 415 slew and capacitance violations
 
 against -3.367 ns, -0.702 ns and 506 in clean_01. It was stopped with the
-session during its first round; ``make signoff`` in the same folder starts
-it again from the route stage's ``6_final.odb``.
+session during its first round. In the next session ``make signoff`` in the
+same folder, pulled to commit 835706f (documents only since 8e93412), left
+every finished stage as it stood (the flow merged the channel's base GDS
+again, which nothing downstream reads) and ran the functional pass again
+from the route stage's ``6_final.odb``. Round 0 printed the same figures to
+the picosecond::
+
+    round 0: Worst setup -2.461 ns, worst hold -0.712 ns, 415 slew and capacitance violations
+    round 1: Worst setup -0.340 ns, worst hold -0.269 ns, 32 slew and capacitance violations
+    round 2: Worst setup -0.383 ns, worst hold -0.009 ns, 1 slew and capacitance violations
+    round 3: Worst setup -0.368 ns, worst hold 0.005 ns, 0 slew and capacitance violations
+    Stage checks: 0 slew and capacitance misses, 0 fanout misses, 0 antenna nets
+
+The antenna rounds put in 247, 20 and 1 diodes after the first reroute and
+11 and 1 after the second. As in clean_01, the negative setup is the
+recovery path into the ``clk_smp`` reset synchronizer as the two-corner
+session reads it. The shift pass, with the partition inputs held to 0.12 ns
+of hold uncertainty and the ``clk_smp`` spread to 0.66 ns, ran five rounds::
+
+    round 0: Worst hold -0.581 ns, 20 register clock pins over 0.16 ns, clk_smp spread 0.636 ns
+    round 1: Worst hold -0.224 ns, 5 slew and capacitance violations, clk_smp spread 0.785 ns
+    round 2: Worst hold -0.009 ns, 0 slew and capacitance violations, clk_smp spread 0.657 ns
+    round 3: Worst hold 0.015 ns, 1 slew and capacitance violations, clk_smp spread 0.657 ns
+    round 4: Worst hold -0.054 ns, 0 slew and capacitance violations, clk_smp spread 0.657 ns
+    Stage checks: 0 slew and capacitance misses, 0 fanout misses, 0 antenna nets
+
+Hold repair put in 318, 76, 8 and 6 buffers. The slew buffers of round 0
+delayed the latest ``clk_smp`` registers, so the spread rose to 0.785 ns,
+and the skew repair then put a ``sg13g2_buf_2`` in front of the early
+registers of twelve leaf nets (59 of the tree's 80 registers), which brought
+it to 0.657 ns. The last round's reroute left the worst hold, read with the
+partition inputs' 0.12 ns, at -0.054 ns, and the stage does not repair
+after its last round.
+
+Top sign-off
+------------
+
+``make signoff`` then ran ``signoff run signoff/corr_top.toml -j 10
+--record`` on the ECO variant's GDS (40 minutes)::
+
+    FAIL  slack   fail setup/func/slow_1p08V_125C: -0.39835 ns (at least 0), u_channel_port3.smp_valid$_DFF_PN0_/Q to u_channel3/smp_valid; 1 of 11898 endpoints miss
+    FAIL  clocks  fail slew/func/typ_1p20V_25C: 198.63 ps (at most 150), u_channel_port3.smp_q[0]$_DFF_PN0_/CLK; 5 of 5667 pins over
+                  (the same in shift)
+    OPEN  mutants 25 of 30 caught, under its pending row
+    SIGNOFF FAIL corr_top (not signed off): 26 passed; failed: slack, clocks; open: mutants
+    setup_slack_ns=-0.39835 hold_slack_ns=0.015888 power_mw=285.75 wire_length_um=4.7032e+06
+    die_area_um2=9.1135e+06 die_aspect=1.998
+
+Antenna, electrical, DRC, LVS, routing, IR drop, gatesim, equivalence,
+crossings, levels and goals passed. Against clean_01's sign-off and the
+hand-built figures that ``runs/signoff.csv`` held before:
+
+=========================== ============ ============ ==============
+Figure                      Hand-built   clean_01     clean_02
+=========================== ============ ============ ==============
+setup, slow (ns)            +0.181       +0.585       -0.398
+hold, fast (ns)             +0.025       +0.021       +0.016
+clock slew, typical (ps)    under 150    328.79       198.63
+power (mW)                  285.8        285.9        285.8
+=========================== ============ ============ ==============
+
+Both failures come from the shift pass, and from two of its changes since
+clean_01 that had not run in full before.
+
+The setup path runs from a ``clk_smp`` register of the fourth channel port
+into ``u_channel3``, one ``clk_core`` period::
+
+    u_channel_port3.smp_valid$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)   222.4 fF  slew 1.401  +1.275  4.837
+    hold21014/X (sg13g2_dlygate4sd3_1)                                    +1.313  6.149
+    hold20711/X (sg13g2_dlygate4sd3_1)                                    +1.125  7.275
+    u_channel3/smp_valid (corr_channel)                                           7.288
+    library setup time                                                   -1.584
+    slack                                                                         -0.398
+
+The shift pass repairs hold against the shift constraints alone, in which
+the same path has the 40 ns ``scan_clk`` period, and it now holds the
+partition inputs to 0.12 ns of hold uncertainty. It put two delay cells on
+this path, 2.4 ns at slow. Read from the database, the flop's net still
+ends at the partition's antenna diode (``partition_antenna_822`` at
+x = 3,690 um), which stayed on the flop's side when the hold cells split
+the net, so the flop drives 800 um of wire for a diode, and both delay
+cells see slow input slews.
+
+The slow clock pins lie behind the skew repair's buffers. Read from the
+database, ``eco_skew_buffer_2221030`` (``sg13g2_buf_2`` at x = 2,694 um)
+drives the clock pins of four registers of the third channel port and one
+of the fourth, from x = 2,604 to 2,928 um: the repair takes the early
+registers of a leaf net as one group, where the slew repair groups them by
+place first. The pass printed the five pins over its 0.16 ns target in
+each later round, but its stage checks count slew and capacitance,
+fanout and antennas, not clock pins.
+
+The fixes are the next work: the shift pass must carry each endpoint's
+functional setup budget into its hold repair, move a partition's diode
+with the pin when it splits a net, and group the skew buffers' registers by
+place, and the stage must fail on a functional miss and on a clock pin over
+the slew limit. Both rows are in ``signoff/pending`` with these figures.
