@@ -313,8 +313,8 @@ test-reports:
 # Views, layout and constraints of both levels for integration, checked as
 # integration reads them. The runs that built the databases are named in the
 # standalone constraints.
-CHANNEL_RUN ?= clean_01
-TOP_RUN ?= clean_01
+CHANNEL_RUN ?= clean_02
+TOP_RUN ?= clean_02
 handoff: channel-views top-eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/corr_channel $(HANDOFF)/corr_top

@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from checklib import CheckFailure, Tally, finish, progress  # noqa: E402
-from crossing_report import PARTITIONS, Tee, add_input_arguments, level_of, run_sessions  # noqa: E402
+from crossing_report import PARTITIONS, Tee, add_input_arguments, generated_by, level_of, run_sessions  # noqa: E402
 
 DIVIDED = ("clk_half", "clk_smp")
 
@@ -31,6 +31,7 @@ def main():
     tallies = report_alignment(args, corners)
     progress(f"report written to {args.output}")
     with open(args.output, "w") as report, contextlib.redirect_stdout(Tee(sys.stdout, report)):
+        generated_by("alignment_report.py", args)
         finish(tallies)
 
 
