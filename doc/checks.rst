@@ -237,12 +237,9 @@ figures say nothing about the design.
 Results
 -------
 
-These are the results of the commands above on the channel's ECO variant
-(``corr_channel`` at ``6_final``, commit 965b841) and on the top's ECO
-variant of run top_route_06 (``corr_top`` at ``6_final``, commit da2f93c),
-each level with the flow's own nominal extraction for both corners. The rows
-of the top's clock tree stage (top_cts_05, commit 6105c8c) are kept below
-them.
+These are the results of ``make signoff`` in run clean_02 (commit 835706f),
+which runs every command above on the final databases of both levels with
+sign-off's extraction. The flow built them from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -250,72 +247,54 @@ them.
 
    * - Command
      - Outcome
+   * - ``check_floorplan.py``, channel and top
+     - 0 failures: utilization 53.0%, macros on their edges and turned as
+       planned, keep-outs, channels of 39.8 um, ports on their edges,
+       ``clk_core`` at the SW corner, routing layers, every flop on a chain,
+       chains 8 and 9 of 2,831 and 2,832 flops ending on no synchronizer's
+       first stage.
    * - ``reset_check.py``
      - 22 passed, 0 failed: every control output stays known through the
-       three resets (commit bbf33ad).
+       three resets.
    * - ``scan_shift.py --level corr_channel``
      - 4 passed: both chains shift 3,310 flops each from ``scan_in`` to
        ``scan_out`` with no unknown bit and no reset, and no flop is left off
        a chain.
    * - ``scan_shift.py --level corr_top``
-     - 13 passed on the ECO variant of top_route_06: ten chains through all
-       32,143 flops, chains 8 and 9 of 2,831 and 2,832 flops through the
-       lockup latches, ``scan_in[9]`` through its new port buffer. (13 passed
-       on route 04's variant too. The netlist of the top's clock tree could
-       not be compiled, because it declared nets and instances of the same
-       name, which the ECO stage renames.)
-   * - ``check_floorplan.py``, channel and top
-     - 0 failures at placement for both levels: utilization 53.0%, macros on
-       their edges and turned as planned, keep-outs, ports on their edges,
-       routing layers, chains 8 and 9 of 2,831 and 2,832 flops through the
-       lockup latches, no chain ending on a synchronizer's first stage.
-   * - ``timing_checks.py``, flat, on top_route_06
-     - 32 passed, 0 failed with sign-off's extraction and reference register
-       (commit 08e9fb8). ``func`` setup +0.062 ns at slow (inside
-       ``u_channel0``), ``func`` hold +0.025 ns at fast, ``shift`` hold
-       +0.146 ns at slow and +0.015 ns at fast; output hold in ``shift`` is
-       +0.192 ns at slow (``wav_data[18]``) and +0.089 ns at fast
-       (``scan_out[9]``), as sign-off's ``output_hold`` items read them.
-       Before the reference was sign-off's, the same layout gave 30 passed
-       and 2 failed (``shift`` hold -0.438 ns at slow and -0.154 ns at fast
-       at those outputs), because the flat mean of ``scan_clk`` also counted
-       the partitions' registers and lay 0.59 ns later.
-   * - ``timing_checks.py``, crossing, on top_route_06
-     - Every crossing group timed, nothing cut, setup and hold met at both
-       corners: worst setup +0.663 ns (``clk_smp`` to ``clk_core``, slow),
-       worst hold +0.361 ns (``clk_half`` to ``clk_core``, fast). No
-       multicycle path in the ``func`` constraints.
-   * - ``timing_checks.py``, alignment, on top_route_06
-     - Pass: ``clk_half`` +0.310 ns (slow) and +0.111 ns (fast), ``clk_smp``
-       -0.482 ns (slow) and -0.445 ns (fast) at the crossing registers,
-       against 0.7 ns. (Route 04 before repair: +0.282 and -0.431 ns at
-       slow.)
-   * - ``timing_checks.py``, clocks, on top_route_06
-     - Pass: insertion at slow ``clk_core`` 3.713 ns, ``clk_half`` 3.835 ns,
-       ``clk_smp`` 3.460 ns, ``clk_fab`` 1.886 ns, each within 5.1 ns; skew
-       at most 0.674 ns (``clk_half``, slow). The dividers feed clock
-       sources and are left out of the ``clk_core`` skew (arrival 0.337 ns).
-   * - ``timing_checks.py``, crossing, on the top's clock tree (top_cts_05)
-     - Every ``clk_core``, ``clk_half`` and ``clk_smp`` crossing group is timed
-       with nothing cut and meets setup and hold at both corners. The worst
-       setup is +0.464 ns (``clk_smp`` to ``clk_core``, slow) and the worst
-       hold +0.256 ns (``clk_half`` to ``clk_core``, fast). The ``func``
-       constraints hold no multicycle path.
-   * - ``timing_checks.py``, clocks, on top_cts_05
-     - Insertion at slow: ``clk_core`` 3.051 ns, ``clk_half`` 3.259 ns,
-       ``clk_smp`` 4.223 ns, ``clk_fab`` 2.785 ns, each within 5.1 ns. Skew at
-       most 0.672 ns (``clk_fab``, slow). The top's wires are estimated from
-       placement.
-   * - ``timing_checks.py``, alignment, on top_cts_05
-     - ``clk_half`` passes (+0.379 ns at slow, +0.176 ns at fast).
-       ``clk_smp`` fails at the ``channel_port`` sample registers:
-       +1.338 ns at slow and +0.851 ns at fast against 0.7 ns.
-   * - ``timing_checks.py``, flat, on top_cts_05
-     - Setup passes in both modes at both corners (``func`` +0.181 ns at
-       slow). Hold fails before the route's repair: in ``func`` on 15
-       endpoints at fast (worst -0.270 ns, the scan input of a configuration
-       FIFO word) and in ``shift`` on 156 endpoints at fast (worst -0.706 ns,
-       the first stage of an output FIFO pointer synchronizer). A first run
-       that named the database file otherwise read it as placed, with ideal
-       clocks, and showed hold misses at the code memory inside
-       ``u_channel0`` that the propagated clocks do not have (+0.116 ns).
+     - 13 passed: ten chains through all 32,143 flops, the longest 3,310, in
+       3,438 shift cycles, chains 8 and 9 through the lockup latches.
+   * - ``timing_checks.py``, flat
+     - 30 passed, 2 failed. ``func`` setup at slow misses at 34 endpoints
+       inside ``u_channel3``, worst -0.938 ns
+       (``u_channel3/u_capture.samples_left[1]``), every one launched by
+       ``u_channel_port3.smp_valid``, the path that fails the top's sign-off
+       (see ``runs/clean_02.rst``). ``func`` setup at fast +2.020 ns, ``func``
+       hold +0.031 ns at fast and +0.146 ns at slow, ``shift`` hold
+       +0.024 ns at fast and +0.037 ns at slow.
+   * - ``timing_checks.py``, crossing
+     - Every group timed, nothing cut, no multicycle path. The ``clk_smp`` to
+       ``clk_core`` group fails setup at slow (-0.938 ns, the same path);
+       every other group meets setup and hold at both corners, the worst
+       hold +0.341 ns (``clk_half`` to ``clk_core``, fast).
+   * - ``timing_checks.py``, alignment
+     - Pass: ``clk_half`` +0.209 ns (slow) and -0.128 ns (fast), ``clk_smp``
+       -0.264 ns (slow) and -0.311 ns (fast) at the crossing registers,
+       against 0.7 ns.
+   * - ``timing_checks.py``, clocks
+     - Pass: insertion at slow ``clk_core`` 3.775 ns, ``clk_half`` 3.765 ns,
+       ``clk_smp`` 3.795 ns, ``clk_fab`` 2.147 ns, each within 5.1 ns; skew
+       at slow ``clk_core`` 0.621 ns, ``clk_half`` 0.644 ns, ``clk_smp``
+       0.645 ns, ``clk_fab`` 0.178 ns. The dividers feed clock sources and
+       are left out of the ``clk_core`` skew (arrival 0.353 ns).
+   * - ``crossing_report.py``
+     - 41 passed, 2 failed: the ``clk_smp`` to ``clk_core`` group at slow, as
+       above.
+   * - ``alignment_report.py``
+     - 22 passed, 0 failed.
+
+Run clean_01 (commit ba9441c) gave 30 passed and 2 failed in the flat check
+on its own top: ``shift`` hold at three inputs of ``u_channel0`` at fast
+(worst -0.018 ns) and the ``clk_smp`` spread at 0.714 ns. The shift pass
+now repairs the partition inputs against 0.12 ns of hold uncertainty and
+holds the ``clk_smp`` spread under 0.66 ns, and both passed in clean_02.
+The earlier runs on hand-built layouts are described in ``runs/``.

@@ -9,12 +9,14 @@ the block must provide and what it may assume. The ports and the packet
 protocol are given in :doc:`interface`, the constraints in
 :doc:`constraints`.
 
-Unless a row names another run, the figures here are those of the routed top
-of run top_route_06 and the channel's ECO variant (channel_eco_01), which
-sign-off judged as runs top_signoff_05 and ``runs/channel_route_02.rst``.
-Pin positions, supply straps and clock arrivals were read from those databases
-with ``scripts/handoff_views.py``. Figures marked ``[rebuild]`` must be taken
-from the clean rebuild once it has signed off.
+Unless a row names another run, the figures here are those of run clean_02,
+in which one ``make signoff`` built both levels from a clean checkout
+(``runs/clean_02.rst``). Its channel signed off. Its top failed sign-off on
+one functional setup path into ``u_channel3`` and on five register clock
+pins, both left by the closing ECO's shift pass, so these views are not
+yet those of a signed-off block. Pin positions, supply straps and clock
+arrivals were read from those databases with ``scripts/handoff_views.py``
+in ``make handoff``.
 
 Placement and layers
 --------------------
@@ -123,8 +125,8 @@ them. Connect every strap.
 
 The specification's 3% static drop on each rail is shared between the block's
 levels: 1.0% in the top and 2.0% inside each partition. At sign-off the top
-dropped 1.653 mV (0.138%, top_signoff_05) and every partition passed its
-2.0% (``runs/channel_route_02.rst``). Sign-off holds every TopMetal2 strap at
+dropped 1.653 mV (0.138%) and each partition 1.245 mV (0.104%) against
+its 2.0%, in run clean_02. Sign-off holds every TopMetal2 strap at
 the supply along its whole length. The drop of your grid up to the straps,
 and along the straps if you feed them only at their ends, comes on top of the
 block's figure.
@@ -250,12 +252,12 @@ mode. Hold both reset pins high and shift at 25 MHz or less.
 Chain Ports            Runs through      Flops        Measured on
 ===== ================ ================= ============ ========================================
 0, 1  ``scan_in[0:1]`` ``u_channel0``    3,310 each   ``scan_shift.py --level corr_channel``,
-                                                      channel_eco_01
+                                                      clean_02
 2, 3  ``scan_in[2:3]`` ``u_channel1``    3,310 each   same
 4, 5  ``scan_in[4:5]`` ``u_channel2``    3,310 each   same
 6, 7  ``scan_in[6:7]`` ``u_channel3``    3,310 each   same
 8     ``scan_in[8]``   the top           2,831        ``scan_shift.py --level corr_top``,
-                                                      top_route_06
+                                                      clean_02
 9     ``scan_in[9]``   the top           2,832        same
 ===== ================ ================= ============ ========================================
 
@@ -374,17 +376,17 @@ crossing with its ``clk_core`` partner and gives the divided edge minus the
 ``clk_core`` edge, by the partner's level, against the specification's
 0.7 ns at both corners.
 
-On top_route_06, with sign-off's extraction of top_signoff_05:
+On run clean_02, with sign-off's extraction:
 
 ================================ ============ ========= ========= ========= =========
 Clock pair                       Endpoints    Setup,    Hold,     Setup,    Hold,
                                  (paths)      slow (ns) slow (ns) fast (ns) fast (ns)
 ================================ ============ ========= ========= ========= =========
-``clk_core`` to ``clk_half``     314 (314)    +0.476    +1.950    +4.429    +0.756
-``clk_core`` to ``clk_smp``      3 (3)        +0.872    +3.889    +1.998    +1.869
-``clk_half`` to ``clk_core``     476 (732)    +2.508    +1.141    +5.331    +0.363
-``clk_smp`` to ``clk_core``      452 (452)    +0.238    +1.671    +4.625    +0.425
-``clk_smp`` to ``clk_half``      65 (290)     +2.261    +2.396    +9.329    +0.724
+``clk_core`` to ``clk_half``     314 (314)    +0.837    +1.603    +4.536    +0.671
+``clk_core`` to ``clk_smp``      3 (3)        +0.957    +3.679    +2.020    +1.584
+``clk_half`` to ``clk_core``     476 (732)    +1.811    +1.235    +5.101    +0.341
+``clk_smp`` to ``clk_core``      452 (452)    -0.938    +1.723    +4.132    +0.520
+``clk_smp`` to ``clk_half``      65 (332)     +2.557    +2.153    +9.592    +0.757
 ================================ ============ ========= ========= ========= =========
 
 No path runs from ``clk_half`` to ``clk_smp``. Every path is timed as
@@ -392,13 +394,13 @@ synchronous at its default edge pair, which is one ``clk_core`` period for
 every pair but ``clk_smp`` to ``clk_half``, whose nearest edges lie one
 ``clk_half`` period apart. The constraints hold no multicycle path, none of
 their four false paths covers a crossing, and no endpoint is left
-unconstrained. The divided edges lie within ``clk_half`` +0.327 ns (slow) and
-+0.111 ns (fast) and ``clk_smp`` -0.430 ns (slow) and -0.451 ns (fast) of
-their partners, over 1,046 and 455 register pairs.
-
-On the clean rebuild: worst crossing setup ``[rebuild]``, worst crossing hold
-``[rebuild]``, ``clk_half`` offset ``[rebuild]``, ``clk_smp`` offset
-``[rebuild]``.
+unconstrained. The ``clk_smp`` to ``clk_core`` setup miss lies in the
+``u_channel3`` group alone (the other three partitions read +0.495 to
++0.697 ns), on the path that fails the top's sign-off. The divided edges
+lie within ``clk_half`` +0.209 ns (slow) and -0.128 ns (fast) and
+``clk_smp`` -0.264 ns (slow) and -0.311 ns (fast) of their partners, over
+1,046 and 455 register pairs. Both reports of that run are committed in
+``doc/reports/``, each naming its generator in its first line.
 
 Run them with::
 

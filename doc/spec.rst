@@ -262,9 +262,9 @@ The plan gave the top about 15,000 cells of its own. That was an estimate
 made before any RTL existed. The first synthesis measured about 43,000, and
 the measured size stands: the outline and the locked cell ceiling are set
 from it, not from the plan. The table shows where the top's cells go in the
-synthesized netlist that runs top_route_06 and top_signoff_05 were built
-from (``1_2_yosys.v`` of the base flow at the RTL freeze, 42,983 cells, the
-figure ``synth_cells`` of ``runs/signoff.csv``). The four partitions are
+synthesized netlist (``1_2_yosys.v`` of the base flow at the RTL freeze,
+42,983 cells, the figure ``synth_cells`` of ``runs/signoff.csv``), which
+the clean rebuild of run clean_02 gave again with the same count. The four partitions are
 not counted in it.
 
 The netlist is flat, and synthesis keeps a hierarchical name only on

@@ -64,6 +64,7 @@ clean_01         corr_top     routed, ECO failed   -0.343            -0.094    0
 clean_01         corr_top     sign-off FAIL        0.585             0.021     0        0
 clean_02         corr_channel ECO, sign-off PASS   0.177             0.031     0        0   737,643
 clean_02         corr_top     routed, ECO started  -2.461            -0.712    0        0
+clean_02         corr_top     sign-off FAIL        -0.398            0.016     0        0   769,627
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -122,9 +123,12 @@ Records
 * ``clean_01.rst``: both levels from a clean checkout with ``make`` at 10
   threads; the channel signs off, and the top goes through its ECO to a
   sign-off run that fails on clock slew.
-* ``clean_02.rst``: both levels again from a clean checkout; the channel
-  signs off with the same figures and fails its release on control mutants,
-  and the top routes clean after a guide-tile iteration of 1 h 33 min.
+* ``clean_02.rst``: both levels again from a clean checkout, the first
+  ``make signoff`` to reach both sign-off verdicts and the project's checks;
+  the channel signs off with the same figures and fails its release on
+  control mutants, and the top routes clean after a guide-tile iteration of
+  1 h 33 min and fails sign-off on one setup path and five clock pins that
+  its ECO's shift pass left.
 
 The clock tree rows give the flow's own figures after the repair that
 follows the tree, at both corners with placement parasitics, and their area
@@ -149,9 +153,10 @@ The clean_01 and clean_02 rows give sign-off's figures for the channel
 first clean_01 row gives the figures that its functional ECO pass printed
 when its stage check failed it, with the route stage's overflow and
 violations, and the second the sign-off run on the finished ECO (setup and
-hold over both modes and all corners). The clean_02 top row gives the route
+hold over both modes and all corners). The first clean_02 top row gives the route
 stage's overflow and violations and the figures that the ECO's functional
-pass printed on its first extraction.
+pass printed on its first extraction, and the second the sign-off run on
+the finished ECO, with its standard-cell area.
 The top_route_07 row gives the flow's shift hold at fast after the test's
 last round.
 

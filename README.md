@@ -12,65 +12,74 @@ the hub.
 
 <img src="doc/images/corr_top_route.png" alt="corr_top routed" width="600">
 
-The routed top of run clean_01 after its closing ECO, the layout of its
-first sign-off run. The routed channel at the end of this page is that of
-run clean_02.
+The routed top of run clean_02 after its closing ECO, as sign-off judged
+it. The routed channel at the end of this page is from the same run.
 
-**The block is not signed off.** From a clean `make` at 10 threads, the
-channel partition says SIGNOFF PASS in two runs with the same figures
-(clean_01 at commit 0ccd356 and clean_02 at 8e93412, `runs/clean_02.rst`).
-The top of run clean_01 went through its closing ECO and a whole sign-off
-run (SIGNOFF FAIL on clock slew at typical, 8 of 5,667 register clock pins,
-with mutants open), and the project's flat check missed shift hold at three
-partition inputs by up to 0.018 ns and the `clk_smp` spread by 0.014 ns
-(`runs/clean_01.rst`). The fixes for all three are committed and have not
-run: that build was lost with its machine before its second shift pass
-ended. In run clean_02 the top routed clean after one guide-tile iteration
-of the router that took 1 h 33 min, and its closing ECO had just started
-when this landing was made. `signoff run --release` fails for the channel on
-its control mutants (12 of 20 with its own bench, against 14), and was not
-run for the top. The status of every target is in the table below and
-every open item in `signoff/pending`. The RTL is frozen at commit 4946733
-(see the specification's section "RTL freeze").
+**The block is not signed off.** One `make signoff` from a clean checkout
+(run clean_02, `runs/clean_02.rst`) built both levels to GDS, ECOs
+included, at 10 threads: the stages up to the top's detailed route at
+commit 8e93412, the top's ECO and both sign-off verdicts' remainder at
+835706f, which changed only documents. The channel partition says SIGNOFF
+PASS. The top says SIGNOFF FAIL on two items and OPEN on its mutants:
+
+* `slack`: one functional setup path at the slow corner misses by
+  0.398 ns, from the fourth channel port's `clk_smp` register into
+  `u_channel3`. The ECO's shift pass, which times only the shift
+  constraints, put two delay cells (2.4 ns) on it while holding the
+  partition inputs to 0.12 ns of hold uncertainty, and the partition's
+  antenna diode left 800 um of wire on the flop's net.
+* `clocks`: five register clock pins reach 198.63 ps of slew at the
+  typical corner against 150, behind one buffer of the shift pass's skew
+  repair that drives registers 320 um apart.
+* `mutants`: 25 of 30 against 26, each survivor argued unreachable from
+  the block ports (`signoff/pending`).
+
+The project's own checks on the same databases passed except where that
+one path reaches them: flat timing (30 of 32, functional setup at slow
+inside `u_channel3`, worst -0.938 ns) and the crossing report (41 of 43).
+Shift hold across the levels, the `clk_smp` and `clk_half` spread, the
+divider alignment, the reset check, both scan shifts and the floorplan
+targets passed. The fixes for both sign-off failures are the next work and
+have not run. `signoff run --release` fails for the channel on its control
+mutants (12 of 20 with its own bench, against 14), and was not run for the
+top, whose normal run fails. No release has been made. The status of every
+target is in the table below and every open item in `signoff/pending`. The
+RTL is frozen at commit 4946733 (see the specification's section "RTL
+freeze").
 
 ## Targets and results
 
+Unless a row names another, the run is clean_02 (`make signoff`, commits
+8e93412 and 835706f).
+
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Throughput | 4.0 `clk_core` cycles per sample | 4.000 | testbench `test=workload`, sign-off of run clean_02, 8e93412 | met |
-| Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | same run | met |
-| Testbench runs | all pass | top 11 of 11, channel 10 of 10, and the partition bench from two seeds | same run; `signoff run signoff/corr_top.toml --only lock,design,bench,mutants -j 2`, 01fb80d | met |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.9% of branches (channel), 98.8% and 98.2% (top) | same runs; `signoff run signoff/corr_top.toml --only coverage`, 5155b5a | met |
-| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20 with the partition testbench, 12 of 20 in control with its own bench alone, which binds at a release; top 25 caught and 4 equivalent of 30 (bar 26), 16 of 20 in control, each survivor argued unreachable from the block ports | channel: sign-off and `--release` of run clean_02, 8e93412; top: CI's `signoff run signoff/corr_top.toml --only lock,design,bench,coverage,mutants -j 4`, 920a2e1 and fd4aadd | channel met outside a release, open at a release; top open in `signoff/pending` |
+| Throughput | 4.0 `clk_core` cycles per sample | 4.000 | testbench `test=workload` in the top's sign-off | met |
+| Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | same | met |
+| Testbench runs | all pass | top 11 of 11, channel 10 of 10, and the partition bench from two seeds | both sign-off runs | met |
+| Coverage | 90% of lines and branches | channel 100% of lines and branches with both benches (99.2% of lines with its own bench alone), top 98.8% of lines and 98.2% of branches | both sign-off runs | met |
+| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20 with the partition testbench, 12 of 20 in control with its own bench alone, which binds at a release; top 25 caught, 4 equivalent and 1 set aside of 30 (bar 26), each survivor argued unreachable from the block ports | both sign-off runs; channel `--release` on the same build | channel met outside a release, open at a release; top open in `signoff/pending` |
 | Lags per channel | 64 to 128, nearest 16,000 cells | 96 (11,747 cells at 64, 15,892 at 96, 20,342 at 128) | first Yosys count of `corr_channel`, 168e8f7 | met |
-| Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | sign-off of run clean_02, 8e93412 | met |
-| Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | `make top-floorplan`, c1740a6; sign-off of run clean_01, ba9441c | met |
-| Channels between partitions | 40 um at most | 39.84 um | same | met |
-| Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants; the same figures in clean_01 and clean_02 | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), run clean_02, 8e93412 | met |
-| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations in both clean runs (41 min of detailed routing in clean_01, 2 h 47 min in clean_02 on a slower machine) | `make top-gds`, runs clean_01 (ba512d9) and clean_02 (8e93412) | met |
-| Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses, hold +0.040 ns; shift pass: stage checks clean, hold +0.021 ns, 17 register clock pins left over 0.16 ns | `make top-eco`, run clean_01, ba9441c (`runs/clean_01.rst`) | met in clean_01 |
-| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF FAIL: clock slew at typical 328.79 ps against 150 (8 of 5,667 register clock pins); antenna and electrical passed but failed on pending rows that still named them; mutants open; setup +0.585 ns, hold +0.021 ns, power 285.9 mW, DRC, LVS, IR drop, gatesim and levels pass | `make signoff-top`, run clean_01, ba9441c | open |
-| Insertion delay, block port to any sink | 5.1 ns | 3.824 ns (`clk_core`), 3.956 ns (`clk_half`), 3.644 ns (`clk_smp`), 1.971 ns (`clk_fab`) at slow | `scripts/timing_checks.py` on the hand-built top of top_route_06 with sign-off's extraction, 08e9fb8 | met |
-| Skew within a domain | 0.7 ns | `clk_smp` 0.714 ns at slow, `clk_half` 0.686 ns | `scripts/timing_checks.py` in `make signoff`, run clean_01, ba9441c | open; the shift pass now holds `clk_smp` under 0.66 ns (8e93412), not yet run |
-| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | 22 items pass | `scripts/alignment_report.py` in `make signoff`, run clean_01, ba9441c | met in clean_01 |
-| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | 43 items pass, no multicycle, nothing untimed | `scripts/crossing_report.py` in `make signoff`, run clean_01, ba9441c | met in clean_01 |
-| Flat timing across the levels | no negative slack | 30 passed, 2 failed: shift hold at the fast corner at three inputs of `u_channel0` (worst -0.018 ns, `reg_wdata[21]` to `code_data[21]`), and the `clk_smp` spread above | `scripts/timing_checks.py` in `make signoff`, run clean_01, ba9441c | open; the shift pass now repairs partition inputs against 0.12 ns (cc6f9e9), not yet run |
-| Four-state reset check | no control output unknown | 22 passed, 0 failed | `python3 scripts/reset_check.py`, bbf33ad | met |
-| Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `python3 scripts/scan_shift.py --level corr_channel`, 965b841 | met |
-| Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 through the lockup latches), 13 passed | `python3 scripts/scan_shift.py --level corr_top` in `make signoff`, run clean_01, ba9441c | met in clean_01 |
-| Hand-off views | load as integration reads them | channel 35 of 35 checks on the clean build; top 43 of 43 on the hand-built layout | `scripts/handoff_views.py`, channel on run clean_02 (8e93412), top on top_route_06 (052d564) | met for the channel; the top's open until its clean build signs off |
+| Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | channel sign-off | met |
+| Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | top sign-off | met |
+| Channels between partitions | 40 um at most | 39.84 um | `scripts/check_floorplan.py` in `make signoff` | met |
+| Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants; the same figures in clean_01 | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`) | met |
+| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (2 h 47 min of detailed routing) | `make top-gds` | met |
+| Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses, hold +0.005 ns; shift pass: the same stage checks clean, hold -0.054 ns read with the partition inputs' 0.12 ns, 5 register clock pins over its 0.16 ns | `make top-eco` | stage checks met; the pass does not yet check functional timing or clock slew |
+| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF FAIL: setup -0.398 ns (one endpoint), clock slew 198.63 ps at typical (5 of 5,667 pins); hold +0.016 ns, power 285.8 mW, antenna, electrical, DRC, LVS, routing, IR drop, gatesim, equivalence and levels pass; mutants open | `make signoff-top` | open in `signoff/pending` |
+| Insertion delay, block port to any sink | 5.1 ns | 3.775 ns (`clk_core`), 3.765 ns (`clk_half`), 3.795 ns (`clk_smp`), 2.147 ns (`clk_fab`) at slow | `scripts/timing_checks.py` in `make signoff` | met |
+| Skew within a domain | 0.7 ns | `clk_core` 0.621 ns, `clk_half` 0.644 ns, `clk_smp` 0.645 ns, `clk_fab` 0.178 ns at slow | same | met |
+| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.209 ns (slow) and -0.128 ns (fast), `clk_smp` -0.264 and -0.311 ns, 22 items pass | `scripts/alignment_report.py` in `make signoff` | met |
+| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, no multicycle, nothing cut or untimed; `clk_smp` to `clk_core` setup -0.938 ns at slow (the path of the top's `slack` item), 41 of 43 items pass | `scripts/crossing_report.py` in `make signoff` | open in `signoff/pending` |
+| Flat timing across the levels | no negative slack | 30 passed, 2 failed: functional setup at slow at 34 endpoints inside `u_channel3`, all from the same port register (worst -0.938 ns); shift hold +0.024 ns (fast) and +0.037 ns (slow) | `scripts/timing_checks.py` in `make signoff` | open in `signoff/pending` |
+| Four-state reset check | no control output unknown | 22 passed, 0 failed | `scripts/reset_check.py` in `make signoff` | met |
+| Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` in `make signoff` | met |
+| Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 of 2,831 and 2,832 through the lockup latches), 13 passed | `scripts/scan_shift.py --level corr_top` in `make signoff` | met |
+| Hand-off views | load as integration reads them | HANDOFF_RESULT | `make handoff` on the databases of clean_02 | HANDOFF_STATE |
 
-What was not run: no `make signoff` has reached both levels' sign-off with
-the committed scripts. Run clean_01 reached the top's sign-off and own
-checks at ba9441c, and the three fixes that followed (clock slew buffers
-grouped by place, hold at the partition inputs against 0.12 ns, the
-`clk_smp` spread held in the shift pass) have run only in part: the slew
-grouping in a scratch shift pass (no clock pin over 0.16 ns), the spread
-repair on the channel's clock-tree database as a test of its tree walk and
-buffering. Run clean_02 reached the top's closing ECO. The
-hand-off views and the integration figures come from the hand-built
-layouts of top_route_06 and channel_eco_01; `make handoff` has not been
-run end to end, and no release was made.
+What was not run: the fixes for the top's two sign-off failures, the
+top's `--release`, and a release. The channel's `--release` ran on the
+same build and failed on its control mutants alone.
 
 ## Using the repository
 
@@ -81,7 +90,8 @@ The test command, which CI runs, is:
 It runs the reference model's self-tests, the four-state reset check, the
 testbench with coverage and mutants of both levels through `signoff`, the
 channel's flow through placement with its floorplan and scan checks, and the
-early sign-off of both levels. It takes about 25 minutes at 4 jobs.
+early sign-off of both levels. It takes about 35 minutes at 4 jobs on the
+build machine.
 
 Every stage of the flow and of sign-off runs at 10 threads (`NUM_CORES` in
 the Makefile), since placement and routing results depend on the count, and
@@ -131,7 +141,22 @@ build has not reached them.
 | `L_slow.spef`, `L_typ.spef`, `L_fast.spef` | parasitics at each sign-off corner | `scripts/handoff_views.py` |
 | `L.func.sdc`, `L.shift.sdc` | standalone constraints, the reference arrivals written as numbers | `scripts/handoff_views.py` |
 | `L_pins.csv` | pin order and positions | `scripts/handoff_views.py` |
-| `build/reports/crossing_report.txt`, `alignment_report.txt` | the two reports | `make reports` |
+| `build/reports/crossing_report.txt`, `alignment_report.txt` | the two reports; those of run clean_02 are committed in `doc/reports/` | `make reports` |
+
+## Release
+
+No release has been made. Release 1.0 needs SIGNOFF PASS at both levels
+from one `make signoff` and both levels passing `signoff run --release` on
+that build. In run clean_02 the top fails sign-off (above), and the
+channel's `--release` fails on one bar: at a release only a design's own
+bench counts, and the channel's own bench is the top's testbench around
+`u_channel0`, which catches 12 of the 20 control mutants against 14. The
+eight survivors change what a partition does between two `clk_half` edges
+or behind a queued request, which the top never produces (Interface,
+"Conditions that the top never produces"). The partition testbench alone
+catches 14 of 20 in a trial run, but it is not made the channel's own
+bench, because the specification has the top's testbench give the activity
+for power. This stays a listed miss of the channel's release.
 
 ## Documents
 
