@@ -34,6 +34,12 @@ proc clock_pin_clusters { sinks reach } {
     lassign [[sta::sta_to_db_pin [get_pins [lindex $sink 0]]] getAvgXY] found x y
     lappend placed [list {*}$sink $x $y]
   }
+  return [place_clusters $placed $reach]
+}
+
+# Group entries {item value x y} whose place lies within reach of the
+# group's first entry
+proc place_clusters { placed reach } {
   set clusters {}
   foreach sink [lsort -integer -index 2 $placed] {
     lassign $sink pin slew x y
@@ -180,7 +186,10 @@ proc clock_skew_misses { roots limit corner } {
 }
 
 # Delay the early registers of each tree whose spread is over the limit,
-# eight at most behind one buffer, so that the spread comes under the target
+# so that the spread comes under the target. The early pins of a leaf net
+# are grouped by place, eight at most behind one buffer, since one buffer
+# over a net's five early pins 320 um apart gave them 198.63 ps of slew at
+# the typical corner (run clean_02).
 proc repair_clock_skew { roots limit target corner buffer_cell } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -196,33 +205,36 @@ proc repair_clock_skew { roots limit target corner buffer_cell } {
       lassign $entry pin arrival
       if { $arrival < $latest - $target } {
         set net [[sta::sta_to_db_pin $pin] getNet]
-        dict lappend early [$net getName] [list $pin $arrival]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        dict lappend early [$net getName] [list $pin $arrival $x $y]
       }
     }
     dict for {net_name sinks} $early {
-      for {set first 0} {$first < [llength $sinks]} {incr first 8} {
-        set group [lrange $sinks $first [expr {$first + 7}]]
-        set pins {}
-        set sx 0
-        set sy 0
-        foreach sink $group {
-          set pin [lindex $sink 0]
-          lappend pins $pin
-          lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-          set sx [expr {$sx + $x}]
-          set sy [expr {$sy + $y}]
+      foreach cluster [place_clusters $sinks [expr {60 * $dbu}]] {
+        for {set first 0} {$first < [llength $cluster]} {incr first 8} {
+          set group [lrange $cluster $first [expr {$first + 7}]]
+          set pins {}
+          set sx 0
+          set sy 0
+          foreach sink $group {
+            lassign $sink pin arrival x y
+            lappend pins $pin
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+          }
+          set x [expr {double($sx) / [llength $pins] / $dbu}]
+          set y [expr {double($sy) / [llength $pins] / $dbu}]
+          set index [incr ::eco_buffer_index]
+          insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+            -buffer_name eco_skew_buffer_$index -net_name eco_skew_net_$index
+          set net [$block findNet eco_skew_net_$index]
+          if { $net ne "NULL" } {
+            $net setSigType CLOCK
+          }
+          set earliest [tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 1}]]
+          utl::info FLW 992 "Clock net $net_name: [llength $pins] registers from [format %.3f $earliest] ns, [format %.3f [expr {$latest - $earliest}]] ns before the latest, get a buffer at ([format %.1f $x], [format %.1f $y])"
+          incr inserted
         }
-        set index [incr ::eco_buffer_index]
-        insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
-          -location [list [expr {double($sx) / [llength $pins] / $dbu}] [expr {double($sy) / [llength $pins] / $dbu}]] \
-          -buffer_name eco_skew_buffer_$index -net_name eco_skew_net_$index
-        set net [$block findNet eco_skew_net_$index]
-        if { $net ne "NULL" } {
-          $net setSigType CLOCK
-        }
-        set earliest [tcl::mathfunc::min {*}[lmap sink $group {lindex $sink 1}]]
-        utl::info FLW 992 "Clock net $net_name: [llength $pins] registers from [format %.3f $earliest] ns, [format %.3f [expr {$latest - $earliest}]] ns before the latest, get a buffer"
-        incr inserted
       }
     }
   }

@@ -89,6 +89,7 @@ proc misses { margin } {
     }
     utl::info FLW 972 "$clock register clock pins with a slew over [clock_slew_limit] ns"
   }
+  set ::clock_misses $clock
   set ::skew_misses 0
   if { [clock_skew_roots] ne "" } {
     set ::skew_misses [clock_skew_misses [clock_skew_roots] $::env(ECO_SKEW_LIMIT) slow]
@@ -133,12 +134,12 @@ while { 1 } {
   # on and a reroute can leave: slew, capacitance, antennas and hold
   set extra [expr {$round >= $::env(ECO_ROUNDS)}]
   set hold_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
-  if { $extra && ($::electrical_misses + $antenna_nets + $hold_miss + $::skew_misses == 0 || $extra_rounds == 2) } {
+  if { $extra && ($::electrical_misses + $antenna_nets + $hold_miss + $::skew_misses + $::clock_misses == 0 || $extra_rounds == 2) } {
     break
   }
   if { $extra } {
     incr extra_rounds
-    utl::info FLW 974 "Round [expr {$round + 1}] follows the last: $::electrical_misses slew and capacitance misses, $antenna_nets antenna nets, $::skew_misses clock trees over their spread"
+    utl::info FLW 974 "Round [expr {$round + 1}] follows the last: $::electrical_misses slew and capacitance misses, $antenna_nets antenna nets, $::skew_misses clock trees over their spread, $::clock_misses register clock pins over the slew limit"
   }
   incr round
 
@@ -162,7 +163,9 @@ while { 1 } {
     }
     repair_and_legalize 1 4
   } else {
-    if { $round == 1 && [clock_slew_limit] ne "" } {
+    # Every round, since the skew buffers can slow the pins they take
+    # (run clean_02)
+    if { [clock_slew_limit] ne "" } {
       repair_clock_slew [clock_slew_limit]
     }
     # Once the slew buffers are routed, delay the early registers of a tree
@@ -224,7 +227,7 @@ if { !$antenna_check } {
   set antenna_nets 0
 }
 misses 0
-utl::info FLW 976 "Stage checks: $::electrical_misses slew and capacitance misses, $fanout_misses fanout misses, $antenna_nets antenna nets"
-if { $::electrical_misses + $fanout_misses + $antenna_nets > 0 } {
-  utl::error FLW 977 "The $mode pass ends with electrical or antenna misses"
+utl::info FLW 976 "Stage checks: $::electrical_misses slew and capacitance misses, $fanout_misses fanout misses, $antenna_nets antenna nets, $::clock_misses register clock pins over the slew limit"
+if { $::electrical_misses + $fanout_misses + $antenna_nets + $::clock_misses > 0 } {
+  utl::error FLW 977 "The $mode pass ends with electrical, antenna or clock slew misses"
 }
