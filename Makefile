@@ -181,7 +181,8 @@ $(TOP_FINAL)/5_route_func.odb: $(TOP_RESULTS)/6_final.odb
 	$(LOG_STAGE)
 
 # The shift pass repairs hold at the partitions' inputs against 0.12 ns of
-# uncertainty, 0.07 ns over the clock's own
+# uncertainty, 0.07 ns over the clock's own, and its result must then meet
+# the functional constraints, which a session of its own checks
 TOP_PARTITION_HOLD_UNCERTAINTY ?= 0.12
 # It also holds the spread of the clk_smp tree under 0.66 ns at the slow
 # corner, 0.04 ns inside the specification's 0.7, by putting a buffer in
@@ -197,6 +198,9 @@ $(TOP_FINAL)/5_route_shift.odb: $(TOP_FINAL)/5_route_func.odb
 	  ECO_SKEW_ROOTS='$(TOP_SKEW_ROOTS)' ECO_SKEW_LIMIT=$(TOP_SKEW_LIMIT) ECO_SKEW_TARGET=$(TOP_SKEW_TARGET) ECO_SKEW_BUFFER=sg13g2_buf_2 \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_shift.log -exit flow/scripts/eco_route.tcl
+	FLOW_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_FINAL)/5_route.odb ECO_SDC=$(TOP_FINAL)/5_route.sdc ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
+	  $(OPENROAD) -log $(TOP_REPORTS)/eco_func_check.log -exit flow/scripts/check_func.tcl
 	cp $(TOP_FINAL)/5_route.odb $@
 	$(LOG_STAGE)
 

@@ -151,6 +151,7 @@ while { 1 } {
     if { [env_var_equals ROUTE_HOLD_DELAY_CELLS 1] } {
       delay_hold_endpoints
     }
+    move_partition_diodes
     detailed_placement
     check_placement -verbose
   } elseif { $mode eq "func" } {
@@ -162,6 +163,7 @@ while { 1 } {
       }
     }
     repair_and_legalize 1 4
+    move_partition_diodes
   } else {
     # Every round, since the skew buffers can slow the pins they take
     # (run clean_02)
@@ -180,6 +182,7 @@ while { 1 } {
     if { [env_var_equals ROUTE_HOLD_DELAY_CELLS 1] } {
       delay_hold_endpoints
     }
+    move_partition_diodes
     detailed_placement
     check_placement -verbose
   }

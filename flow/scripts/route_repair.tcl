@@ -527,3 +527,79 @@ proc reroute_changed { before } {
     route_detailed
   }
 }
+
+# Put each partition input's antenna diode back on the net of its pin. Hold
+# repair that buffers a partition input leaves the diode on the driver's
+# side, so the driver's net still runs to the pin's place for a diode alone
+# (800 um at u_channel3/smp_valid in run clean_02) while the pin's own net
+# has none.
+proc move_partition_diodes { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stray {}
+  foreach inst [$block getInsts] {
+    if { ![string match partition_antenna_* [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set on_partition 0
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] getName] eq "corr_channel" } {
+        set on_partition 1
+      }
+    }
+    if { !$on_partition } {
+      lassign [$inst getLocation] x y
+      lappend stray [list $inst $x $y]
+    }
+  }
+  set moved 0
+  foreach partition [$block getInsts] {
+    if { [[$partition getMaster] getName] ne "corr_channel" || [llength $stray] == 0 } {
+      continue
+    }
+    set bottom [[$partition getBBox] yMin]
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] ni {SIGNAL CLOCK} } {
+        continue
+      }
+      set has_diode 0
+      foreach other [$net getITerms] {
+        if { [string match partition_antenna_* [[$other getInst] getName]] } {
+          set has_diode 1
+        }
+      }
+      if { $has_diode } {
+        continue
+      }
+      # The diode stood below the pin's middle, past the row cut
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set best -1
+      set best_distance [expr {40 * $dbu}]
+      for {set index 0} {$index < [llength $stray]} {incr index} {
+        lassign [lindex $stray $index] inst x y
+        set distance [expr {abs($x - $pin_x) + abs($bottom - $y)}]
+        if { $distance < $best_distance } {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      if { $best < 0 } {
+        continue
+      }
+      set diode [lindex $stray $best 0]
+      set pin [$diode findITerm A]
+      $pin disconnect
+      $pin connect $net
+      set stray [lreplace $stray $best $best]
+      incr moved
+    }
+  }
+  utl::info FLW 995 "Moved $moved partition antenna diodes to the nets of their partition pins, [llength $stray] left elsewhere"
+  return $moved
+}
