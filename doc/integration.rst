@@ -58,10 +58,13 @@ the west end of the south edge. The block derives ``clk_half`` (70 MHz) and
 included, is timed as driven by an ``sg13g2_buf_4``.
 
 The block's own trees add the delays below from each clock pin to its
-registers. The mean is taken over every register of the clock, partitions
-included, midway between the earliest and latest arrival. The latest sink is
-that of ``scripts/timing_checks.py`` on top_route_06 at the slow corner,
-against the specification's 5.1 ns.
+registers. The mean is that of the top's own registers of the clock,
+midway between each one's earliest and latest arrival, as the hand-off
+constraints count the port budgets from the register nearest it. The
+latest sink counts the partitions' registers too, and is that of
+``scripts/timing_checks.py`` in run clean_02 at the slow corner, against the
+specification's 5.1 ns. ``clk_smp`` has no port budget, so the hand-off
+does not measure its mean.
 
 .. list-table::
    :header-rows: 1
@@ -76,37 +79,37 @@ against the specification's 5.1 ns.
    * - ``clk_core``
      - west
      - 7.1428
-     - 3.444
-     - 2.230
-     - 1.542
-     - 3.713
+     - 3.416
+     - 2.205
+     - 1.523
+     - 3.775
    * - ``clk_half``
      - divided
      - 14.2857
-     - 3.787
-     - 2.469
-     - 1.706
-     - 3.835
+     - 3.631
+     - 2.341
+     - 1.596
+     - 3.765
    * - ``clk_smp``
      - divided
      - 28.5714
-     - 3.292
-     - 2.027
-     - 1.296
-     - 3.460
+     -
+     -
+     -
+     - 3.795
    * - ``clk_fab``
      - north
      - 20.0
-     - 1.859
-     - 1.222
-     - 0.850
-     - 1.886
+     - 2.069
+     - 1.366
+     - 0.955
+     - 2.147
    * - ``scan_clk``
      - south
      - 40.0, shift only
-     - 3.296
-     - 2.176
-     - 1.546
+     - 3.142
+     - 2.055
+     - 1.443
      -
 
 The Liberty views carry this latency inside their arcs, so balance your own
@@ -155,7 +158,7 @@ Ports                                             Mode  Clock        Reference  
                                                                      mean
 ================================================= ===== ============ ====================== ================ =================
 
-At the slow corner the ``clk_fab`` reference lies 1.756 to 1.957 ns after the
+At the slow corner the ``clk_fab`` reference lies 1.963 to 2.182 ns after the
 edge at the ``clk_fab`` pin, so a fabric input must settle within about
 11.0 ns of that pin edge. The outputs are timed into 20 fF each.
 
@@ -192,26 +195,22 @@ takes its latency through that arc. With the block placed as ``u_corr``:
 The ``adc_clk`` edges leave the block after the edge at the ``clk_core`` pin
 as below, earliest to latest, with ``clk_core`` driven by ``sg13g2_buf_4``,
 20 fF on ``adc_clk`` and the 5% derates. ``scripts/handoff_views.py`` timed
-the first two rows on the database of top_route_06 with the hand-off
+the first two rows on the database of run clean_02 with the hand-off
 parasitics and the project's constraints, and the last two through the top's
 Liberty views in the same conditions, with the clock created as above.
 
 ===================== ============== ============== ==============
 ``adc_clk`` edge      Slow (ns)      Typical (ns)   Fast (ns)
 ===================== ============== ============== ==============
-rising, database      3.268 to 3.636 1.997 to 2.229 1.272 to 1.417
-falling, database     3.153 to 3.513 1.923 to 2.147 1.245 to 1.388
-rising, view          3.102 to 3.429 2.006 to 2.217 1.352 to 1.495
-falling, view         3.001 to 3.316 1.929 to 2.132 1.317 to 1.455
+rising, database      3.103 to 3.453 1.912 to 2.132 1.244 to 1.385
+falling, database     3.012 to 3.356 1.871 to 2.087 1.236 to 1.376
+rising, view          3.095 to 3.421 1.918 to 2.120 1.252 to 1.384
+falling, view         3.005 to 3.321 1.875 to 2.072 1.243 to 1.374
 ===================== ============== ============== ==============
 
-The views were written on the flow's own extraction at its nominal
-capacitance. The hand-off parasitics are sign-off's extraction, whose
-capacitance is scaled by 1.12 at the slow corner and by 0.88 at the fast one.
-On the flow's extraction, view and database agree within 0.03 ns. The arcs of
-the views are therefore short at the slow corner and long at the fast one, by
-about 0.2 ns and 0.08 ns on ``adc_clk``. Where the ADC timing of your chip is
-tight, use the database rows.
+``make handoff`` writes the views on the flow's own extraction scaled as
+sign-off scales it (by 1.12 at the slow corner and 0.88 at the fast one),
+so view and database agree within 0.035 ns on ``adc_clk``.
 
 Resets
 ------
@@ -302,11 +301,10 @@ with a comment that names the run. Set ``sdc_corner`` before you read them::
     set sdc_corner slow
     read_sdc corr_top.func.sdc
 
-On top_route_06 every port's worst setup and hold slack under the hand-off
+On run clean_02 every port's worst setup and hold slack under the hand-off
 constraints, on the written netlist, matched that under the project's
-constraints on the database within 1 ps, in both modes at all three corners,
-and neither level's constraints gave a warning. The same is true of the
-channel's ECO variant.
+constraints on the database within 0.1 ps, in both modes at all three
+corners, for both levels, and neither level's constraints gave a warning.
 
 ``write_timing_model`` declares ``VDD`` and ``VSS`` as plain input pins. On
 the top it also relates ``adc_clk`` to the generated clock that the
@@ -341,16 +339,15 @@ within 0.05 ns.
 Views                             Read warnings Arcs unchanged Pin groups alike ``adc_clk``, largest
                                                                                 difference (ns)
 ================================= ============= ============== ================ ====================
-``corr_top``, top_route_06        none          137 of 137     110 of 110       0.029 (slow, fall)
-``corr_channel``, channel_eco_01  none          328 of 328     223 of 223       no forwarded clock
+``corr_top``, clean_02            none          137 of 137     110 of 110       0.035 (slow, fall)
+``corr_channel``, clean_02        none          328 of 328     223 of 223       no forwarded clock
 ================================= ============= ============== ================ ====================
 
 The same figures hold at all three corners. On the top, the arc from
 ``adc_clk`` to itself was dropped and the one from ``clk_core`` added, and no
-other arc came or went. The top's views were written by
-``flow/scripts/write_views.tcl`` from top_route_06 outside ``make handoff``,
-and the channel's are those that its flow wrote. ``make handoff`` has not yet
-been run end to end.
+other arc came or went. ``make handoff`` built and checked both levels'
+views from the final databases of run clean_02 (35 of 35 checks on the
+channel, 43 of 43 on the top).
 
 Crossing and alignment reports
 ------------------------------
@@ -359,7 +356,8 @@ Two reports go with the views. Both link both netlists flat, read each
 level's parasitics of one corner in a session of its own, and read the
 ``func`` constraints. Sign-off's own extraction is taken where sign-off
 exported the same database, else the flow's, scaled as sign-off scales it.
-On top_route_06 the two gave the same slacks to the picosecond.
+On top_route_06, an earlier layout, the two gave the same slacks to the
+picosecond.
 
 ``scripts/crossing_report.py`` lists every path among ``clk_core``,
 ``clk_half`` and ``clk_smp``, by launch and capture clock and by the level at

@@ -297,3 +297,45 @@ functional setup budget into its hold repair, move a partition's diode
 with the pin when it splits a net, and group the skew buffers' registers by
 place, and the stage must fail on a functional miss and on a clock pin over
 the slew limit. Both rows are in ``signoff/pending`` with these figures.
+
+The project's checks and the hand-off
+-------------------------------------
+
+``make signoff`` then ran the project's checks on the same databases
+(20 minutes in all). Floorplan targets, the reset check (22 passed), both
+scan shifts (4 and 13 passed) and the alignment report (22 passed) passed.
+The flat check gave 30 passed and 2 failed and the crossing report 41 and
+2, both on the path above::
+
+    func   slow    setup  68972      34       -14.830  -0.938  u_channel3/u_capture.samples_left[1]$_DFFE_PN0P_/D      FAIL
+    shift  fast    hold   65007      0        0.000    0.024   u_channel3/u_registers.code_word[2]$_DFFE_PN0P_/D       pass
+    slow    clk_smp   80     3.795      u_reset_generator.u_smp_reset.stage2$_DFF_PN0_/CLK             0.645  pass
+
+The two fixes that clean_01 called for held: shift hold at the partition
+inputs passed at both corners, and the ``clk_smp`` spread came to 0.645 ns
+(0.714 ns in clean_01). The run ended at 19:12 UTC, 4 h 13 min after it
+resumed, with ``make`` failing on the top's verdict and those two checks.
+
+``make handoff CHANNEL_RUN=clean_02 TOP_RUN=clean_02`` then built the views
+of both levels (17 minutes) and checked them: 35 passed for the channel and
+43 for the top. ``make`` merged the top's base GDS again on the way, which
+nothing downstream reads. Both reports were generated again on the same
+databases with their generator named in the first line and are committed
+in ``doc/reports/``.
+
+After the run
+-------------
+
+Three changes to the shift pass were made and tried on this run's
+databases, not in a full pass. ``flow/scripts/check_func.tcl``, which reads
+a database with the functional constraints and fails on a miss, failed the
+shift pass's result (``Functional setup: worst -0.522 ns at
+u_channel3/smp_valid``) and passed the functional pass's (setup +0.074 ns,
+hold +0.005 ns), in about 2 minutes each. ``move_partition_diodes`` moved
+288 partition diodes onto their pins' nets on the final database in 2
+seconds, ``partition_antenna_822`` among them, and left 3 with no partition
+pin near. The skew repair's grouping by place was tried on test entries
+only. What the shift pass still lacks is a hold repair bounded by each
+path's functional setup budget; with the diode on the pin's net and the
+delay cells at ordinary slews, the failing path would have lost about
+1.5 ns less, but that is an estimate from the path's stages, not a run.

@@ -39,8 +39,14 @@ one path reaches them: flat timing (30 of 32, functional setup at slow
 inside `u_channel3`, worst -0.938 ns) and the crossing report (41 of 43).
 Shift hold across the levels, the `clk_smp` and `clk_half` spread, the
 divider alignment, the reset check, both scan shifts and the floorplan
-targets passed. The fixes for both sign-off failures are the next work and
-have not run. `signoff run --release` fails for the channel on its control
+targets passed. Fixes for both sign-off failures are committed and have
+not run in a full pass: the shift pass now moves each partition input's
+antenna diode onto its pin's net after hold repair, groups the skew
+buffers' registers by place, repairs clock slew in every round, and fails
+on a clock pin over its slew limit, and a session of its own fails the
+stage on a functional setup or hold miss (it fails the shift result of
+clean_02 at -0.522 ns and passes its functional pass). The shift pass's
+hold repair itself still does not see the functional setup budget. `signoff run --release` fails for the channel on its control
 mutants (12 of 20 with its own bench, against 14), and was not run for the
 top, whose normal run fails. No release has been made. The status of every
 target is in the table below and every open item in `signoff/pending`. The
@@ -75,7 +81,7 @@ Unless a row names another, the run is clean_02 (`make signoff`, commits
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `scripts/reset_check.py` in `make signoff` | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` in `make signoff` | met |
 | Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 of 2,831 and 2,832 through the lockup latches), 13 passed | `scripts/scan_shift.py --level corr_top` in `make signoff` | met |
-| Hand-off views | load as integration reads them | HANDOFF_RESULT | `make handoff` on the databases of clean_02 | HANDOFF_STATE |
+| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43: LEF and Liberty read beside the kit without a warning, arcs unchanged by the rewrite, standalone constraints within 0.1 ps of the project's on every port, `adc_clk` through the view within 0.035 ns of the database | `make handoff` on the databases of clean_02 | met, on a top that is not signed off |
 
 What was not run: the fixes for the top's two sign-off failures, the
 top's `--release`, and a release. The channel's `--release` ran on the
@@ -127,10 +133,10 @@ The tools are those installed on the build machine: the `signoff` command
 ## Hand-off views
 
 `make handoff` writes these for L = `corr_channel` and `corr_top` under
-`build/handoff/L/`. They are not committed. The views listed were built
-and checked on the hand-built layouts (channel_eco_01 and top_route_06), and
-the channel's again on run clean_02 (35 of 35 checks); the top's clean
-build has not reached them.
+`build/handoff/L/`. They are not committed. `make handoff` built every
+file listed from the final databases of run clean_02 and checked them as
+integration reads them (35 of 35 checks for the channel, 43 of 43 for the
+top). The top's views are those of a layout that fails sign-off.
 
 | File | Contents | Written by |
 |---|---|---|
