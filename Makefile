@@ -181,8 +181,11 @@ $(TOP_FINAL)/5_route_func.odb: $(TOP_RESULTS)/6_final.odb
 	$(LOG_STAGE)
 
 # The shift pass repairs hold at the partitions' inputs against 0.12 ns of
-# uncertainty, 0.07 ns over the clock's own, and its result must then meet
-# the functional constraints, which a session of its own checks
+# uncertainty, 0.07 ns over the clock's own. It times only the shift
+# constraints, so a session with the functional ones first writes every
+# endpoint within 3 ns of functional setup, and the pass keeps 0.2 ns of
+# that slack, leaving at least 0.06 ns, just over the electrical repair's
+# setup margin; another session checks its result against them.
 TOP_PARTITION_HOLD_UNCERTAINTY ?= 0.12
 # It also holds the spread of the clk_smp tree under 0.66 ns at the slow
 # corner, 0.04 ns inside the specification's 0.7, by putting a buffer in
@@ -191,8 +194,13 @@ TOP_PARTITION_HOLD_UNCERTAINTY ?= 0.12
 TOP_SKEW_ROOTS = u_clock_generator.u_smp_mux.u_cell/X
 TOP_SKEW_LIMIT ?= 0.66
 TOP_SKEW_TARGET ?= 0.62
+TOP_BUDGET_FILE = $(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco/func_budget.txt
 $(TOP_FINAL)/5_route_shift.odb: $(TOP_FINAL)/5_route_func.odb
+	FLOW_VARS=$(TOP_VARS) ECO_INPUT=$< ECO_SDC=$(TOP_FINAL)/5_route.sdc ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_BUDGET_RESERVE=3.0 ECO_BUDGET_FILE=$(TOP_BUDGET_FILE) ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
+	  $(OPENROAD) -log $(TOP_REPORTS)/eco_func_budget.log -exit flow/scripts/func_budget.tcl
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$< ECO_ROUNDS=$(TOP_ECO_SHIFT_ROUNDS) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_BUDGET_FILE=$(TOP_BUDGET_FILE) ECO_BUDGET_MARGIN=0.2 ECO_BUDGET_FLOOR=0.06 \
 	  ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  ECO_PARTITION_HOLD_UNCERTAINTY=$(TOP_PARTITION_HOLD_UNCERTAINTY) ECO_PARTITION_CLOCK_PINS='u_channel*/clk_core' \
 	  ECO_SKEW_ROOTS='$(TOP_SKEW_ROOTS)' ECO_SKEW_LIMIT=$(TOP_SKEW_LIMIT) ECO_SKEW_TARGET=$(TOP_SKEW_TARGET) ECO_SKEW_BUFFER=sg13g2_buf_2 \

@@ -335,7 +335,17 @@ hold +0.005 ns), in about 2 minutes each. ``move_partition_diodes`` moved
 288 partition diodes onto their pins' nets on the final database in 2
 seconds, ``partition_antenna_822`` among them, and left 3 with no partition
 pin near. The skew repair's grouping by place was tried on test entries
-only. What the shift pass still lacks is a hold repair bounded by each
-path's functional setup budget; with the diode on the pin's net and the
-delay cells at ordinary slews, the failing path would have lost about
-1.5 ns less, but that is an estimate from the path's stages, not a run.
+only.
+
+The third change bounds the shift pass's hold repair by the functional
+setup budget. ``flow/scripts/func_budget.tcl`` on the functional pass's
+result wrote 699 endpoints within 3 ns of functional setup (about 2
+minutes), ``u_channel3/smp_valid`` among them at +2.098 ns. A scratch
+session with the shift constraints, the partition inputs' 0.12 ns and
+``apply_setup_budgets`` held 695 of them (4.4 s; the other four have no
+path in shift), read ``u_channel3/smp_valid`` at a shift setup slack of
++1.898 ns and a hold slack of -0.252 ns, and left no setup below the
+0.06 ns floor. One ``repair_timing -hold`` in the same session, with the
+first version of the budgets, brought that pin to a hold slack of
++0.275 ns and left +0.720 ns of its budget, so the path kept about 0.9 ns
+of functional setup where clean_02 lost 2.5 ns.

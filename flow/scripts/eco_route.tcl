@@ -119,6 +119,12 @@ while { 1 } {
     if { [info exists ::env(ECO_PARTITION_HOLD_UNCERTAINTY)] } {
       set_clock_uncertainty -hold $::env(ECO_PARTITION_HOLD_UNCERTAINTY) [get_pins $::env(ECO_PARTITION_CLOCK_PINS)]
     }
+    # Keep the hold repair inside each path's functional setup slack, which
+    # a session with the functional constraints wrote before this pass
+    if { [info exists ::env(ECO_BUDGET_FILE)] } {
+      set_propagated_clock [all_clocks]
+      apply_setup_budgets $::env(ECO_BUDGET_FILE) $::env(ECO_BUDGET_MARGIN) $::env(ECO_BUDGET_FLOOR)
+    }
   }
   set_propagated_clock [all_clocks]
   set missed [misses 0]

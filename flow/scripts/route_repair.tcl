@@ -603,3 +603,47 @@ proc move_partition_diodes { } {
   utl::info FLW 995 "Moved $moved partition antenna diodes to the nets of their partition pins, [llength $stray] left elsewhere"
   return $moved
 }
+
+# Hold each listed endpoint's setup in the current constraints to its
+# functional slack less a margin, and no less than a floor, so that hold repair in the shift mode,
+# which keeps setup met, adds no more delay there than the functional mode
+# allows (run clean_02 lost 0.398 ns of functional setup that way). A first
+# budget of 1000 ns reads each path's delay and setup time; the second sets
+# the budget from them.
+proc apply_setup_budgets { file margin floor } {
+  set handle [open $file]
+  set entries [split [string trim [read $handle]] "\n"]
+  close $handle
+  set pins {}
+  foreach entry $entries {
+    lassign $entry name slack
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 0 } {
+      set pin [get_ports -quiet $name]
+    }
+    if { [llength $pin] != 1 } {
+      utl::warn FLW 980 "Endpoint $name of the functional budget was not found"
+      continue
+    }
+    set_max_delay -ignore_clock_latency -to $pin 1000
+    lappend pins [list $pin $slack]
+  }
+  set budgets {}
+  foreach entry $pins {
+    lassign $entry pin slack
+    set free [get_property $pin slack_max]
+    # An endpoint with no path in this mode keeps the wide budget
+    if { ![string is double -strict $free] || abs($free) > 1e6 } {
+      continue
+    }
+    # The floor keeps each budget over the setup margin of the electrical
+    # repair, which would otherwise upsize every path held at its slack
+    lappend budgets [list $pin [expr {1000 - $free + max($slack - $margin, $floor)}]]
+  }
+  foreach entry $budgets {
+    lassign $entry pin budget
+    set_max_delay -ignore_clock_latency -to $pin $budget
+  }
+  utl::info FLW 981 "Setup of [llength $budgets] endpoints held to their functional slack less $margin ns"
+  return [llength $budgets]
+}

@@ -43,10 +43,10 @@ targets passed. Fixes for both sign-off failures are committed and have
 not run in a full pass: the shift pass now moves each partition input's
 antenna diode onto its pin's net after hold repair, groups the skew
 buffers' registers by place, repairs clock slew in every round, and fails
-on a clock pin over its slew limit, and a session of its own fails the
-stage on a functional setup or hold miss (it fails the shift result of
-clean_02 at -0.522 ns and passes its functional pass). The shift pass's
-hold repair itself still does not see the functional setup budget. `signoff run --release` fails for the channel on its control
+on a clock pin over its slew limit, keeps its hold repair inside each
+path's functional setup slack, and a session of its own fails the stage on
+a functional setup or hold miss (it fails the shift result of clean_02 at
+-0.522 ns and passes its functional pass). `signoff run --release` fails for the channel on its control
 mutants (12 of 20 with its own bench, against 14), and was not run for the
 top, whose normal run fails. No release has been made. The status of every
 target is in the table below and every open item in `signoff/pending`. The
