@@ -17,9 +17,10 @@ it. The routed channel at the end of this page is from the same run.
 
 **The block is not signed off.** One `make signoff` from a clean checkout
 (run clean_02, `runs/clean_02.rst`) built both levels to GDS, ECOs
-included, at 10 threads: the stages up to the top's detailed route at
-commit 8e93412, the top's ECO and both sign-off verdicts' remainder at
-835706f, which changed only documents. The channel partition says SIGNOFF
+included, at 10 threads: the channel's stages and sign-off and the top's
+stages through detailed routing at commit 8e93412, then the top's ECO, its
+sign-off and the project's checks at 835706f, which changed only
+documents. The channel partition says SIGNOFF
 PASS. The top says SIGNOFF FAIL on two items and OPEN on its mutants:
 
 * `slack`: one functional setup path at the slow corner misses by
@@ -46,9 +47,9 @@ buffers' registers by place, repairs clock slew in every round, and fails
 on a clock pin over its slew limit, keeps its hold repair inside each
 path's functional setup slack, and a session of its own fails the stage on
 a functional setup or hold miss (it fails the shift result of clean_02 at
--0.522 ns and passes its functional pass). `signoff run --release` fails for the channel on its control
-mutants (12 of 20 with its own bench, against 14), and was not run for the
-top, whose normal run fails. No release has been made. The status of every
+-0.522 ns and passes its functional pass). `signoff run --release` fails
+for the channel on its control mutants (12 of 20 with its own bench,
+against 14), and was not run for the top, whose normal run fails. No release has been made. The status of every
 target is in the table below and every open item in `signoff/pending`. The
 RTL is frozen at commit 4946733 (see the specification's section "RTL
 freeze").
@@ -71,7 +72,7 @@ Unless a row names another, the run is clean_02 (`make signoff`, commits
 | Channels between partitions | 40 um at most | 39.84 um | `scripts/check_floorplan.py` in `make signoff` | met |
 | Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants; the same figures in clean_01 | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`) | met |
 | Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (2 h 47 min of detailed routing) | `make top-gds` | met |
-| Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses, hold +0.005 ns; shift pass: the same stage checks clean, hold -0.054 ns read with the partition inputs' 0.12 ns, 5 register clock pins over its 0.16 ns | `make top-eco` | stage checks met; the pass does not yet check functional timing or clock slew |
+| Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses, hold +0.005 ns; shift pass: the same stage checks clean, hold -0.054 ns read with the partition inputs' 0.12 ns, 5 register clock pins over its 0.16 ns | `make top-eco` | stage checks met; functional timing and clock slew joined the stage checks after this run, not yet run |
 | Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF FAIL: setup -0.398 ns (one endpoint), clock slew 198.63 ps at typical (5 of 5,667 pins); hold +0.016 ns, power 285.8 mW, antenna, electrical, DRC, LVS, routing, IR drop, gatesim, equivalence and levels pass; mutants open | `make signoff-top` | open in `signoff/pending` |
 | Insertion delay, block port to any sink | 5.1 ns | 3.775 ns (`clk_core`), 3.765 ns (`clk_half`), 3.795 ns (`clk_smp`), 2.147 ns (`clk_fab`) at slow | `scripts/timing_checks.py` in `make signoff` | met |
 | Skew within a domain | 0.7 ns | `clk_core` 0.621 ns, `clk_half` 0.644 ns, `clk_smp` 0.645 ns, `clk_fab` 0.178 ns at slow | same | met |
