@@ -84,9 +84,13 @@ Unless a row names another, the run is clean_02 (`make signoff`, commits
 | Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 of 2,831 and 2,832 through the lockup latches), 13 passed | `scripts/scan_shift.py --level corr_top` in `make signoff` | met |
 | Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43: LEF and Liberty read beside the kit without a warning, arcs unchanged by the rewrite, standalone constraints within 0.1 ps of the project's on every port, `adc_clk` through the view within 0.035 ns of the database | `make handoff` on the databases of clean_02 | met, on a top that is not signed off |
 
-What was not run: the fixes for the top's two sign-off failures, the
+What was not run: the fixes for the top's two sign-off failures in a full
+pass (each was tried on the run's databases, `runs/clean_02.rst`), the
 top's `--release`, and a release. The channel's `--release` ran on the
-same build and failed on its control mutants alone.
+same build and failed on its control mutants alone. The stages' targets
+depend on the databases before them, not on the scripts, so the shift pass
+runs again with the fixes once `eco/5_route_shift.odb` is deleted from the
+top's results.
 
 ## Using the repository
 
