@@ -251,6 +251,7 @@ signoff: signoff-top
 	  echo "signoff: $$level, exit status $$(cat $(SIGNOFF_DIR)/$$level.status)"; \
 	  grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL)' $(SIGNOFF_DIR)/$$level.log || status=1; \
 	  [ "$$(cat $(SIGNOFF_DIR)/$$level.status)" = 0 ] || status=1; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$$level.log || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; \
 	echo "signoff: floorplan, utilization and scan targets"; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
