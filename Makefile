@@ -327,7 +327,7 @@ test-reports:
 # integration reads them. The runs that built the databases are named in the
 # standalone constraints.
 CHANNEL_RUN ?= clean_02
-TOP_RUN ?= clean_02
+TOP_RUN ?= clean_02b
 handoff: channel-views top-eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/corr_channel $(HANDOFF)/corr_top

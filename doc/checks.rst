@@ -237,9 +237,10 @@ figures say nothing about the design.
 Results
 -------
 
-These are the results of ``make signoff`` in run clean_02 (commit 835706f),
-which runs every command above on the final databases of both levels with
-sign-off's extraction. The flow built them from a clean checkout.
+These are the results of ``make signoff`` in run clean_02b (commits 7b7283b
+and 8466c75, ``runs/clean_02b.rst``), which runs every command above on the
+final databases of both levels with sign-off's extraction. The flow built
+them from a clean checkout in runs clean_02 and clean_02b.
 
 .. list-table::
    :header-rows: 1
@@ -264,37 +265,38 @@ sign-off's extraction. The flow built them from a clean checkout.
      - 13 passed: ten chains through all 32,143 flops, the longest 3,310, in
        3,438 shift cycles, chains 8 and 9 through the lockup latches.
    * - ``timing_checks.py``, flat
-     - 30 passed, 2 failed. ``func`` setup at slow misses at 34 endpoints
-       inside ``u_channel3``, worst -0.938 ns
-       (``u_channel3/u_capture.samples_left[1]``), every one launched by
-       ``u_channel_port3.smp_valid``, the path that fails the top's sign-off
-       (see ``runs/clean_02.rst``). ``func`` setup at fast +2.020 ns, ``func``
+     - 32 passed, 0 failed. ``func`` setup +0.177 ns at slow
+       (``u_channel0/u_snapshot.read_i[8]``) and +2.062 ns at fast, ``func``
        hold +0.031 ns at fast and +0.146 ns at slow, ``shift`` hold
-       +0.024 ns at fast and +0.037 ns at slow.
+       +0.030 ns at fast and +0.050 ns at slow
+       (``u_config_decoder.entry_word``).
    * - ``timing_checks.py``, crossing
-     - Every group timed, nothing cut, no multicycle path. The ``clk_smp`` to
-       ``clk_core`` group fails setup at slow (-0.938 ns, the same path);
-       every other group meets setup and hold at both corners, the worst
-       hold +0.341 ns (``clk_half`` to ``clk_core``, fast).
+     - Every group timed, nothing cut, no multicycle path. The worst setup
+       is +0.413 ns (``clk_smp`` to ``clk_core``, slow) and the worst hold
+       +0.385 ns (``clk_half`` to ``clk_core``, fast).
    * - ``timing_checks.py``, alignment
-     - Pass: ``clk_half`` +0.209 ns (slow) and -0.128 ns (fast), ``clk_smp``
-       -0.264 ns (slow) and -0.311 ns (fast) at the crossing registers,
+     - Pass: ``clk_half`` +0.260 ns (slow) and -0.073 ns (fast), ``clk_smp``
+       +0.229 ns (slow) and -0.251 ns (fast) at the crossing registers,
        against 0.7 ns.
    * - ``timing_checks.py``, clocks
-     - Pass: insertion at slow ``clk_core`` 3.775 ns, ``clk_half`` 3.765 ns,
-       ``clk_smp`` 3.795 ns, ``clk_fab`` 2.147 ns, each within 5.1 ns; skew
-       at slow ``clk_core`` 0.621 ns, ``clk_half`` 0.644 ns, ``clk_smp``
-       0.645 ns, ``clk_fab`` 0.178 ns. The dividers feed clock sources and
+     - Pass: insertion at slow ``clk_core`` 3.700 ns, ``clk_half`` 3.748 ns,
+       ``clk_smp`` 3.803 ns, ``clk_fab`` 2.146 ns, each within 5.1 ns; skew
+       at slow ``clk_core`` 0.596 ns, ``clk_half`` 0.629 ns, ``clk_smp``
+       0.587 ns, ``clk_fab`` 0.172 ns. The dividers feed clock sources and
        are left out of the ``clk_core`` skew (arrival 0.353 ns).
    * - ``crossing_report.py``
-     - 41 passed, 2 failed: the ``clk_smp`` to ``clk_core`` group at slow, as
-       above.
+     - 43 passed, 0 failed.
    * - ``alignment_report.py``
      - 22 passed, 0 failed.
 
-Run clean_01 (commit ba9441c) gave 30 passed and 2 failed in the flat check
-on its own top: ``shift`` hold at three inputs of ``u_channel0`` at fast
-(worst -0.018 ns) and the ``clk_smp`` spread at 0.714 ns. The shift pass
-now repairs the partition inputs against 0.12 ns of hold uncertainty and
-holds the ``clk_smp`` spread under 0.66 ns, and both passed in clean_02.
+Run clean_02 (commit 835706f) gave 30 passed and 2 failed in the flat check
+and 41 and 2 in the crossing report, on one ``clk_smp`` path into
+``u_channel3`` that its shift pass had slowed (``func`` setup -0.938 ns at
+slow); the shift pass now keeps its hold repair inside each path's
+functional setup slack. Run clean_01 (commit ba9441c) gave 30 passed and 2
+failed in the flat check on its own top: ``shift`` hold at three inputs of
+``u_channel0`` at fast (worst -0.018 ns) and the ``clk_smp`` spread at
+0.714 ns. The shift pass repairs the partition inputs against 0.12 ns of
+hold uncertainty and holds the ``clk_smp`` spread under 0.66 ns, and both
+passed in clean_02 and clean_02b.
 The earlier runs on hand-built layouts are described in ``runs/``.

@@ -9,14 +9,13 @@ the block must provide and what it may assume. The ports and the packet
 protocol are given in :doc:`interface`, the constraints in
 :doc:`constraints`.
 
-Unless a row names another run, the figures here are those of run clean_02,
-in which one ``make signoff`` built both levels from a clean checkout
-(``runs/clean_02.rst``). Its channel signed off. Its top failed sign-off on
-one functional setup path into ``u_channel3`` and on five register clock
-pins, both left by the closing ECO's shift pass, so these views are not
-yet those of a signed-off block. Pin positions, supply straps and clock
-arrivals were read from those databases with ``scripts/handoff_views.py``
-in ``make handoff``.
+Unless a row names another run, the figures here are those of run
+clean_02b, the last part of one chain of ``make signoff`` from a clean
+checkout (``runs/clean_02.rst`` and ``runs/clean_02b.rst``). Its channel
+signed off. Its top passed every sign-off check but its mutants, which
+stay open, so these views are not yet those of a signed-off block. Pin
+positions, supply straps and clock arrivals were read from those
+databases with ``scripts/handoff_views.py`` in ``make handoff``.
 
 Placement and layers
 --------------------
@@ -62,7 +61,7 @@ registers. The mean is that of the top's own registers of the clock,
 midway between each one's earliest and latest arrival, as the hand-off
 constraints count the port budgets from the register nearest it. The
 latest sink counts the partitions' registers too, and is that of
-``scripts/timing_checks.py`` in run clean_02 at the slow corner, against the
+``scripts/timing_checks.py`` in run clean_02b at the slow corner, against the
 specification's 5.1 ns. ``clk_smp`` has no port budget, so the hand-off
 does not measure its mean.
 
@@ -79,37 +78,37 @@ does not measure its mean.
    * - ``clk_core``
      - west
      - 7.1428
-     - 3.416
-     - 2.205
-     - 1.523
-     - 3.775
+     - 3.358
+     - 2.153
+     - 1.480
+     - 3.700
    * - ``clk_half``
      - divided
      - 14.2857
-     - 3.631
-     - 2.341
-     - 1.596
-     - 3.765
+     - 3.623
+     - 2.334
+     - 1.590
+     - 3.748
    * - ``clk_smp``
      - divided
      - 28.5714
      -
      -
      -
-     - 3.795
+     - 3.803
    * - ``clk_fab``
      - north
      - 20.0
      - 2.069
      - 1.366
      - 0.955
-     - 2.147
+     - 2.146
    * - ``scan_clk``
      - south
      - 40.0, shift only
-     - 3.142
-     - 2.055
-     - 1.443
+     - 3.134
+     - 2.049
+     - 1.438
      -
 
 The Liberty views carry this latency inside their arcs, so balance your own
@@ -128,8 +127,8 @@ them. Connect every strap.
 
 The specification's 3% static drop on each rail is shared between the block's
 levels: 1.0% in the top and 2.0% inside each partition. At sign-off the top
-dropped 1.653 mV (0.138%) and each partition 1.245 mV (0.104%) against
-its 2.0%, in run clean_02. Sign-off holds every TopMetal2 strap at
+dropped 1.65 mV (0.138%, VSS; VDD 1.52 mV) in run clean_02b and each
+partition 1.245 mV (0.104%) against its 2.0% in run clean_02. Sign-off holds every TopMetal2 strap at
 the supply along its whole length. The drop of your grid up to the straps,
 and along the straps if you feed them only at their ends, comes on top of the
 block's figure.
@@ -195,17 +194,17 @@ takes its latency through that arc. With the block placed as ``u_corr``:
 The ``adc_clk`` edges leave the block after the edge at the ``clk_core`` pin
 as below, earliest to latest, with ``clk_core`` driven by ``sg13g2_buf_4``,
 20 fF on ``adc_clk`` and the 5% derates. ``scripts/handoff_views.py`` timed
-the first two rows on the database of run clean_02 with the hand-off
+the first two rows on the database of run clean_02b with the hand-off
 parasitics and the project's constraints, and the last two through the top's
 Liberty views in the same conditions, with the clock created as above.
 
 ===================== ============== ============== ==============
 ``adc_clk`` edge      Slow (ns)      Typical (ns)   Fast (ns)
 ===================== ============== ============== ==============
-rising, database      3.103 to 3.453 1.912 to 2.132 1.244 to 1.385
-falling, database     3.012 to 3.356 1.871 to 2.087 1.236 to 1.376
-rising, view          3.095 to 3.421 1.918 to 2.120 1.252 to 1.384
-falling, view         3.005 to 3.321 1.875 to 2.072 1.243 to 1.374
+rising, database      3.102 to 3.451 1.911 to 2.130 1.243 to 1.385
+falling, database     3.011 to 3.355 1.871 to 2.087 1.235 to 1.376
+rising, view          3.094 to 3.420 1.916 to 2.117 1.252 to 1.384
+falling, view         3.004 to 3.320 1.875 to 2.072 1.243 to 1.373
 ===================== ============== ============== ==============
 
 ``make handoff`` writes the views on the flow's own extraction scaled as
@@ -251,12 +250,12 @@ mode. Hold both reset pins high and shift at 25 MHz or less.
 Chain Ports            Runs through      Flops        Measured on
 ===== ================ ================= ============ ========================================
 0, 1  ``scan_in[0:1]`` ``u_channel0``    3,310 each   ``scan_shift.py --level corr_channel``,
-                                                      clean_02
+                                                      clean_02b
 2, 3  ``scan_in[2:3]`` ``u_channel1``    3,310 each   same
 4, 5  ``scan_in[4:5]`` ``u_channel2``    3,310 each   same
 6, 7  ``scan_in[6:7]`` ``u_channel3``    3,310 each   same
 8     ``scan_in[8]``   the top           2,831        ``scan_shift.py --level corr_top``,
-                                                      clean_02
+                                                      clean_02b
 9     ``scan_in[9]``   the top           2,832        same
 ===== ================ ================= ============ ========================================
 
@@ -301,7 +300,7 @@ with a comment that names the run. Set ``sdc_corner`` before you read them::
     set sdc_corner slow
     read_sdc corr_top.func.sdc
 
-On run clean_02 every port's worst setup and hold slack under the hand-off
+On run clean_02b every port's worst setup and hold slack under the hand-off
 constraints, on the written netlist, matched that under the project's
 constraints on the database within 0.1 ps, in both modes at all three
 corners, for both levels, and neither level's constraints gave a warning.
@@ -339,14 +338,15 @@ within 0.05 ns.
 Views                             Read warnings Arcs unchanged Pin groups alike ``adc_clk``, largest
                                                                                 difference (ns)
 ================================= ============= ============== ================ ====================
-``corr_top``, clean_02            none          137 of 137     110 of 110       0.035 (slow, fall)
+``corr_top``, clean_02b           none          137 of 137     110 of 110       0.035 (slow, fall)
 ``corr_channel``, clean_02        none          328 of 328     223 of 223       no forwarded clock
 ================================= ============= ============== ================ ====================
 
 The same figures hold at all three corners. On the top, the arc from
 ``adc_clk`` to itself was dropped and the one from ``clk_core`` added, and no
 other arc came or went. ``make handoff`` built and checked both levels'
-views from the final databases of run clean_02 (35 of 35 checks on the
+views from the final databases of run clean_02b, whose channel is that of
+run clean_02 (35 of 35 checks on the
 channel, 43 of 43 on the top).
 
 Crossing and alignment reports
@@ -374,17 +374,17 @@ crossing with its ``clk_core`` partner and gives the divided edge minus the
 ``clk_core`` edge, by the partner's level, against the specification's
 0.7 ns at both corners.
 
-On run clean_02, with sign-off's extraction:
+On run clean_02b, with sign-off's extraction:
 
 ================================ ============ ========= ========= ========= =========
 Clock pair                       Endpoints    Setup,    Hold,     Setup,    Hold,
                                  (paths)      slow (ns) slow (ns) fast (ns) fast (ns)
 ================================ ============ ========= ========= ========= =========
-``clk_core`` to ``clk_half``     314 (314)    +0.837    +1.603    +4.536    +0.671
-``clk_core`` to ``clk_smp``      3 (3)        +0.957    +3.679    +2.020    +1.584
-``clk_half`` to ``clk_core``     476 (732)    +1.811    +1.235    +5.101    +0.341
-``clk_smp`` to ``clk_core``      452 (452)    -0.938    +1.723    +4.132    +0.520
-``clk_smp`` to ``clk_half``      65 (332)     +2.557    +2.153    +9.592    +0.757
+``clk_core`` to ``clk_half``     314 (314)    +1.194    +1.566    +4.689    +0.643
+``clk_core`` to ``clk_smp``      3 (3)        +1.008    +3.614    +2.062    +1.534
+``clk_half`` to ``clk_core``     476 (732)    +1.965    +1.250    +5.131    +0.385
+``clk_smp`` to ``clk_core``      452 (452)    +0.413    +1.770    +4.423    +0.541
+``clk_smp`` to ``clk_half``      65 (332)     +2.439    +2.160    +9.537    +0.797
 ================================ ============ ========= ========= ========= =========
 
 No path runs from ``clk_half`` to ``clk_smp``. Every path is timed as
@@ -392,11 +392,13 @@ synchronous at its default edge pair, which is one ``clk_core`` period for
 every pair but ``clk_smp`` to ``clk_half``, whose nearest edges lie one
 ``clk_half`` period apart. The constraints hold no multicycle path, none of
 their four false paths covers a crossing, and no endpoint is left
-unconstrained. The ``clk_smp`` to ``clk_core`` setup miss lies in the
-``u_channel3`` group alone (the other three partitions read +0.495 to
-+0.697 ns), on the path that fails the top's sign-off. The divided edges
-lie within ``clk_half`` +0.209 ns (slow) and -0.128 ns (fast) and
-``clk_smp`` -0.264 ns (slow) and -0.311 ns (fast) of their partners, over
+unconstrained. The ``clk_smp`` to ``clk_core`` setup, the thinnest, lies in
+the ``u_channel1`` group (+0.413 ns, from the port's ``smp_valid``
+register through three hold cells of the ECO's shift pass; the other three
+partitions read +0.705 to +0.886 ns). In run clean_02 the ``u_channel3``
+group of that pair failed at -0.938 ns. The divided edges
+lie within ``clk_half`` +0.260 ns (slow) and -0.073 ns (fast) and
+``clk_smp`` +0.229 ns (slow) and -0.251 ns (fast) of their partners, over
 1,046 and 455 register pairs. Both reports of that run are committed in
 ``doc/reports/``, each naming its generator in its first line.
 

@@ -65,6 +65,8 @@ clean_01         corr_top     sign-off FAIL        0.585             0.021     0
 clean_02         corr_channel ECO, sign-off PASS   0.177             0.031     0        0   737,643
 clean_02         corr_top     routed, ECO started  -2.461            -0.712    0        0
 clean_02         corr_top     sign-off FAIL        -0.398            0.016     0        0   769,627
+clean_02b        corr_top     shift pass again     0.081             -0.006    0        0
+clean_02b        corr_top     sign-off OPEN        0.223             0.031     0        0   769,567
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -129,6 +131,10 @@ Records
   control mutants, and the top routes clean after a guide-tile iteration of
   1 h 33 min and fails sign-off on one setup path and five clock pins that
   its ECO's shift pass left.
+* ``clean_02b.rst``: the same chain resumed at the top's shift pass with
+  its fixes; the top passes every sign-off check but its mutants (SIGNOFF
+  OPEN), the project's checks all pass, and both levels' ``--release``
+  fail on their mutants.
 
 The clock tree rows give the flow's own figures after the repair that
 follows the tree, at both corners with placement parasitics, and their area
@@ -156,7 +162,10 @@ violations, and the second the sign-off run on the finished ECO (setup and
 hold over both modes and all corners). The first clean_02 top row gives the route
 stage's overflow and violations and the figures that the ECO's functional
 pass printed on its first extraction, and the second the sign-off run on
-the finished ECO, with its standard-cell area.
+the finished ECO, with its standard-cell area. The first clean_02b row
+gives the functional check's setup on the shift pass's result and the
+hold that the pass printed last, read with the partition inputs' 0.12 ns
+of uncertainty; the second gives sign-off's figures as for clean_02.
 The top_route_07 row gives the flow's shift hold at fast after the test's
 last round.
 
