@@ -237,10 +237,11 @@ figures say nothing about the design.
 Results
 -------
 
-These are the results of ``make signoff`` in run clean_02b (commits 7b7283b
-and 8466c75, ``runs/clean_02b.rst``), which runs every command above on the
-final databases of both levels with sign-off's extraction. The flow built
-them from a clean checkout in runs clean_02 and clean_02b.
+These are the results of ``make signoff`` in run clean_03 (commit 8466c75,
+``runs/clean_03.rst``), which runs every command above on the final
+databases of both levels with sign-off's extraction. The flow built them
+from a clean checkout: the channel and the top through detailed routing in
+run clean_02, the top's ECO and GDS in clean_03.
 
 .. list-table::
    :header-rows: 1
@@ -266,24 +267,26 @@ them from a clean checkout in runs clean_02 and clean_02b.
        3,438 shift cycles, chains 8 and 9 through the lockup latches.
    * - ``timing_checks.py``, flat
      - 32 passed, 0 failed. ``func`` setup +0.177 ns at slow
-       (``u_channel0/u_snapshot.read_i[8]``) and +2.062 ns at fast, ``func``
-       hold +0.031 ns at fast and +0.146 ns at slow, ``shift`` hold
-       +0.030 ns at fast and +0.050 ns at slow
-       (``u_config_decoder.entry_word``).
+       (``u_channel2/u_snapshot.read_i[8]``) and +2.021 ns at fast, ``func``
+       hold +0.031 ns at fast (``A_DIN[2]`` of ``u_channel0``'s in-phase
+       accumulator memory) and +0.146 ns at slow, ``shift`` hold
+       +0.031 ns at fast and +0.146 ns at slow (``A_DIN[16]`` of
+       ``u_channel2``'s code memory).
    * - ``timing_checks.py``, crossing
      - Every group timed, nothing cut, no multicycle path. The worst setup
-       is +0.413 ns (``clk_smp`` to ``clk_core``, slow) and the worst hold
-       +0.385 ns (``clk_half`` to ``clk_core``, fast).
+       is +0.707 ns (``clk_smp`` to ``clk_core``, slow) and the worst hold
+       +0.368 ns (``clk_half`` to ``clk_core``, fast).
    * - ``timing_checks.py``, alignment
-     - Pass: ``clk_half`` +0.260 ns (slow) and -0.073 ns (fast), ``clk_smp``
-       +0.229 ns (slow) and -0.251 ns (fast) at the crossing registers,
+     - Pass: ``clk_half`` +0.258 ns (slow) and -0.099 ns (fast), ``clk_smp``
+       -0.300 ns (slow) and -0.333 ns (fast) at the crossing registers,
        against 0.7 ns.
    * - ``timing_checks.py``, clocks
-     - Pass: insertion at slow ``clk_core`` 3.700 ns, ``clk_half`` 3.748 ns,
-       ``clk_smp`` 3.803 ns, ``clk_fab`` 2.146 ns, each within 5.1 ns; skew
-       at slow ``clk_core`` 0.596 ns, ``clk_half`` 0.629 ns, ``clk_smp``
-       0.587 ns, ``clk_fab`` 0.172 ns. The dividers feed clock sources and
-       are left out of the ``clk_core`` skew (arrival 0.353 ns).
+     - Pass: insertion at slow ``clk_core`` 3.738 ns, ``clk_half`` 3.768 ns,
+       ``clk_smp`` 3.773 ns, ``clk_fab`` 2.180 ns, each within 5.1 ns; skew
+       at slow ``clk_core`` 0.616 ns, ``clk_half`` 0.631 ns, ``clk_smp``
+       0.614 ns, ``clk_fab`` 0.211 ns. The dividers feed clock sources and
+       are left out of the ``clk_core`` skew (arrival 0.353 ns in
+       clean_02b).
    * - ``crossing_report.py``
      - 43 passed, 0 failed.
    * - ``alignment_report.py``
@@ -298,5 +301,8 @@ failed in the flat check on its own top: ``shift`` hold at three inputs of
 ``u_channel0`` at fast (worst -0.018 ns) and the ``clk_smp`` spread at
 0.714 ns. The shift pass repairs the partition inputs against 0.12 ns of
 hold uncertainty and holds the ``clk_smp`` spread under 0.66 ns, and both
-passed in clean_02 and clean_02b.
+passed in clean_02, clean_02b and clean_03. Run clean_02b (commits 7b7283b
+and 8466c75) passed the same checks with ``func`` setup +0.177 ns,
+``shift`` hold +0.030 ns at fast and the ``clk_smp`` to ``clk_core``
+crossing at +0.413 ns.
 The earlier runs on hand-built layouts are described in ``runs/``.

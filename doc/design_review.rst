@@ -52,7 +52,7 @@ that covers each row.
      - A divider balanced like any ``clk_core`` sink lags its partner edge by 1.8 ns or more.
      - high
      - The dividers are clocked early from the root and left out of the balancing. ``ch_phase`` comes from a separate counter on the balanced tree.
-     - RTL assertion ``phase_check`` in ``corr_top`` and the partition's port-timing assertions. The divider edge-alignment report (``scripts/alignment_report.py``) at both corners: on the final top of run clean_02b, ``clk_half`` +0.260 / -0.073 ns and ``clk_smp`` +0.229 / -0.251 ns (slow / fast) against 0.7 ns.
+     - RTL assertion ``phase_check`` in ``corr_top`` and the partition's port-timing assertions. The divider edge-alignment report (``scripts/alignment_report.py``) at both corners: on the final top of run clean_03, ``clk_half`` +0.258 / -0.099 ns and ``clk_smp`` -0.300 / -0.333 ns (slow / fast) against 0.7 ns.
    * - R8
      - ``fab_rst_n`` in the middle of a code load leaves the decoder counting, so the next header is written into the code memory.
      - high
@@ -72,7 +72,7 @@ that covers each row.
      - A stock tree over the 5.5 mm clock path takes 4.2 ns on the wire alone.
      - medium
      - The top's ``clk_core`` trunk is designed on wide Metal5 with large buffers at long spacing.
-     - Insertion delay and skew in ``scripts/timing_checks.py``: on the final top of run clean_02b, ``clk_core`` reaches every sink within 3.700 ns at slow, with 0.596 ns of skew (sign-off's extraction). On the clock tree of run top_cts_05 it was 3.051 ns and 0.526 ns with wires estimated from placement.
+     - Insertion delay and skew in ``scripts/timing_checks.py``: on the final top of run clean_03, ``clk_core`` reaches every sink within 3.738 ns at slow, with 0.616 ns of skew (sign-off's extraction). On the clock tree of run top_cts_05 it was 3.051 ns and 0.526 ns with wires estimated from placement.
    * - R12
      - Capture registers balanced to the partitions miss ADC hold by about 2 ns.
      - medium
@@ -92,7 +92,7 @@ that covers each row.
      - An asynchronous reset of one domain clears registers of the domain that keeps running between its clock edges.
      - high
      - The other domain sees each reset through a synchronizer, as a synchronous clear. Pointer synchronizers are one stage longer than the clear's.
-     - Testbench run ``test=resets`` in mid-traffic. The crossings check of the top's sign-off run (passed, runs clean_02 and clean_02b).
+     - Testbench run ``test=resets`` in mid-traffic. The crossings check of the top's sign-off run (passed, runs clean_02, clean_02b and clean_03).
    * - N4
      - A channel stopped and restarted gets the loop update computed for its previous satellite.
      - high

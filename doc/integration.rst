@@ -11,7 +11,9 @@ protocol are given in :doc:`interface`, the constraints in
 
 Unless a row names another run, the figures here are those of run
 clean_02b, the last part of one chain of ``make signoff`` from a clean
-checkout (``runs/clean_02.rst`` and ``runs/clean_02b.rst``). Its channel
+checkout (``runs/clean_02.rst`` and ``runs/clean_02b.rst``), since the
+hand-off of the later run clean_03 did not end; the crossing and alignment
+figures are clean_03's (``runs/clean_03.rst``). Its channel
 signed off. Its top passed every sign-off check but its mutants, which
 stay open, so these views are not yet those of a signed-off block. Pin
 positions, supply straps and clock arrivals were read from those
@@ -374,17 +376,17 @@ crossing with its ``clk_core`` partner and gives the divided edge minus the
 ``clk_core`` edge, by the partner's level, against the specification's
 0.7 ns at both corners.
 
-On run clean_02b, with sign-off's extraction:
+On run clean_03, with sign-off's extraction:
 
 ================================ ============ ========= ========= ========= =========
 Clock pair                       Endpoints    Setup,    Hold,     Setup,    Hold,
                                  (paths)      slow (ns) slow (ns) fast (ns) fast (ns)
 ================================ ============ ========= ========= ========= =========
-``clk_core`` to ``clk_half``     314 (314)    +1.194    +1.566    +4.689    +0.643
-``clk_core`` to ``clk_smp``      3 (3)        +1.008    +3.614    +2.062    +1.534
-``clk_half`` to ``clk_core``     476 (732)    +1.965    +1.250    +5.131    +0.385
-``clk_smp`` to ``clk_core``      452 (452)    +0.413    +1.770    +4.423    +0.541
-``clk_smp`` to ``clk_half``      65 (332)     +2.439    +2.160    +9.537    +0.797
+``clk_core`` to ``clk_half``     314 (314)    +1.028    +1.665    +4.599    +0.653
+``clk_core`` to ``clk_smp``      3 (3)        +0.991    +3.673    +2.021    +1.592
+``clk_half`` to ``clk_core``     476 (732)    +2.192    +1.325    +5.212    +0.368
+``clk_smp`` to ``clk_core``      452 (452)    +0.707    +1.737    +4.724    +0.462
+``clk_smp`` to ``clk_half``      65 (342)     +2.572    +2.161    +9.572    +0.775
 ================================ ============ ========= ========= ========= =========
 
 No path runs from ``clk_half`` to ``clk_smp``. Every path is timed as
@@ -393,12 +395,13 @@ every pair but ``clk_smp`` to ``clk_half``, whose nearest edges lie one
 ``clk_half`` period apart. The constraints hold no multicycle path, none of
 their four false paths covers a crossing, and no endpoint is left
 unconstrained. The ``clk_smp`` to ``clk_core`` setup, the thinnest, lies in
-the ``u_channel1`` group (+0.413 ns, from the port's ``smp_valid``
-register through three hold cells of the ECO's shift pass; the other three
-partitions read +0.705 to +0.886 ns). In run clean_02 the ``u_channel3``
-group of that pair failed at -0.938 ns. The divided edges
-lie within ``clk_half`` +0.260 ns (slow) and -0.073 ns (fast) and
-``clk_smp`` +0.229 ns (slow) and -0.251 ns (fast) of their partners, over
+the ``u_channel3`` group (+0.707 ns, from the port's ``smp_valid``
+register to ``u_capture.samples_left[1]``; the other three partitions read
++0.925 to +1.327 ns). In run clean_02b the ``u_channel1`` group of that
+pair read +0.413 ns, and in run clean_02 the ``u_channel3`` group failed at
+-0.938 ns. The divided edges
+lie within ``clk_half`` +0.258 ns (slow) and -0.099 ns (fast) and
+``clk_smp`` -0.300 ns (slow) and -0.333 ns (fast) of their partners, over
 1,046 and 455 register pairs. Both reports of that run are committed in
 ``doc/reports/``, each naming its generator in its first line.
 

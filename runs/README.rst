@@ -67,6 +67,8 @@ clean_02         corr_top     routed, ECO started  -2.461            -0.712    0
 clean_02         corr_top     sign-off FAIL        -0.398            0.016     0        0   769,627
 clean_02b        corr_top     shift pass again     0.081             -0.006    0        0
 clean_02b        corr_top     sign-off OPEN        0.223             0.031     0        0   769,567
+clean_03         corr_top     ECO again at 8466c75 0.076             -0.017    0        0
+clean_03         corr_top     sign-off OPEN        0.220             0.053     0        0   768,536
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -135,6 +137,10 @@ Records
   its fixes; the top passes every sign-off check but its mutants (SIGNOFF
   OPEN), the project's checks all pass, and both levels' ``--release``
   fail on their mutants.
+* ``clean_03.rst``: the top's whole ECO again at one commit (8466c75) from
+  clean_02's routed top; SIGNOFF OPEN on mutants alone, setup +0.220 ns,
+  hold +0.053 ns, and the project's checks all pass; its build folder was
+  lost with its machine before the hand-off and release runs ended.
 
 The clock tree rows give the flow's own figures after the repair that
 follows the tree, at both corners with placement parasitics, and their area
@@ -166,6 +172,7 @@ the finished ECO, with its standard-cell area. The first clean_02b row
 gives the functional check's setup on the shift pass's result and the
 hold that the pass printed last, read with the partition inputs' 0.12 ns
 of uncertainty; the second gives sign-off's figures as for clean_02.
+The clean_03 rows read as those of clean_02b.
 The top_route_07 row gives the flow's shift hold at fast after the test's
 last round.
 

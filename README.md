@@ -12,55 +12,56 @@ the hub.
 
 <img src="doc/images/corr_top_route.png" alt="corr_top routed" width="600">
 
-The routed top of run clean_02b after its closing ECO, as sign-off judged
+The routed top of run clean_03 after its closing ECO, as sign-off judged
 it. The routed channel at the end of this page is from run clean_02, whose
-channel clean_02b kept.
+channel clean_03 kept.
 
-**The block is not signed off.** One chain of `make signoff` from a clean
-checkout, at 10 threads, built both levels to GDS and ran their sign-off:
-run clean_02 (`runs/clean_02.rst`) built the channel, its views and its
-sign-off and the top through detailed routing at commit 8e93412 and the
-top's functional ECO pass at 835706f; its shift pass left one functional
-setup path and five clock pins that failed the top's sign-off. Run
-clean_02b (`runs/clean_02b.rst`) ran the shift pass and everything after
-it again in the same folder at 7b7283b, with the fixes for both, and the
-top's sign-off once more at 8466c75 after the rows of what no longer
-failed were taken out of `signoff/pending`.
+**The block is not signed off.** `make signoff` from a clean checkout, at
+10 threads, built both levels to GDS and ran their sign-off in one folder,
+split at saved databases since the chain is longer than a working session
+on the build machine: run clean_02 (`runs/clean_02.rst`) built the
+channel, its views and its sign-off and the top through detailed routing
+at commit 8e93412, and run clean_03 (`runs/clean_03.rst`) built the top's
+whole closing ECO (functional and shift passes, every round), its GDS, its
+sign-off and the project's checks at 8466c75 from that routed top. The
+scripts that the earlier stages read changed between the two commits only
+by code that those stages do not run; `runs/clean_03.rst` lists it.
 
 * `corr_channel`: SIGNOFF PASS (setup +0.177 ns, hold +0.031 ns,
   63.3 mW).
 * `corr_top`: SIGNOFF OPEN on one item, its mutants: 25 of 30 caught
   in the all-modules draw against a bar of 26, each survivor argued
   unreachable from the block ports in `signoff/pending` after three
-  recorded attempts. Every other check passed: setup +0.223 ns, hold
-  +0.031 ns, clock slew 92.0 ps at typical against 150, power 285.7 mW,
-  antenna, electrical, DRC, LVS, routing, IR drop, gatesim, equivalence,
-  crossings and levels.
+  recorded attempts. Every other check passed: setup +0.220 ns, hold
+  +0.053 ns, clock slew 88.6 ps at typical against 150, power 285.8 mW,
+  IR drop 1.65 mV, antenna, electrical, DRC, LVS, routing, gatesim,
+  equivalence, crossings and levels.
 
 The project's own checks on the same databases all passed: flat timing in
 both modes at slow and fast (32 of 32), the crossing report (43 of 43),
 the divider alignment (22 of 22), insertion and skew, the floorplan
 targets, both scan shifts and the four-state reset check. `make signoff`
-now fails unless both levels say SIGNOFF PASS, so it fails on the top's
-OPEN verdict.
+fails unless both levels say SIGNOFF PASS, so at the current commit it
+fails on the top's OPEN verdict.
 
-The functional ECO pass of this chain ran before two of the ECO's later
-changes (antenna diodes moved onto partition pins after hold repair, and a
-stage check on register clock pins). The whole top ECO at 8466c75 from
-clean_02's routed top was started after clean_02b and has not ended; its
-result is not in this page. `signoff run --release` fails for the channel
-on its control mutants (12 of 20 with its own bench, against 14) and for
-the top on its mutants and on the channel's release (section Release).
-No release has been made. The status of every target is in the table below and every open item in
+The build folder of clean_03 was lost with its machine before its
+hand-off and release runs ended; its figures, its routed picture and its
+reports in `doc/reports/` were read before that. The hand-off views and
+the integration notes are from the previous top, clean_02b
+(`runs/clean_02b.rst`). Run clean_04 builds both levels again from an
+empty folder at one commit; it had not ended when this page was written.
+`signoff run --release` fails for the channel on its control mutants
+(12 of 20 with its own bench, against 14) and for the top on its mutants
+and on the channel's release (section Release). No release has been made.
+The status of every target is in the table below and every open item in
 `signoff/pending`. The RTL is frozen at commit 4946733 (see the
 specification's section "RTL freeze").
 
 ## Targets and results
 
-Unless a row names another, the run is clean_02b (`make signoff`: the
-channel and the top through routing at 8e93412 and the top's functional
-ECO pass at 835706f, from run clean_02; the shift pass, GDS, sign-off and
-own checks at 7b7283b; the top's last sign-off and own checks at 8466c75).
+Unless a row names another, the run is clean_03 (`make signoff`: the
+channel and the top through routing at 8e93412, from run clean_02; the
+top's whole ECO, GDS, sign-off and own checks at 8466c75).
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
@@ -75,20 +76,22 @@ own checks at 7b7283b; the top's last sign-off and own checks at 8466c75).
 | Channels between partitions | 40 um at most | 39.84 um | `scripts/check_floorplan.py` in `make signoff` | met |
 | Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants; the same figures in clean_01 | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), clean_02 at 8e93412 | met |
 | Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (2 h 47 min of detailed routing) | `make top-gds`, clean_02 at 8e93412 | met |
-| Top closing ECO | stage checks clean | functional pass (clean_02, 835706f): 0 slew, capacitance, fanout and antenna misses, hold +0.005 ns; shift pass: the same and 0 register clock pins over 0.16 ns, hold -0.006 ns read with the partition inputs' 0.12 ns, `clk_smp` spread 0.600 ns; functional check after it: setup +0.081 ns, hold +0.010 ns | `make top-eco` | met |
-| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: setup +0.223 ns, hold +0.031 ns, clock slew 92.0 ps at typical, power 285.7 mW, IR drop 1.65 mV (0.138%), antenna, electrical, DRC, LVS, routing, gatesim, equivalence, crossings and levels; mutants open (clean_02: SIGNOFF FAIL at setup -0.398 ns and clock slew 198.63 ps) | `make signoff-top` at 8466c75 | open in `signoff/pending` (mutants) |
-| Insertion delay, block port to any sink | 5.1 ns | 3.700 ns (`clk_core`), 3.748 ns (`clk_half`), 3.803 ns (`clk_smp`), 2.146 ns (`clk_fab`) at slow | `scripts/timing_checks.py` in `make signoff` | met |
-| Skew within a domain | 0.7 ns | `clk_core` 0.596 ns, `clk_half` 0.629 ns, `clk_smp` 0.587 ns, `clk_fab` 0.172 ns at slow | same | met |
-| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.260 ns (slow) and -0.073 ns (fast), `clk_smp` +0.229 and -0.251 ns, 22 items pass | `scripts/alignment_report.py` in `make signoff` | met |
-| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, no multicycle, nothing cut or untimed; worst setup +0.413 ns (`clk_smp` to `clk_core`, slow), worst hold +0.385 ns (`clk_half` to `clk_core`, fast), 43 of 43 items pass | `scripts/crossing_report.py` in `make signoff` | met |
-| Flat timing across the levels | no negative slack | 32 passed, 0 failed: functional setup +0.177 ns (slow) and +2.062 ns (fast), functional hold +0.031 ns (fast), shift hold +0.030 ns (fast) and +0.050 ns (slow) | `scripts/timing_checks.py` in `make signoff` | met |
+| Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses and 0 register clock pins over the limit, hold +0.018 ns; shift pass: the same, hold -0.017 ns read with the partition inputs' 0.12 ns, `clk_smp` spread 0.625 ns; functional check after it: setup +0.076 ns, hold +0.006 ns | `make top-eco` (1 h 22 min and 1 h 35 min) | met |
+| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: setup +0.220 ns, hold +0.053 ns, clock slew 88.6 ps at typical, power 285.8 mW, IR drop 1.65 mV (0.138%), antenna, electrical, DRC, LVS, routing, gatesim, equivalence, crossings and levels; mutants open (clean_02b: OPEN at +0.223 / +0.031 ns; clean_02: SIGNOFF FAIL at setup -0.398 ns and clock slew 198.63 ps) | `make signoff-top` at 8466c75 | open in `signoff/pending` (mutants) |
+| Insertion delay, block port to any sink | 5.1 ns | 3.738 ns (`clk_core`), 3.768 ns (`clk_half`), 3.773 ns (`clk_smp`), 2.180 ns (`clk_fab`) at slow | `scripts/timing_checks.py` in `make signoff` | met |
+| Skew within a domain | 0.7 ns | `clk_core` 0.616 ns, `clk_half` 0.631 ns, `clk_smp` 0.614 ns, `clk_fab` 0.211 ns at slow | same | met |
+| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.258 ns (slow) and -0.099 ns (fast), `clk_smp` -0.300 and -0.333 ns, 22 items pass | `scripts/alignment_report.py` in `make signoff` | met |
+| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, no multicycle, nothing cut or untimed; worst setup +0.707 ns (`clk_smp` to `clk_core`, slow), worst hold +0.368 ns (`clk_half` to `clk_core`, fast), 43 of 43 items pass | `scripts/crossing_report.py` in `make signoff` | met |
+| Flat timing across the levels | no negative slack | 32 passed, 0 failed: functional setup +0.177 ns (slow) and +2.021 ns (fast), functional hold +0.031 ns (fast), shift hold +0.031 ns (fast) and +0.146 ns (slow) | `scripts/timing_checks.py` in `make signoff` | met |
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `scripts/reset_check.py` in `make signoff` | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` in `make signoff` | met |
 | Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 of 2,831 and 2,832 through the lockup latches), 13 passed | `scripts/scan_shift.py --level corr_top` in `make signoff` | met |
-| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43: LEF and Liberty read beside the kit without a warning, arcs unchanged by the rewrite, standalone constraints within 0.1 ps of the project's on every port, `adc_clk` through the view within 0.035 ns of the database | `make handoff` on the databases of clean_02b | met, on a top that is not signed off |
+| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43: LEF and Liberty read beside the kit without a warning, arcs unchanged by the rewrite, standalone constraints within 0.1 ps of the project's on every port, `adc_clk` through the view within 0.035 ns of the database | `make handoff` on the databases of clean_02b; not run to its end on clean_03 (the folder was lost) | met on clean_02b, on a top that is not signed off |
 
-What was not run: the top's whole ECO at the current commit from its
-routed database (started, not ended), and a release. The stages' targets
+What was not run: `make handoff` and `signoff run --release` on clean_03
+(started, lost with the machine before they ended), both levels from an
+empty folder at the current commit (run clean_04, not ended), and a
+release. The stages' targets
 depend on the databases before them, not on the scripts, so a stage runs
 again with changed scripts once its database and those after it are
 deleted from `build/`.
@@ -145,6 +148,8 @@ run clean_02) and checked them as integration reads them (35 of 35 checks
 for the channel, 43 of 43 for the top;
 `make handoff CHANNEL_RUN=clean_02 TOP_RUN=clean_02b`, 13 minutes). The
 top's views are those of a layout whose sign-off is open on its mutants.
+The same target on the databases of run clean_03 did not end: the folder
+was lost with its machine.
 
 | File | Contents | Written by |
 |---|---|---|
@@ -155,14 +160,14 @@ top's views are those of a layout whose sign-off is open on its mutants.
 | `L_slow.spef`, `L_typ.spef`, `L_fast.spef` | parasitics at each sign-off corner | `scripts/handoff_views.py` |
 | `L.func.sdc`, `L.shift.sdc` | standalone constraints, the reference arrivals written as numbers | `scripts/handoff_views.py` |
 | `L_pins.csv` | pin order and positions | `scripts/handoff_views.py` |
-| `build/reports/crossing_report.txt`, `alignment_report.txt` | the two reports; those of run clean_02b are committed in `doc/reports/` | `make reports` |
+| `build/reports/crossing_report.txt`, `alignment_report.txt` | the two reports; those of run clean_03 are committed in `doc/reports/` | `make reports` |
 
 ## Release
 
 No release has been made, and release 1.0 is not made by this build.
 Release 1.0 needs SIGNOFF PASS at both levels from one `make signoff` and
 both levels passing `signoff run --release` on that build. On the build of
-runs clean_02 and clean_02b:
+runs clean_02 and clean_02b (the release run on clean_03 did not end):
 
 * `corr_top` says SIGNOFF OPEN on its mutants in the normal run, and
   `signoff run signoff/corr_top.toml --release -j 4` fails on the same
