@@ -141,6 +141,9 @@ Records
   clean_02's routed top; SIGNOFF OPEN on mutants alone, setup +0.220 ns,
   hold +0.053 ns, and the project's checks all pass; its build folder was
   lost with its machine before the hand-off and release runs ended.
+* ``top_mutants_01.rst``: the top's mutant check on a later machine reads
+  26 of 30, its analysis setting mutant 29 aside within its time limit
+  there; the pending row on the mutants is removed.
 
 The clock tree rows give the flow's own figures after the repair that
 follows the tree, at both corners with placement parasitics, and their area

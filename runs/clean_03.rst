@@ -219,6 +219,7 @@ What the run does not show
 
 * The channel and the top through detailed routing were not built again at
   8466c75; the list above gives why their results stand.
-* The top's mutants stay at 25 of 30 against a bar of 26, a matter of the
-  bench and not of the layout, with each survivor argued in
-  ``signoff/pending``; neither level's release is made.
+* The top's mutants read 25 of 30 against a bar of 26, a matter of the
+  bench and not of the layout, with each survivor argued under a pending
+  row; on a later machine the same check read 26 of 30
+  (``runs/top_mutants_01.rst``). Neither level's release is made.
