@@ -141,9 +141,10 @@ Records
   clean_02's routed top; SIGNOFF OPEN on mutants alone, setup +0.220 ns,
   hold +0.053 ns, and the project's checks all pass; its build folder was
   lost with its machine before the hand-off and release runs ended.
-* ``top_mutants_01.rst``: the top's mutant check on a later machine reads
-  26 of 30, its analysis setting mutant 29 aside within its time limit
-  there; the pending row on the mutants is removed.
+* ``top_mutants_01.rst``: four runs of the top's unchanged mutant check
+  read 26, 26, 25 and 25 of 30, as the analysis that sets mutant 29 aside
+  ends inside or outside its CPU limit; the pending row becomes a
+  ``tool:`` row and CI leaves the top's mutants to ``make signoff``.
 
 The clock tree rows give the flow's own figures after the repair that
 follows the tree, at both corners with placement parasitics, and their area

@@ -221,5 +221,5 @@ What the run does not show
   8466c75; the list above gives why their results stand.
 * The top's mutants read 25 of 30 against a bar of 26, a matter of the
   bench and not of the layout, with each survivor argued under a pending
-  row; on a later machine the same check read 26 of 30
+  row; later runs of the same check read 26 or 25 of 30 from run to run
   (``runs/top_mutants_01.rst``). Neither level's release is made.

@@ -39,11 +39,14 @@ signoff_step() {
 step model-selftest python3 tests/test_model.py
 step reset-check python3 scripts/reset_check.py
 
-# Testbench, coverage and mutants on the RTL
+# Testbench, coverage and mutants on the RTL. The top's mutants are left to
+# make signoff: their verdict on the same RTL changes from run to run, since
+# the check's set-aside analysis for one mutant ends near its CPU limit
+# (runs/top_mutants_01.rst and the row in signoff/pending).
 step channel-function signoff_step "$out/channel-function.signoff" signoff/corr_channel.toml \
     --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/signoff/channel-function"
 step top-function signoff_step "$out/top-function.signoff" signoff/corr_top.toml \
-    --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/signoff/top-function"
+    --only lock,design,bench,coverage -j "$jobs" --out "$out/signoff/top-function"
 
 # Channel through placement with its checks, and the floorplan check on its bad case
 step channel-place make ci-place NUM_CORES="$jobs"

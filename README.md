@@ -32,11 +32,12 @@ by code that those stages do not run; `runs/clean_03.rst` lists it.
 * `corr_top`: SIGNOFF OPEN on one item, its mutants: 25 of 30 caught
   in the all-modules draw against a bar of 26, each survivor argued
   unreachable from the block ports after three recorded attempts, under a
-  pending row. On the present build machine the same check reads 26 of
-  30 and 16 of 20, since its analysis sets mutant 29 aside within its
-  time limit there (`runs/top_mutants_01.rst`), so the row is removed and
-  `signoff/pending` is empty; no full sign-off of the top has run since.
-  Every other check passed: setup +0.220 ns, hold
+  pending row. Four later runs of the same check on one machine, with the
+  RTL, bench and draw unchanged, read 26, 26, 25 and 25 of 30: the
+  analysis that sets mutant 29 aside ends just inside or just outside a
+  CPU limit that no setting moves (`runs/top_mutants_01.rst`). The row
+  now stands as a `tool:` row, and the top cannot say SIGNOFF PASS while
+  the check behaves so. Every other check passed: setup +0.220 ns, hold
   +0.053 ns, clock slew 88.6 ps at typical against 150, power 285.8 mW,
   IR drop 1.65 mV, antenna, electrical, DRC, LVS, routing, gatesim,
   equivalence, crossings and levels.
@@ -57,8 +58,8 @@ empty folder at one commit; it had not ended when this page was written.
 `signoff run --release` fails for the channel on its control mutants
 (12 of 20 with its own bench, against 14) and for the top on its mutants
 and on the channel's release (section Release). No release has been made.
-The status of every target is in the table below; `signoff/pending` holds
-no row. The RTL is frozen at commit 4946733 (see the
+The status of every target is in the table below and every open item in
+`signoff/pending`. The RTL is frozen at commit 4946733 (see the
 specification's section "RTL freeze").
 
 ## Targets and results
@@ -73,7 +74,7 @@ top's whole ECO, GDS, sign-off and own checks at 8466c75).
 | Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | same | met |
 | Testbench runs | all pass | top 11 of 11, channel 10 of 10, and the partition bench from two seeds | both sign-off runs | met |
 | Coverage | 90% of lines and branches | channel 100% of lines and branches with both benches (99.2% of lines with its own bench alone), top 98.8% of lines and 98.2% of branches | both sign-off runs | met |
-| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20 with the partition testbench, 12 of 20 in control with its own bench alone, which binds at a release; top 25 caught, 4 equivalent and 1 set aside of 30 (bar 26), each survivor argued unreachable from the block ports; on the present machine 26 of 30 and 16 of 20, with mutant 29 set aside by the check's own analysis | both sign-off runs; `--release` of both levels on the same build; the top's mutant check alone at 5892ffb (`runs/top_mutants_01.rst`) | channel met outside a release, open at a release; top met on the present machine, open in clean_03 |
+| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20 with the partition testbench, 12 of 20 in control with its own bench alone, which binds at a release; top 25 caught, 4 equivalent and 1 set aside of 30 (bar 26), each survivor argued unreachable from the block ports; four later runs of the unchanged check read 26, 26, 25 and 25 of 30, as its analysis of mutant 29 ends inside or outside its CPU limit | both sign-off runs; `--release` of both levels on the same build; the top's mutant check alone at 5892ffb and 4a3b090 (`runs/top_mutants_01.rst`) | channel met outside a release, open at a release; top open in `signoff/pending` (`tool:` row) |
 | Lags per channel | 64 to 128, nearest 16,000 cells | 96 (11,747 cells at 64, 15,892 at 96, 20,342 at 128) | first Yosys count of `corr_channel`, 168e8f7 | met |
 | Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | channel sign-off | met |
 | Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | top sign-off | met |
@@ -81,7 +82,7 @@ top's whole ECO, GDS, sign-off and own checks at 8466c75).
 | Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants; the same figures in clean_01 | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), clean_02 at 8e93412 | met |
 | Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (2 h 47 min of detailed routing) | `make top-gds`, clean_02 at 8e93412 | met |
 | Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses and 0 register clock pins over the limit, hold +0.018 ns; shift pass: the same, hold -0.017 ns read with the partition inputs' 0.12 ns, `clk_smp` spread 0.625 ns; functional check after it: setup +0.076 ns, hold +0.006 ns | `make top-eco` (1 h 22 min and 1 h 35 min) | met |
-| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: setup +0.220 ns, hold +0.053 ns, clock slew 88.6 ps at typical, power 285.8 mW, IR drop 1.65 mV (0.138%), antenna, electrical, DRC, LVS, routing, gatesim, equivalence, crossings and levels; mutants open (clean_02b: OPEN at +0.223 / +0.031 ns; clean_02: SIGNOFF FAIL at setup -0.398 ns and clock slew 198.63 ps) | `make signoff-top` at 8466c75 | open: mutants at 25 of 30 in that run; 26 of 30 on the present machine, not yet in a full sign-off run |
+| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: setup +0.220 ns, hold +0.053 ns, clock slew 88.6 ps at typical, power 285.8 mW, IR drop 1.65 mV (0.138%), antenna, electrical, DRC, LVS, routing, gatesim, equivalence, crossings and levels; mutants open (clean_02b: OPEN at +0.223 / +0.031 ns; clean_02: SIGNOFF FAIL at setup -0.398 ns and clock slew 198.63 ps) | `make signoff-top` at 8466c75 | open in `signoff/pending` (mutants, `tool:` row) |
 | Insertion delay, block port to any sink | 5.1 ns | 3.738 ns (`clk_core`), 3.768 ns (`clk_half`), 3.773 ns (`clk_smp`), 2.180 ns (`clk_fab`) at slow | `scripts/timing_checks.py` in `make signoff` | met |
 | Skew within a domain | 0.7 ns | `clk_core` 0.616 ns, `clk_half` 0.631 ns, `clk_smp` 0.614 ns, `clk_fab` 0.211 ns at slow | same | met |
 | Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.258 ns (slow) and -0.099 ns (fast), `clk_smp` -0.300 and -0.333 ns, 22 items pass | `scripts/alignment_report.py` in `make signoff` | met |
@@ -107,10 +108,13 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's self-tests, the four-state reset check, the
-testbench with coverage and mutants of both levels through `signoff`, the
-channel's flow through placement with its floorplan and scan checks, and the
-early sign-off of both levels. It takes about 35 minutes at 4 jobs on the
-build machine.
+testbench and coverage of both levels and the channel's mutants through
+`signoff`, the channel's flow through placement with its floorplan and scan
+checks, and the early sign-off of both levels. The top's mutants are not in
+CI: on the unchanged design their count is 26 or 25 of 30 from run to run
+(`runs/top_mutants_01.rst`), so CI would pass or fail by chance; `make
+signoff` runs them. CI takes about 25 minutes at 4 jobs on the build
+machine.
 
 Every stage of the flow and of sign-off runs at 10 threads (`NUM_CORES` in
 the Makefile), since placement and routing results depend on the count, and
@@ -188,10 +192,10 @@ runs clean_02 and clean_02b (the release run on clean_03 did not end):
   run, but it is not made the channel's own bench, because the
   specification has the top's testbench give the activity for power.
 
-Both are listed misses: the top's mutants after three recorded attempts
-(on the present machine the check reads 26 of 30, `runs/top_mutants_01.rst`,
-which needs a release run on a full build to count), and the channel's
-control bar at a release (`runs/clean_02.rst`, "Channel release").
+Both are listed misses: the top's mutants after three recorded attempts,
+now under a `tool:` row since the check's count changes from run to run
+(`signoff/pending`, `runs/top_mutants_01.rst`), and the channel's control
+bar at a release (`runs/clean_02.rst`, "Channel release").
 
 ## Documents
 
