@@ -163,6 +163,7 @@ proc repair_electrical { margin insert } {
          && ![dict exists $resized [get_full_name $pin]] } {
       incr changed [buffer_at_load $pin]
       dict set resized [get_full_name $pin] sg13g2_buf_4
+      set ::macro_input_buffers 1
       continue
     }
     set driver $pin
@@ -181,6 +182,14 @@ proc repair_electrical { margin insert } {
     } elseif { $insert } {
       incr changed [buffer_beside $driver resized]
     }
+  }
+  # A buffer put in by its load pin left the search's saved paths of that
+  # pin stale, and the next worst slack stopped OpenSTA on an index out of
+  # range in RequiredCmp::requiredsSave (run clean_04), so time afresh
+  if { [info exists ::macro_input_buffers] } {
+    unset ::macro_input_buffers
+    sta::delays_invalid
+    sta::arrivals_invalid
   }
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
     foreach pin [[$path_end path] pins] {
