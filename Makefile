@@ -169,12 +169,13 @@ top-eco: top-gds
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
 
 # The functional pass keeps its result, so that the shift pass can be run
-# again on its own
+# again on its own. After each hold repair it takes the resizer's hold cells
+# out of failing setup paths where their hold has room (run clean_04).
 $(TOP_FINAL)/5_route_func.odb: $(TOP_RESULTS)/6_final.odb
 	rm -f $(basename $(TOP_VARS)).*
 	$(TOP_FLOW) vars
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	  ECO_PORT_BUFFERS='$(TOP_PORT_BUFFERS)' ECO_ANTENNA_CHECK=0 ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
+	  ECO_PORT_BUFFERS='$(TOP_PORT_BUFFERS)' ECO_ANTENNA_CHECK=0 ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) ECO_HOLD_CELL_RECOVERY=1 \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
 	cp $(TOP_FINAL)/5_route.odb $@

@@ -157,6 +157,9 @@ while { 1 } {
     if { [env_var_equals ROUTE_HOLD_DELAY_CELLS 1] } {
       delay_hold_endpoints
     }
+    if { [env_var_equals ECO_HOLD_CELL_RECOVERY 1] } {
+      remove_hold_cells_on_setup_paths $::env(ROUTE_HOLD_MARGIN)
+    }
     move_partition_diodes
     detailed_placement
     check_placement -verbose
@@ -169,6 +172,10 @@ while { 1 } {
       }
     }
     repair_and_legalize 1 4
+    # Hold repair can fill a cone that a failing setup path shares
+    if { [env_var_equals ECO_HOLD_CELL_RECOVERY 1] } {
+      remove_hold_cells_on_setup_paths $::env(ROUTE_HOLD_MARGIN)
+    }
     move_partition_diodes
   } else {
     # Every round, since the skew buffers can slow the pins they take

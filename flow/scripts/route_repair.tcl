@@ -656,3 +656,91 @@ proc apply_setup_budgets { file margin floor } {
   utl::info FLW 981 "Setup of [llength $budgets] endpoints held to their functional slack less $margin ns"
   return [llength $budgets]
 }
+
+# Take hold delay cells out of failing setup paths where the hold they
+# guard has room. In run clean_04 the functional pass's hold repair for the
+# clk_smp to clk_half crossing put ten sg13g2_dlygate4sd3_1 into the adder
+# cone that u_hub.context_end_sample shares with the grant path, which then
+# missed setup by 0.762 ns while the hold through the cell nearest the
+# endpoint kept +0.53 ns at fast and +1.38 ns at slow. A cell goes only
+# where every hold path through its output keeps, at each corner, more
+# than the cell's largest delay there plus the hold margin; one cell a
+# failing endpoint at a time, timed afresh after each batch.
+proc remove_hold_cells_on_setup_paths { hold_margin } {
+  set need [dict create fast [expr {0.32 + $hold_margin}] slow [expr {0.80 + $hold_margin}]]
+  set removed 0
+  for {set iteration 0} {$iteration < 40} {incr iteration} {
+    # Take the candidates by name first, since each find_timing_paths
+    # invalidates the path ends of the one before
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+      set pins {}
+      foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if { $inst eq "NULL" || [$pin is_load] || [$pin is_top_level_port] } {
+          continue
+        }
+        # Only the resizer's hold cells, which carry its hold prefix; the
+        # path's clock part holds delay cells of the tree itself
+        if { [string match sg13g2_dlygate* [get_property $inst ref_name]]
+             && [string match hold* [get_full_name $inst]] } {
+          lappend pins [get_full_name $pin] [get_full_name $inst]
+        }
+      }
+      lappend candidates $pins
+    }
+    set names {}
+    foreach pins $candidates {
+      foreach {pin_name name} $pins {
+        if { [lsearch -exact $names $name] >= 0 } {
+          continue
+        }
+        set room 1
+        foreach corner {fast slow} {
+          foreach hold_end [find_timing_paths -path_delay min -through [get_pins $pin_name] -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+            if { [get_property $hold_end slack] < [dict get $need $corner] } {
+              set room 0
+            }
+          }
+        }
+        if { $room } {
+          lappend names $name
+          break
+        }
+      }
+    }
+    set names [lsearch -all -inline -not -exact $names ""]
+    if { [llength $names] == 0 } {
+      break
+    }
+    # remove_buffers refuses delay cells, so join each cell's loads to its
+    # input net and delete the cell and its output net; the reroute that
+    # follows finds the input nets by their changed pins
+    set block [ord::get_db_block]
+    foreach name $names {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        utl::error FLW 958 "Hold cell $name not found"
+      }
+      set in_net [[$inst findITerm A] getNet]
+      set out_iterm [$inst findITerm X]
+      set out_net [$out_iterm getNet]
+      if { $in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0 } {
+        continue
+      }
+      foreach iterm [$out_net getITerms] {
+        if { [$iterm getInst] ne $inst } {
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+    }
+    sta::delays_invalid
+    sta::arrivals_invalid
+    incr removed [llength $names]
+  }
+  utl::info FLW 957 "Removed $removed hold delay cells from failing setup paths, worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
+  return $removed
+}
