@@ -69,6 +69,9 @@ clean_02b        corr_top     shift pass again     0.081             -0.006    0
 clean_02b        corr_top     sign-off OPEN        0.223             0.031     0        0   769,567
 clean_03         corr_top     ECO again at 8466c75 0.076             -0.017    0        0
 clean_03         corr_top     sign-off OPEN        0.220             0.053     0        0   768,536
+clean_04         corr_channel ECO, sign-off PASS   0.193             0.032     0        0   737,730
+clean_04         corr_top     ECO functional pass  0.158             0.002     0        0
+clean_04         corr_top     sign-off OPEN        0.265             0.038     0        0   770,984
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -141,6 +144,13 @@ Records
   clean_02's routed top; SIGNOFF OPEN on mutants alone, setup +0.220 ns,
   hold +0.053 ns, and the project's checks all pass; its build folder was
   lost with its machine before the hand-off and release runs ended.
+* ``clean_04.rst``: both levels again from an empty folder on a new
+  machine; the channel signs off (setup +0.193 ns), the top routes clean in
+  54 minutes, and two faults of its ECO are fixed at their cause (an
+  OpenSTA stop after memory-input buffers, and hold cells on a functional
+  setup path); the top says SIGNOFF OPEN on its mutants alone (setup
+  +0.265 ns, hold +0.038 ns), and the project's flat timing, crossing and
+  alignment checks fail on a late ``clk_smp`` tree at the ports.
 * ``top_mutants_01.rst``: four runs of the top's unchanged mutant check
   read 26, 26, 25 and 25 of 30, as the analysis that sets mutant 29 aside
   ends inside or outside its CPU limit; the pending row becomes a
@@ -176,7 +186,10 @@ the finished ECO, with its standard-cell area. The first clean_02b row
 gives the functional check's setup on the shift pass's result and the
 hold that the pass printed last, read with the partition inputs' 0.12 ns
 of uncertainty; the second gives sign-off's figures as for clean_02.
-The clean_03 rows read as those of clean_02b.
+The clean_03 rows read as those of clean_02b. The clean_04 top row gives
+what the ECO's functional pass printed on its last extraction (setup over
+every endpoint, the reset synchronizers' recovery included), with the
+route stage's overflow and violations.
 The top_route_07 row gives the flow's shift hold at fast after the test's
 last round.
 

@@ -1,31 +1,31 @@
 name,figure,value
 corr_channel,bench_cycles_per_sample,4
 corr_channel,bench_loop_latency_cycles,1976
-corr_channel,cell_area_um2,737643
+corr_channel,cell_area_um2,737730
 corr_channel,core_area_um2,1.634e+06
 corr_channel,die_area_um2,1.65719e+06
 corr_channel,excepted_endpoints,0
 corr_channel,exceptions,4
-corr_channel,hold_slack_ns,0.030739
+corr_channel,hold_slack_ns,0.031983
 corr_channel,period_ns,7.1428
-corr_channel,power_mw,63.2861
-corr_channel,setup_slack_ns,0.176718
+corr_channel,power_mw,63.2869
+corr_channel,setup_slack_ns,0.192664
 corr_channel,synth_cells,25828
 corr_channel,timed_endpoints,27464
-corr_channel,wire_length_um,2.51544e+06
+corr_channel,wire_length_um,2.51539e+06
 corr_top,bench_cycles_per_sample,4
 corr_top,bench_loop_latency_cycles,1976
-corr_top,cell_area_um2,768536
+corr_top,cell_area_um2,770984
 corr_top,core_area_um2,8.83562e+06
 corr_top,die_area_um2,9.11346e+06
 corr_top,die_aspect,1.99803
-corr_top,excepted_endpoints,208
+corr_top,excepted_endpoints,212
 corr_top,exceptions,15
-corr_top,hold_slack_ns,0.05322
+corr_top,hold_slack_ns,0.038485
 corr_top,max_delays_ns,7
 corr_top,period_ns,7.1428
-corr_top,power_mw,285.772
-corr_top,setup_slack_ns,0.220275
+corr_top,power_mw,285.985
+corr_top,setup_slack_ns,0.265108
 corr_top,synth_cells,42983
-corr_top,timed_endpoints,26732
-corr_top,wire_length_um,4.61493e+06
+corr_top,timed_endpoints,26734
+corr_top,wire_length_um,4.53673e+06

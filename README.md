@@ -12,49 +12,52 @@ the hub.
 
 <img src="doc/images/corr_top_route.png" alt="corr_top routed" width="600">
 
-The routed top of run clean_03 after its closing ECO, as sign-off judged
-it. The routed channel at the end of this page is from run clean_02, whose
-channel clean_03 kept.
+The routed top of run clean_04 after its closing ECO, as sign-off judged
+it. The routed channel at the end of this page is from the same run.
 
-**The block is not signed off.** `make signoff` from a clean checkout, at
-10 threads, built both levels to GDS and ran their sign-off in one folder,
-split at saved databases since the chain is longer than a working session
-on the build machine: run clean_02 (`runs/clean_02.rst`) built the
-channel, its views and its sign-off and the top through detailed routing
-at commit 8e93412, and run clean_03 (`runs/clean_03.rst`) built the top's
-whole closing ECO (functional and shift passes, every round), its GDS, its
-sign-off and the project's checks at 8466c75 from that routed top. The
-scripts that the earlier stages read changed between the two commits only
-by code that those stages do not run; `runs/clean_03.rst` lists it.
+**The block is not signed off.** Run clean_04 (`runs/clean_04.rst`) built
+both levels with `make signoff` at 10 threads from an empty folder on the
+present build machine, in about five hours of stages. It stopped twice in
+the top's ECO; each fault was fixed at its cause in the ECO scripts and
+the stage run again from the saved routed top in the same folder, so the
+stages ran at three commits (ce07662, 1f14036 and d6e652d), none of which
+changes what an earlier stage reads.
 
-* `corr_channel`: SIGNOFF PASS (setup +0.177 ns, hold +0.031 ns,
+* `corr_channel`: SIGNOFF PASS (setup +0.193 ns, hold +0.032 ns,
   63.3 mW).
-* `corr_top`: SIGNOFF OPEN on one item, its mutants: 25 of 30 caught
-  in the all-modules draw against a bar of 26, each survivor argued
-  unreachable from the block ports after three recorded attempts, under a
-  pending row. Four later runs of the same check on one machine, with the
-  RTL, bench and draw unchanged, read 26, 26, 25 and 25 of 30: the
-  analysis that sets mutant 29 aside ends just inside or just outside a
-  CPU limit that no setting moves (`runs/top_mutants_01.rst`). The row
-  now stands as a `tool:` row, and the top cannot say SIGNOFF PASS while
-  the check behaves so. Every other check passed: setup +0.220 ns, hold
-  +0.053 ns, clock slew 88.6 ps at typical against 150, power 285.8 mW,
-  IR drop 1.65 mV, antenna, electrical, DRC, LVS, routing, gatesim,
-  equivalence, crossings and levels.
+* `corr_top`: SIGNOFF OPEN on one item, its mutants: 25 of 30 caught in
+  the all-modules draw against a bar of 26, under a `tool:` row. Every
+  other check passed: setup +0.265 ns, hold +0.038 ns, clock slew
+  106.2 ps at typical against 150, power 286.0 mW, IR drop 1.65 mV,
+  antenna, electrical, DRC, LVS, routing, gatesim, equivalence, crossings
+  and levels.
 
-The project's own checks on the same databases all passed: flat timing in
-both modes at slow and fast (32 of 32), the crossing report (43 of 43),
-the divider alignment (22 of 22), insertion and skew, the floorplan
-targets, both scan shifts and the four-state reset check. `make signoff`
-fails unless both levels say SIGNOFF PASS, so at the current commit it
-fails on the top's OPEN verdict.
+The mutants' row is a `tool:` row because the check's count on the
+unchanged RTL, bench and draw is 26 or 25 of 30 from run to run: the
+analysis that sets mutant 29 aside ends just inside or just outside a CPU
+limit that no setting moves (`runs/top_mutants_01.rst`). Each survivor was
+argued unreachable from the block ports after three recorded attempts,
+and the top cannot say SIGNOFF PASS while the check behaves so. `make
+signoff` fails unless both levels say SIGNOFF PASS, so it fails on the
+top's verdict: OPEN under the row, or FAIL on the row in a run whose
+mutant check sets mutant 29 aside.
 
-The build folder of clean_03 was lost with its machine before its
-hand-off and release runs ended; its figures, its routed picture and its
-reports in `doc/reports/` were read before that. The hand-off views and
-the integration notes are from the previous top, clean_02b
-(`runs/clean_02b.rst`). Run clean_04 builds both levels again from an
-empty folder at one commit; it had not ended when this page was written.
+The project's own checks on the same databases do not all pass in
+clean_04: the floorplan targets, the reset check, both scan shifts,
+insertion and skew pass, but the flat timing fails 3 of 32 items
+(`func` setup -0.165 ns at slow on 11 `clk_smp` to `clk_core` paths into
+`u_channel2` and `u_channel3`), the crossing report 3 of 43 and the
+divider alignment 2 of 22 (`clk_smp` +0.734 ns against 0.7), all from a
+`clk_smp` tree that reaches its port registers about 0.57 ns later than in
+clean_03. Sign-off, which times the partitions through their views, does
+not see it. These are open (`runs/clean_04.rst`).
+
+The run before, clean_03 (`runs/clean_03.rst`), built the top's ECO at
+8466c75 from clean_02's routed top and gave the same verdict (setup
++0.220 ns, hold +0.053 ns) with all the project's checks passing; its
+folder was lost when the machine was replaced. The crossing and alignment
+reports in `doc/reports/` are clean_03's; the hand-off views and the
+integration notes are clean_02b's (`runs/clean_02b.rst`).
 `signoff run --release` fails for the channel on its control mutants
 (12 of 20 with its own bench, against 14) and for the top on its mutants
 and on the channel's release (section Release). No release has been made.
@@ -64,9 +67,9 @@ specification's section "RTL freeze").
 
 ## Targets and results
 
-Unless a row names another, the run is clean_03 (`make signoff`: the
-channel and the top through routing at 8e93412, from run clean_02; the
-top's whole ECO, GDS, sign-off and own checks at 8466c75).
+Each row names its run: clean_04 for both sign-offs and the top's ECO,
+clean_03 (`make signoff` at 8466c75 on clean_02's routed top) where a row
+names no run.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
@@ -79,24 +82,23 @@ top's whole ECO, GDS, sign-off and own checks at 8466c75).
 | Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | channel sign-off | met |
 | Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | top sign-off | met |
 | Channels between partitions | 40 um at most | 39.84 um | `scripts/check_floorplan.py` in `make signoff` | met |
-| Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants; the same figures in clean_01 | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), clean_02 at 8e93412 | met |
-| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (2 h 47 min of detailed routing) | `make top-gds`, clean_02 at 8e93412 | met |
-| Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses and 0 register clock pins over the limit, hold +0.018 ns; shift pass: the same, hold -0.017 ns read with the partition inputs' 0.12 ns, `clk_smp` spread 0.625 ns; functional check after it: setup +0.076 ns, hold +0.006 ns | `make top-eco` (1 h 22 min and 1 h 35 min) | met |
-| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: setup +0.220 ns, hold +0.053 ns, clock slew 88.6 ps at typical, power 285.8 mW, IR drop 1.65 mV (0.138%), antenna, electrical, DRC, LVS, routing, gatesim, equivalence, crossings and levels; mutants open (clean_02b: OPEN at +0.223 / +0.031 ns; clean_02: SIGNOFF FAIL at setup -0.398 ns and clock slew 198.63 ps) | `make signoff-top` at 8466c75 | open in `signoff/pending` (mutants, `tool:` row) |
+| Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants; the same figures in clean_01 | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), clean_02 at 8e93412; clean_04 at ce07662 from an empty folder: SIGNOFF PASS, setup +0.193 ns, hold +0.032 ns | met |
+| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (2 h 47 min of detailed routing) | `make top-gds`, clean_02 at 8e93412; clean_04 at ce07662: the same in 54 min on the new machine | met |
+| Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses and 0 register clock pins over the limit, setup +0.158 ns, hold +0.002 ns; shift pass: the same, hold +0.021 ns read with the partition inputs' 0.12 ns, `clk_smp` spread 0.606 ns; functional check after it: setup +0.124 ns, hold +0.015 ns | `make top-eco`, clean_04 at d6e652d (1 h 14 min and 27 min) | met |
+| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: setup +0.265 ns, hold +0.038 ns, clock slew 106.2 ps at typical, power 286.0 mW, IR drop 1.65 mV (0.138%), antenna, electrical, DRC, LVS, routing, gatesim, equivalence, crossings and levels; mutants open (clean_03: OPEN at +0.220 / +0.053 ns; clean_02b: OPEN at +0.223 / +0.031 ns; clean_02: SIGNOFF FAIL at setup -0.398 ns and clock slew 198.63 ps) | `make signoff-top`, clean_04 at d6e652d | open in `signoff/pending` (mutants, `tool:` row) |
 | Insertion delay, block port to any sink | 5.1 ns | 3.738 ns (`clk_core`), 3.768 ns (`clk_half`), 3.773 ns (`clk_smp`), 2.180 ns (`clk_fab`) at slow | `scripts/timing_checks.py` in `make signoff` | met |
 | Skew within a domain | 0.7 ns | `clk_core` 0.616 ns, `clk_half` 0.631 ns, `clk_smp` 0.614 ns, `clk_fab` 0.211 ns at slow | same | met |
-| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.258 ns (slow) and -0.099 ns (fast), `clk_smp` -0.300 and -0.333 ns, 22 items pass | `scripts/alignment_report.py` in `make signoff` | met |
-| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, no multicycle, nothing cut or untimed; worst setup +0.707 ns (`clk_smp` to `clk_core`, slow), worst hold +0.368 ns (`clk_half` to `clk_core`, fast), 43 of 43 items pass | `scripts/crossing_report.py` in `make signoff` | met |
-| Flat timing across the levels | no negative slack | 32 passed, 0 failed: functional setup +0.177 ns (slow) and +2.021 ns (fast), functional hold +0.031 ns (fast), shift hold +0.031 ns (fast) and +0.146 ns (slow) | `scripts/timing_checks.py` in `make signoff` | met |
+| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.258 ns (slow) and -0.099 ns (fast), `clk_smp` -0.300 and -0.333 ns, 22 items pass | `scripts/alignment_report.py` in `make signoff` | met in clean_03; failed in clean_04 on `clk_smp` into the partitions (-0.165 ns, +0.734 ns), open |
+| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, no multicycle, nothing cut or untimed; worst setup +0.707 ns (`clk_smp` to `clk_core`, slow), worst hold +0.368 ns (`clk_half` to `clk_core`, fast), 43 of 43 items pass | `scripts/crossing_report.py` in `make signoff` | met in clean_03; failed in clean_04 on `clk_smp` into the partitions (-0.165 ns, +0.734 ns), open |
+| Flat timing across the levels | no negative slack | 32 passed, 0 failed: functional setup +0.177 ns (slow) and +2.021 ns (fast), functional hold +0.031 ns (fast), shift hold +0.031 ns (fast) and +0.146 ns (slow) | `scripts/timing_checks.py` in `make signoff` | met in clean_03; failed in clean_04 on `clk_smp` into the partitions (-0.165 ns, +0.734 ns), open |
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `scripts/reset_check.py` in `make signoff` | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` in `make signoff` | met |
 | Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 of 2,831 and 2,832 through the lockup latches), 13 passed | `scripts/scan_shift.py --level corr_top` in `make signoff` | met |
 | Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43: LEF and Liberty read beside the kit without a warning, arcs unchanged by the rewrite, standalone constraints within 0.1 ps of the project's on every port, `adc_clk` through the view within 0.035 ns of the database | `make handoff` on the databases of clean_02b; not run to its end on clean_03 (the folder was lost) | met on clean_02b, on a top that is not signed off |
 
-What was not run: `make handoff` and `signoff run --release` on clean_03
-(started, lost with the machine before they ended), both levels from an
-empty folder at the current commit (run clean_04, not ended), and a
-release. The stages' targets
+What was not run: `make handoff`, `make reports` and `signoff run
+--release` on clean_04, the same on clean_03 (started, lost with the
+machine before they ended), and a release. The stages' targets
 depend on the databases before them, not on the scripts, so a stage runs
 again with changed scripts once its database and those after it are
 deleted from `build/`.
