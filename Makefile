@@ -164,6 +164,15 @@ TOP_ECO_ANTENNA_ROUNDS ?= 3
 # flop meet logic without a port buffer; the ECO puts one behind each. Given
 # here, since the flow's variable export cannot carry brackets into Tcl.
 TOP_PORT_BUFFERS = scan_clk sg13g2_buf_8 scan_in[9] sg13g2_buf_4
+# Both passes hold the nets from each clock divider to its clock mux while
+# they repair hold, and fail on a delay cell there, since one there delays
+# the whole divided tree (run clean_04). The functional pass's main rounds
+# then bring the clk_smp registers of the channel ports to the partitions'
+# registers by delay cells at the tree's root, within 0.3 ns at the slow
+# corner, as the clock tree stage does for the whole tree.
+TOP_CLOCK_SOURCE_PINS = u_clock_generator.u_smp_mux.u_cell/A0 u_clock_generator.u_half_mux.u_cell/A0
+TOP_ALIGN_CLOCKS = clk_smp clk_smp_root_buffer u_channel_port*
+TOP_ALIGN_WINDOW ?= 0.3
 .PHONY: top-eco
 top-eco: top-gds
 	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
@@ -176,6 +185,7 @@ $(TOP_FINAL)/5_route_func.odb: $(TOP_RESULTS)/6_final.odb
 	$(TOP_FLOW) vars
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_ROUNDS=$(TOP_ECO_ROUNDS) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_PORT_BUFFERS='$(TOP_PORT_BUFFERS)' ECO_ANTENNA_CHECK=0 ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) ECO_HOLD_CELL_RECOVERY=1 \
+	  ECO_CLOCK_SOURCE_PINS='$(TOP_CLOCK_SOURCE_PINS)' ECO_ALIGN_CLOCKS='$(TOP_ALIGN_CLOCKS)' ECO_ALIGN_WINDOW=$(TOP_ALIGN_WINDOW) \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco.log -exit flow/scripts/eco_route.tcl
 	cp $(TOP_FINAL)/5_route.odb $@
@@ -205,6 +215,7 @@ $(TOP_FINAL)/5_route_shift.odb: $(TOP_FINAL)/5_route_func.odb
 	  ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  ECO_PARTITION_HOLD_UNCERTAINTY=$(TOP_PARTITION_HOLD_UNCERTAINTY) ECO_PARTITION_CLOCK_PINS='u_channel*/clk_core' \
 	  ECO_SKEW_ROOTS='$(TOP_SKEW_ROOTS)' ECO_SKEW_LIMIT=$(TOP_SKEW_LIMIT) ECO_SKEW_TARGET=$(TOP_SKEW_TARGET) ECO_SKEW_BUFFER=sg13g2_buf_2 \
+	  ECO_CLOCK_SOURCE_PINS='$(TOP_CLOCK_SOURCE_PINS)' \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_shift.log -exit flow/scripts/eco_route.tcl
 	FLOW_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_FINAL)/5_route.odb ECO_SDC=$(TOP_FINAL)/5_route.sdc ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \

@@ -240,3 +240,91 @@ proc repair_clock_skew { roots limit target corner buffer_cell } {
   }
   return $inserted
 }
+
+# Bring each divided clock's registers to the partitions' registers on
+# clk_core at the slow corner by delay cells in front of the tree's root
+# buffer, as the clock tree stage does from the placement's estimate.
+# ECO_ALIGN_CLOCKS lists {clock root_buffer registers}: the registers that
+# meet the partitions are held, midway between the earliest and the latest,
+# within ECO_ALIGN_WINDOW of the partitions' registers, whose own latency
+# comes from the partition's slow view. In run clean_04 the routed top's
+# clk_smp tree, with the divider's output repaired and no hold cell ahead of
+# its mux, reached the ports' registers 0.43 to 0.91 ns before their
+# partners, where the specification allows 0.7.
+# The edges are measured in a session with the slow corner alone, since
+# with both corners loaded the divided clock took the fast corner's latency
+# up to its mux at the slow corner too (1.151 ns at both; clk_smp at
+# u_channel_port0.smp_q[1] read 2.779 ns against 3.195 ns alone).
+proc align_measure { clock pattern } {
+  set ::env(ALIGN_DB) $::env(ECO_WORK_DIR)/align.odb
+  set ::env(ALIGN_CLOCK) $clock
+  set ::env(ALIGN_PATTERN) $pattern
+  set ::env(ALIGN_SPEF) $::routed_spef(slow)
+  write_db $::env(ALIGN_DB)
+  set output [exec openroad -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/align_measure.tcl 2>@ stderr]
+  file delete $::env(ALIGN_DB)
+  if { ![regexp {ALIGN target ([\d.]+) registers ([\d.]+)} $output -> target arrival] } {
+    utl::error FLW 945 "The alignment session printed no edges:\n$output"
+  }
+  return [list $target $arrival]
+}
+
+proc align_divided_clocks { } {
+  set window $::env(ECO_ALIGN_WINDOW)
+  set block [ord::get_db_block]
+  foreach {clock root_name pattern} $::env(ECO_ALIGN_CLOCKS) {
+    set root [$block findInst $root_name]
+    if { $root eq "NULL" } {
+      utl::error FLW 946 "No root buffer $root_name for $clock"
+    }
+    set added 0
+    set removed 0
+    while { 1 } {
+      lassign [align_measure $clock $pattern] target arrival
+      set ahead [[$root findITerm A] getNet]
+      set driver ""
+      foreach iterm [$ahead getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $target - $arrival > $window && $removed == 0 && $added < 4 } {
+        # One more delay cell in front of the root buffer
+        set index [incr ::eco_buffer_index]
+        set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] eco_align_$index]
+        set stage_net [odb::dbNet_create $block eco_align_net_$index]
+        set held [$root isDoNotTouch]
+        set held_net [$ahead isDoNotTouch]
+        $root setDoNotTouch 0
+        $ahead setDoNotTouch 0
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $stage_net
+        [$stage findITerm A] connect $ahead
+        [$stage findITerm X] connect $stage_net
+        $root setDoNotTouch $held
+        $ahead setDoNotTouch $held_net
+        $stage_net setSigType CLOCK
+        $stage setLocation {*}[$root getLocation]
+        $stage setPlacementStatus PLACED
+        incr added
+      } elseif { $arrival - $target > $window && $driver ne "" && [string match eco_align_* [$driver getName]] && $added == 0 } {
+        # Take out a delay cell that an earlier round put in
+        set input [[$driver findITerm A] getNet]
+        set held [$root isDoNotTouch]
+        $root setDoNotTouch 0
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $input
+        $root setDoNotTouch $held
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $ahead
+        incr removed
+      } else {
+        break
+      }
+      sta::delays_invalid
+      sta::arrivals_invalid
+    }
+    utl::info FLW 948 "$clock registers $pattern at [format %.3f $arrival] ns and partition registers at\
+      [format %.3f $target] ns (slow, measured alone) after $added delay cells added and $removed removed at $root_name"
+  }
+}

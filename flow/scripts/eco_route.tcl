@@ -13,6 +13,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 if { $mode eq "func" } {
   load_design 5_route.odb 5_route.sdc
+  set ::env(ALIGN_SDC) $::env(RESULTS_DIR)/5_route.sdc
 } else {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -153,10 +154,7 @@ while { 1 } {
   global_route -start_incremental
   if { $extra && $mode eq "func" } {
     repair_electrical $::env(ROUTE_SETUP_MARGIN) 1
-    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
-    if { [env_var_equals ROUTE_HOLD_DELAY_CELLS 1] } {
-      delay_hold_endpoints
-    }
+    repair_hold
     if { [env_var_equals ECO_HOLD_CELL_RECOVERY 1] } {
       remove_hold_cells_on_setup_paths $::env(ROUTE_HOLD_MARGIN)
     }
@@ -171,7 +169,7 @@ while { 1 } {
         buffer_input_port $port $cell
       }
     }
-    repair_and_legalize 1 4
+    repair_and_legalize 1 4 [info exists ::env(ECO_ALIGN_CLOCKS)]
     # Hold repair can fill a cone that a failing setup path shares
     if { [env_var_equals ECO_HOLD_CELL_RECOVERY 1] } {
       remove_hold_cells_on_setup_paths $::env(ROUTE_HOLD_MARGIN)
@@ -191,10 +189,7 @@ while { 1 } {
     # Slew and capacitance hold in every mode, so mend what the functional
     # pass left; with the shift constraints no setup path is near failing
     repair_electrical $::env(ROUTE_SETUP_MARGIN) 1
-    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
-    if { [env_var_equals ROUTE_HOLD_DELAY_CELLS 1] } {
-      delay_hold_endpoints
-    }
+    repair_hold
     move_partition_diodes
     detailed_placement
     check_placement -verbose
@@ -243,6 +238,12 @@ if { !$antenna_check } {
   set antenna_nets 0
 }
 misses 0
+# A delay cell between a divider and its clock mux delays the whole divided
+# tree in functional mode, which the shift constraints do not time
+set source_cells [lindex [clock_source_paths] 1]
+if { [llength $source_cells] > 0 } {
+  utl::error FLW 978 "Delay cells between a clock divider and its mux: [join $source_cells {, }]"
+}
 utl::info FLW 976 "Stage checks: $::electrical_misses slew and capacitance misses, $fanout_misses fanout misses, $antenna_nets antenna nets, $::clock_misses register clock pins over the slew limit"
 if { $::electrical_misses + $fanout_misses + $antenna_nets + $::clock_misses > 0 } {
   utl::error FLW 977 "The $mode pass ends with electrical, antenna or clock slew misses"

@@ -17,6 +17,7 @@ proc read_routed_parasitics { name } {
     set spef_file $::env(ECO_WORK_DIR)/${name}_$corner.spef
     exec python3 $::env(FLOW_SCRIPTS)/scale_spef.py $::env(EXTRACT_SPEF) $spef_file [dict get $factors $corner] >@ stdout
     read_spef -corner $corner $spef_file
+    set ::routed_spef($corner) $spef_file
   }
   file delete $::env(EXTRACT_DB)
 }
@@ -231,6 +232,11 @@ proc delay_hold_endpoints { } {
     if { [[$inst getMaster] isBlock] } {
       continue
     }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net ne "NULL" && [$net isDoNotTouch] } {
+      utl::info FLW 964 "Hold at $name [format %.3f $slack] ns left: its net is held"
+      continue
+    }
     set setup [get_property $pin slack_max]
     if { $setup eq "INF" || $setup < 1.5 } {
       utl::info FLW 964 "Hold at $name [format %.3f $slack] ns left: setup slack $setup ns"
@@ -269,9 +275,10 @@ proc buffer_input_port { name cell } {
   utl::info FLW 967 "Port $name buffered by $cell"
 }
 
-# Repair in passes until nothing changes, then repair hold with a margin for
-# the sign-off corners' wider spread of RC, and legalize
-proc repair_and_legalize { insert passes } {
+# Repair in passes until nothing changes, then (with align) bring the
+# divided clocks' roots to the partitions' registers, then repair hold with
+# a margin for the sign-off corners' wider spread of RC, and legalize
+proc repair_and_legalize { insert passes {align 0} } {
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set count [repair_electrical $::env(ROUTE_SETUP_MARGIN) $insert]
     utl::info FLW 962 "Pass $pass changed $count cells, worst setup slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
@@ -279,12 +286,79 @@ proc repair_and_legalize { insert passes } {
       break
     }
   }
+  if { $align } {
+    align_divided_clocks
+  }
+  repair_hold
+  detailed_placement
+  check_placement -verbose
+}
+
+# The nets from each divider register to the clock mux input where its
+# divided clock starts, through buffers, inverters and delay cells, with the
+# delay cells found on them. ECO_CLOCK_SOURCE_PINS names the mux inputs.
+proc clock_source_paths { } {
+  set nets {}
+  set cells {}
+  if { ![info exists ::env(ECO_CLOCK_SOURCE_PINS)] } {
+    return [list $nets $cells]
+  }
+  set block [ord::get_db_block]
+  foreach pin_name $::env(ECO_CLOCK_SOURCE_PINS) {
+    if { ![regexp {^(.+)/([^/]+)$} $pin_name -> inst_name mterm_name] || [$block findInst $inst_name] eq "NULL" } {
+      utl::error FLW 979 "No clock source pin $pin_name"
+    }
+    set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+    for {set depth 0} {$depth < 32} {incr depth} {
+      set net [$iterm getNet]
+      if { $net eq "NULL" } {
+        break
+      }
+      lappend nets $net
+      set driver ""
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] } {
+          set driver $other
+        }
+      }
+      if { $driver eq "" } {
+        break
+      }
+      set master [[$driver getInst] getMaster]
+      if { ![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] } {
+        break
+      }
+      if { [string match sg13g2_dlygate* [$master getName]] } {
+        lappend cells [[$driver getInst] getName]
+      }
+      set iterm [[$driver getInst] findITerm A]
+    }
+  }
+  return [list $nets $cells]
+}
+
+# Repair hold with the clock source nets held. In run clean_04 the hold
+# repair for the lockup latch behind the clock dividers put a delay cell on
+# the clk_smp divider's output in each ECO pass, ahead of the clock mux, and
+# so delayed the whole clk_smp tree by 1.24 ns at the slow corner: the
+# flat check failed setup from the ports' smp_valid into the partitions and
+# the alignment check read +0.734 ns against 0.7. With those nets held the
+# resizer puts its cells on the data branches behind them.
+proc repair_hold { } {
+  set held {}
+  foreach net [lindex [clock_source_paths] 0] {
+    if { ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -match_cell_footprint -verbose
   if { [env_var_equals ROUTE_HOLD_DELAY_CELLS 1] } {
     delay_hold_endpoints
   }
-  detailed_placement
-  check_placement -verbose
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
 }
 
 # Note each routed net's guides
