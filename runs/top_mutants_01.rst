@@ -3,7 +3,8 @@ Top mutants 01: the check's verdict changes from run to run
 
 The top's mutant check (``signoff run signoff/corr_top.toml --only
 lock,design,bench,coverage,mutants -j 4``) ran four times on one build
-machine, each beside the 10-thread flow run clean_04:
+machine, each beside the 10-thread flow run clean_04, and once more later
+(run 5):
 
 === ======== ================================================ ========= ===========
 No. Commit   Where                                            Mutant 29 All modules
@@ -12,7 +13,18 @@ No. Commit   Where                                            Mutant 29 All modu
 2   5892ffb  scratch clone, ``patience`` 6 (not committed)    set aside 26 of 30
 3   4a3b090  CI's ``top-function`` step, clean clone          survivor  25 of 30
 4   4a3b090  the same clone, the check alone                  survivor  25 of 30
+5   b074cd4  the main checkout with the row, the check alone  survivor  25 of 30
 === ======== ================================================ ========= ===========
+
+Run 5 was made in a later session with the sign-off command at version
+1.6d, to try the ``tool:`` row again. It drew the same 30 mutants, set
+mutant 0 aside and redrew it, caught 25 of 30 (survivors 2, 11, 18, 29
+and 32) and 16 of 20 in control, and its analysis of mutant 29
+(``proofs/spread29.log``) was at 22.64 s of CPU when the 29 s limit
+ended it. With the row in place the check read::
+
+    OPEN  mutants      1 of 2 items passed, 667 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 1 set aside); ... [open: tool: ...]
 
 The RTL, the bench and the draw are the same in all four (the two commits
 differ only in documents and in ``signoff/pending``). Each run drew the
