@@ -200,7 +200,13 @@ What the run does not show
   min; its second round's reroute took most of it.
 * The top's mutants stay open under their ``tool:`` row, so ``make
   signoff`` fails on the top's verdict.
-* The hand-off views and ``--release`` were not run on clean_04b.
+* ``--release`` was not run on clean_04b. ``make handoff
+  CHANNEL_RUN=clean_04 TOP_RUN=clean_04b`` was, after the sign-off: the
+  channel's views passed 35 of 35 checks and the top's 43 of 43, with
+  ``adc_clk`` through the view within 0.037 ns of the database (slow,
+  fall; rise 3.181 to 3.546 ns after the ``clk_core`` edge on the
+  database, against 3.102 to 3.451 ns in clean_02b). The integration
+  notes still quote clean_02b's figures.
 
 The top's figures in ``runs/signoff.csv`` are clean_04b's, which its
 sign-off wrote with ``--record``; the channel's are clean_04's.
