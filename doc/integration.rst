@@ -10,14 +10,15 @@ protocol are given in :doc:`interface`, the constraints in
 :doc:`constraints`.
 
 Unless a row names another run, the figures here are those of run
-clean_02b, the last part of one chain of ``make signoff`` from a clean
-checkout (``runs/clean_02.rst`` and ``runs/clean_02b.rst``), since the
-hand-off of the later run clean_03 did not end; the crossing and alignment
-figures are clean_03's (``runs/clean_03.rst``). Its channel
-signed off. Its top passed every sign-off check but its mutants, which
-stay open, so these views are not yet those of a signed-off block. Pin
-positions, supply straps and clock arrivals were read from those
-databases with ``scripts/handoff_views.py`` in ``make handoff``.
+clean_04b for the top and of run clean_04 for the channel
+(``runs/clean_04.rst`` and ``runs/clean_04b.rst``): clean_04 built both
+levels with ``make signoff`` from an empty folder, and clean_04b built the
+top's closing ECO, GDS and sign-off again on clean_04's routed top after a
+fix to the ECO scripts. The channel signed off. The top passed every
+sign-off check but its mutants, which stay open, so these views are not
+yet those of a signed-off block. Pin positions, supply straps and clock
+arrivals were read from those databases with ``scripts/handoff_views.py``
+in ``make handoff CHANNEL_RUN=clean_04 TOP_RUN=clean_04b``.
 
 Placement and layers
 --------------------
@@ -63,7 +64,7 @@ registers. The mean is that of the top's own registers of the clock,
 midway between each one's earliest and latest arrival, as the hand-off
 constraints count the port budgets from the register nearest it. The
 latest sink counts the partitions' registers too, and is that of
-``scripts/timing_checks.py`` in run clean_02b at the slow corner, against the
+``scripts/timing_checks.py`` in run clean_04b at the slow corner, against the
 specification's 5.1 ns. ``clk_smp`` has no port budget, so the hand-off
 does not measure its mean.
 
@@ -80,37 +81,37 @@ does not measure its mean.
    * - ``clk_core``
      - west
      - 7.1428
-     - 3.358
-     - 2.153
-     - 1.480
-     - 3.700
+     - 3.452
+     - 2.235
+     - 1.549
+     - 3.823
    * - ``clk_half``
      - divided
      - 14.2857
-     - 3.623
-     - 2.334
-     - 1.590
-     - 3.748
+     - 3.604
+     - 2.317
+     - 1.578
+     - 3.764
    * - ``clk_smp``
      - divided
      - 28.5714
      -
      -
      -
-     - 3.803
+     - 3.747
    * - ``clk_fab``
      - north
      - 20.0
-     - 2.069
-     - 1.366
-     - 0.955
-     - 2.146
+     - 1.785
+     - 1.167
+     - 0.806
+     - 1.890
    * - ``scan_clk``
      - south
      - 40.0, shift only
-     - 3.134
-     - 2.049
-     - 1.438
+     - 3.168
+     - 2.064
+     - 1.447
      -
 
 The Liberty views carry this latency inside their arcs, so balance your own
@@ -129,8 +130,9 @@ them. Connect every strap.
 
 The specification's 3% static drop on each rail is shared between the block's
 levels: 1.0% in the top and 2.0% inside each partition. At sign-off the top
-dropped 1.65 mV (0.138%, VSS; VDD 1.52 mV) in run clean_02b and each
-partition 1.245 mV (0.104%) against its 2.0% in run clean_02. Sign-off holds every TopMetal2 strap at
+dropped 1.65 mV (0.138%, VSS; VDD 1.52 mV) in run clean_04b and each
+partition 1.24 mV (0.103%, VDD; VSS 1.22 mV) against its 2.0% in run
+clean_04. Sign-off holds every TopMetal2 strap at
 the supply along its whole length. The drop of your grid up to the straps,
 and along the straps if you feed them only at their ends, comes on top of the
 block's figure.
@@ -159,9 +161,9 @@ Ports                                             Mode  Clock        Reference  
                                                                      mean
 ================================================= ===== ============ ====================== ================ =================
 
-At the slow corner the ``clk_fab`` reference lies 1.963 to 2.182 ns after the
+At the slow corner the ``clk_fab`` reference lies 1.687 to 1.881 ns after the
 edge at the ``clk_fab`` pin, so a fabric input must settle within about
-11.0 ns of that pin edge. The outputs are timed into 20 fF each.
+10.7 ns of that pin edge. The outputs are timed into 20 fF each.
 
 The top's Liberty views hold no arc for ``adc_data``, ``scan_in[9]`` and
 ``scan_out[8]``. Their registers run on ``clk_smp`` and ``clk_half``, which
@@ -196,22 +198,22 @@ takes its latency through that arc. With the block placed as ``u_corr``:
 The ``adc_clk`` edges leave the block after the edge at the ``clk_core`` pin
 as below, earliest to latest, with ``clk_core`` driven by ``sg13g2_buf_4``,
 20 fF on ``adc_clk`` and the 5% derates. ``scripts/handoff_views.py`` timed
-the first two rows on the database of run clean_02b with the hand-off
+the first two rows on the database of run clean_04b with the hand-off
 parasitics and the project's constraints, and the last two through the top's
 Liberty views in the same conditions, with the clock created as above.
 
 ===================== ============== ============== ==============
 ``adc_clk`` edge      Slow (ns)      Typical (ns)   Fast (ns)
 ===================== ============== ============== ==============
-rising, database      3.102 to 3.451 1.911 to 2.130 1.243 to 1.385
-falling, database     3.011 to 3.355 1.871 to 2.087 1.235 to 1.376
-rising, view          3.094 to 3.420 1.916 to 2.117 1.252 to 1.384
-falling, view         3.004 to 3.320 1.875 to 2.072 1.243 to 1.373
+rising, database      3.181 to 3.546 2.040 to 2.283 1.388 to 1.550
+falling, database     3.226 to 3.603 2.084 to 2.333 1.418 to 1.586
+rising, view          3.178 to 3.513 2.054 to 2.270 1.401 to 1.549
+falling, view         3.227 to 3.566 2.097 to 2.318 1.432 to 1.583
 ===================== ============== ============== ==============
 
 ``make handoff`` writes the views on the flow's own extraction scaled as
 sign-off scales it (by 1.12 at the slow corner and 0.88 at the fast one),
-so view and database agree within 0.035 ns on ``adc_clk``.
+so view and database agree within 0.037 ns on ``adc_clk``.
 
 Resets
 ------
@@ -252,12 +254,12 @@ mode. Hold both reset pins high and shift at 25 MHz or less.
 Chain Ports            Runs through      Flops        Measured on
 ===== ================ ================= ============ ========================================
 0, 1  ``scan_in[0:1]`` ``u_channel0``    3,310 each   ``scan_shift.py --level corr_channel``,
-                                                      clean_02b
+                                                      clean_04b
 2, 3  ``scan_in[2:3]`` ``u_channel1``    3,310 each   same
 4, 5  ``scan_in[4:5]`` ``u_channel2``    3,310 each   same
 6, 7  ``scan_in[6:7]`` ``u_channel3``    3,310 each   same
 8     ``scan_in[8]``   the top           2,831        ``scan_shift.py --level corr_top``,
-                                                      clean_02b
+                                                      clean_04b
 9     ``scan_in[9]``   the top           2,832        same
 ===== ================ ================= ============ ========================================
 
@@ -302,7 +304,7 @@ with a comment that names the run. Set ``sdc_corner`` before you read them::
     set sdc_corner slow
     read_sdc corr_top.func.sdc
 
-On run clean_02b every port's worst setup and hold slack under the hand-off
+On runs clean_04 and clean_04b every port's worst setup and hold slack under the hand-off
 constraints, on the written netlist, matched that under the project's
 constraints on the database within 0.1 ps, in both modes at all three
 corners, for both levels, and neither level's constraints gave a warning.
@@ -340,16 +342,15 @@ within 0.05 ns.
 Views                             Read warnings Arcs unchanged Pin groups alike ``adc_clk``, largest
                                                                                 difference (ns)
 ================================= ============= ============== ================ ====================
-``corr_top``, clean_02b           none          137 of 137     110 of 110       0.035 (slow, fall)
-``corr_channel``, clean_02        none          328 of 328     223 of 223       no forwarded clock
+``corr_top``, clean_04b           none          137 of 137     110 of 110       0.037 (slow, fall)
+``corr_channel``, clean_04        none          328 of 328     223 of 223       no forwarded clock
 ================================= ============= ============== ================ ====================
 
 The same figures hold at all three corners. On the top, the arc from
 ``adc_clk`` to itself was dropped and the one from ``clk_core`` added, and no
 other arc came or went. ``make handoff`` built and checked both levels'
-views from the final databases of run clean_02b, whose channel is that of
-run clean_02 (35 of 35 checks on the
-channel, 43 of 43 on the top).
+views from the final databases of run clean_04b, whose channel is that of
+run clean_04 (35 of 35 checks on the channel, 43 of 43 on the top).
 
 Crossing and alignment reports
 ------------------------------
@@ -376,17 +377,17 @@ crossing with its ``clk_core`` partner and gives the divided edge minus the
 ``clk_core`` edge, by the partner's level, against the specification's
 0.7 ns at both corners.
 
-On run clean_03, with sign-off's extraction:
+On run clean_04b, with sign-off's extraction:
 
 ================================ ============ ========= ========= ========= =========
 Clock pair                       Endpoints    Setup,    Hold,     Setup,    Hold,
                                  (paths)      slow (ns) slow (ns) fast (ns) fast (ns)
 ================================ ============ ========= ========= ========= =========
-``clk_core`` to ``clk_half``     314 (314)    +1.028    +1.665    +4.599    +0.653
-``clk_core`` to ``clk_smp``      3 (3)        +0.991    +3.673    +2.021    +1.592
-``clk_half`` to ``clk_core``     476 (732)    +2.192    +1.325    +5.212    +0.368
-``clk_smp`` to ``clk_core``      452 (452)    +0.707    +1.737    +4.724    +0.462
-``clk_smp`` to ``clk_half``      65 (342)     +2.572    +2.161    +9.572    +0.775
+``clk_core`` to ``clk_half``     314 (314)    +1.036    +1.644    +4.408    +0.672
+``clk_core`` to ``clk_smp``      3 (3)        +1.084    +3.763    +2.232    +1.551
+``clk_half`` to ``clk_core``     476 (732)    +2.047    +1.321    +5.161    +0.368
+``clk_smp`` to ``clk_core``      452 (452)    +1.187    +1.074    +4.697    +0.294
+``clk_smp`` to ``clk_half``      65 (271)     +2.135    +2.062    +9.061    +0.808
 ================================ ============ ========= ========= ========= =========
 
 No path runs from ``clk_half`` to ``clk_smp``. Every path is timed as
@@ -394,14 +395,17 @@ synchronous at its default edge pair, which is one ``clk_core`` period for
 every pair but ``clk_smp`` to ``clk_half``, whose nearest edges lie one
 ``clk_half`` period apart. The constraints hold no multicycle path, none of
 their four false paths covers a crossing, and no endpoint is left
-unconstrained. The ``clk_smp`` to ``clk_core`` setup, the thinnest, lies in
-the ``u_channel3`` group (+0.707 ns, from the port's ``smp_valid``
-register to ``u_capture.samples_left[1]``; the other three partitions read
-+0.925 to +1.327 ns). In run clean_02b the ``u_channel1`` group of that
-pair read +0.413 ns, and in run clean_02 the ``u_channel3`` group failed at
--0.938 ns. The divided edges
-lie within ``clk_half`` +0.258 ns (slow) and -0.099 ns (fast) and
-``clk_smp`` -0.300 ns (slow) and -0.333 ns (fast) of their partners, over
+unconstrained. The thinnest setup is ``clk_core`` to ``clk_half`` in the
+``u_channel1`` group (+1.036 ns, from ``u_dump.dump_i[4]`` to the hub's
+``i_q[36]``). The ``clk_smp`` to ``clk_core`` setup, the thinnest in run
+clean_03 (+0.707 ns), now reads +1.187 ns in the ``u_channel3`` group,
+from the port's ``smp_valid`` register to ``u_capture.samples_left[1]``,
+and +1.671 to +1.925 ns in the other three, since clean_04b's ECO aligns
+the ports' ``clk_smp`` registers with the partitions' registers. In run
+clean_02b the ``u_channel1`` group of that pair read +0.413 ns, and in
+run clean_02 the ``u_channel3`` group failed at -0.938 ns. The divided
+edges lie within ``clk_half`` -0.198 ns (slow) and -0.187 ns (fast) and
+``clk_smp`` -0.366 ns (slow) and -0.234 ns (fast) of their partners, over
 1,046 and 455 register pairs. Both reports of that run are committed in
 ``doc/reports/``, each naming its generator in its first line.
 

@@ -59,8 +59,8 @@ while it repairs hold, fails on a delay cell there, and brings the ports'
 tree's root (c4f149f).
 
 The crossing and alignment reports in `doc/reports/` are clean_04b's, and
-`make handoff` passed on its databases (35 and 43 checks); the figures in
-the integration notes are still clean_02b's (`runs/clean_02b.rst`).
+`make handoff` passed on its databases (35 and 43 checks); the integration
+notes quote clean_04 and clean_04b.
 `signoff run --release` fails for the channel on its control mutants
 (12 of 20 with its own bench, against 14) and for the top on its mutants
 and on the channel's release (section Release). No release has been made.
@@ -98,10 +98,10 @@ run.
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `scripts/reset_check.py` in `make signoff` | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` in `make signoff` | met |
 | Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 of 2,831 and 2,832 through the lockup latches), 13 passed | `scripts/scan_shift.py --level corr_top` in `make signoff` | met |
-| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43: LEF and Liberty read beside the kit without a warning, arcs unchanged by the rewrite, standalone constraints on every port, `adc_clk` through the view within 0.037 ns of the database (slow rise 3.181 to 3.546 ns after the `clk_core` edge on the database) | `make handoff CHANNEL_RUN=clean_04 TOP_RUN=clean_04b` on the databases of clean_04 and clean_04b; the integration notes still quote clean_02b's figures (slow `adc_clk` rise 3.102 to 3.451 ns) | met, on a top that is not signed off |
+| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43: LEF and Liberty read beside the kit without a warning, arcs unchanged by the rewrite, standalone constraints on every port, `adc_clk` through the view within 0.037 ns of the database (slow rise 3.181 to 3.546 ns after the `clk_core` edge on the database) | `make handoff CHANNEL_RUN=clean_04 TOP_RUN=clean_04b` on the databases of clean_04 and clean_04b, whose figures the integration notes quote | met, on a top that is not signed off |
 
 What was not run: `signoff run --release` on clean_04 and clean_04b,
-the integration notes' figures brought to clean_04b, the same on clean_03 (started, lost with the
+the same on clean_03 (started, lost with the
 machine before they ended), and a release. The stages' targets
 depend on the databases before them, not on the scripts, so a stage runs
 again with changed scripts once its database and those after it are
@@ -157,13 +157,11 @@ The tools are those installed on the build machine: the `signoff` command
 
 `make handoff` writes these for L = `corr_channel` and `corr_top` under
 `build/handoff/L/`. They are not committed. `make handoff` built every
-file listed from the final databases of run clean_02b (the channel's from
-run clean_02) and checked them as integration reads them (35 of 35 checks
+file listed from the final databases of run clean_04b (the channel's from
+run clean_04) and checked them as integration reads them (35 of 35 checks
 for the channel, 43 of 43 for the top;
-`make handoff CHANNEL_RUN=clean_02 TOP_RUN=clean_02b`, 13 minutes). The
-top's views are those of a layout whose sign-off is open on its mutants.
-The same target on the databases of run clean_03 did not end: the folder
-was lost with its machine.
+`make handoff CHANNEL_RUN=clean_04 TOP_RUN=clean_04b`). The top's views
+are those of a layout whose sign-off is open on its mutants.
 
 | File | Contents | Written by |
 |---|---|---|
