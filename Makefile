@@ -31,7 +31,8 @@ CHANNEL_REPORTS = $(BUILD)/corr_channel/reports/ihp-sg13g2/corr_channel/base
 CHANNEL_VARS = $(BUILD)/corr_channel/objects/ihp-sg13g2/corr_channel/base/vars.tcl
 CHANNEL_FINAL = $(BUILD)/corr_channel/results/ihp-sg13g2/corr_channel/eco
 CHANNEL_FINAL_VARS = $(BUILD)/corr_channel/objects/ihp-sg13g2/corr_channel/eco/vars.tcl
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/corr_top/config.mk WORK_HOME=$(BUILD)/corr_top PARTITION_VIEWS=$(VIEWS)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/corr_top/config.mk WORK_HOME=$(BUILD)/corr_top PARTITION_VIEWS=$(VIEWS) \
+  CTS_CLOCK_SOURCE_PINS='$(TOP_CLOCK_SOURCE_PINS)'
 TOP_RESULTS = $(BUILD)/corr_top/results/ihp-sg13g2/corr_top/base
 TOP_REPORTS = $(BUILD)/corr_top/reports/ihp-sg13g2/corr_top/base
 TOP_VARS = $(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/base/vars.tcl

@@ -237,11 +237,12 @@ figures say nothing about the design.
 Results
 -------
 
-These are the results of ``make signoff`` in run clean_03 (commit 8466c75,
-``runs/clean_03.rst``), which runs every command above on the final
+These are the results of ``make signoff`` in run clean_04b (commit c4f149f,
+``runs/clean_04b.rst``), which runs every command above on the final
 databases of both levels with sign-off's extraction. The flow built them
-from a clean checkout: the channel and the top through detailed routing in
-run clean_02, the top's ECO and GDS in clean_03.
+from an empty folder: both levels through detailed routing, and the
+channel to its sign-off, in run clean_04 (commit ce07662), then the top's
+closing ECO and GDS again in clean_04b on clean_04's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -266,27 +267,27 @@ run clean_02, the top's ECO and GDS in clean_03.
      - 13 passed: ten chains through all 32,143 flops, the longest 3,310, in
        3,438 shift cycles, chains 8 and 9 through the lockup latches.
    * - ``timing_checks.py``, flat
-     - 32 passed, 0 failed. ``func`` setup +0.177 ns at slow
-       (``u_channel2/u_snapshot.read_i[8]``) and +2.021 ns at fast, ``func``
-       hold +0.031 ns at fast (``A_DIN[2]`` of ``u_channel0``'s in-phase
-       accumulator memory) and +0.146 ns at slow, ``shift`` hold
-       +0.031 ns at fast and +0.146 ns at slow (``A_DIN[16]`` of
-       ``u_channel2``'s code memory).
+     - 32 passed, 0 failed. ``func`` setup +0.193 ns at slow
+       (``u_channel0/g_correlator[22].u_correlator.sum_q[50]``) and
+       +2.232 ns at fast, ``func`` hold +0.032 ns at fast (``A_DIN[4]`` of
+       ``u_channel1``'s in-phase accumulator memory) and +0.146 ns at slow
+       (``A_DIN[16]`` of ``u_channel0``'s code memory), ``shift`` hold
+       +0.032 ns at fast (``A_DIN[4]`` of ``u_channel0``'s in-phase
+       accumulator memory) and +0.107 ns at slow (``scan_out[9]``).
    * - ``timing_checks.py``, crossing
      - Every group timed, nothing cut, no multicycle path. The worst setup
-       is +0.707 ns (``clk_smp`` to ``clk_core``, slow) and the worst hold
-       +0.368 ns (``clk_half`` to ``clk_core``, fast).
+       is +1.036 ns (``clk_core`` to ``clk_half``, slow) and the worst hold
+       +0.294 ns (``clk_smp`` to ``clk_core``, fast).
    * - ``timing_checks.py``, alignment
-     - Pass: ``clk_half`` +0.258 ns (slow) and -0.099 ns (fast), ``clk_smp``
-       -0.300 ns (slow) and -0.333 ns (fast) at the crossing registers,
-       against 0.7 ns.
+     - Pass: ``clk_half`` -0.198 ns (slow) and -0.187 ns (fast), ``clk_smp``
+       -0.366 ns (slow) and -0.234 ns (fast) at the crossing registers,
+       against 0.7 ns, over 1,046 and 455 register pairs.
    * - ``timing_checks.py``, clocks
-     - Pass: insertion at slow ``clk_core`` 3.738 ns, ``clk_half`` 3.768 ns,
-       ``clk_smp`` 3.773 ns, ``clk_fab`` 2.180 ns, each within 5.1 ns; skew
-       at slow ``clk_core`` 0.616 ns, ``clk_half`` 0.631 ns, ``clk_smp``
-       0.614 ns, ``clk_fab`` 0.211 ns. The dividers feed clock sources and
-       are left out of the ``clk_core`` skew (arrival 0.353 ns in
-       clean_02b).
+     - Pass: insertion at slow ``clk_core`` 3.823 ns, ``clk_half`` 3.764 ns,
+       ``clk_smp`` 3.747 ns, ``clk_fab`` 1.890 ns, each within 5.1 ns; skew
+       at slow ``clk_core`` 0.655 ns, ``clk_half`` 0.665 ns, ``clk_smp``
+       0.597 ns, ``clk_fab`` 0.320 ns. The dividers feed clock sources and
+       are left out of the ``clk_core`` skew (arrival 0.354 ns).
    * - ``crossing_report.py``
      - 43 passed, 0 failed.
    * - ``alignment_report.py``
@@ -305,4 +306,10 @@ passed in clean_02, clean_02b and clean_03. Run clean_02b (commits 7b7283b
 and 8466c75) passed the same checks with ``func`` setup +0.177 ns,
 ``shift`` hold +0.030 ns at fast and the ``clk_smp`` to ``clk_core``
 crossing at +0.413 ns.
+Run clean_04 (commit ce07662, the same databases before clean_04b's ECO)
+failed the flat check (``func`` setup -0.165 ns), the crossing report
+(40 of 43) and the alignment report (``clk_smp`` +0.734 ns): two of the
+resizer's hold cells stood between the ``clk_smp`` divider and its clock
+mux. Run clean_03 (commit 8466c75) passed with ``func`` setup +0.177 ns
+and the ``clk_smp`` to ``clk_core`` crossing at +0.707 ns.
 The earlier runs on hand-built layouts are described in ``runs/``.

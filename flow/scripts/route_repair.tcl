@@ -337,6 +337,16 @@ proc clock_source_paths { } {
   return [list $nets $cells]
 }
 
+# Fail on a delay cell between a clock divider and its mux, after a stage
+# whose hold repair does not hold those nets: the clock tree stage's
+proc check_clock_sources { stage } {
+  lassign [clock_source_paths] nets cells
+  utl::info FLW 938 "After $stage: [llength $nets] nets from the clock dividers to their muxes, [llength $cells] delay cells on them"
+  if { [llength $cells] > 0 } {
+    utl::error FLW 978 "Delay cells between a clock divider and its mux: [join $cells {, }]"
+  }
+}
+
 # Repair hold with the clock source nets held. In run clean_04 the hold
 # repair for the lockup latch behind the clock dividers put a delay cell on
 # the clk_smp divider's output in each ECO pass, ahead of the clock mux, and

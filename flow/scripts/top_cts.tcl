@@ -186,3 +186,13 @@ foreach inst [$block getInsts] {
 
 # Repair with the tree built
 source $::env(FLOW_SCRIPTS)/repair_cts.tcl
+
+# The repair above times hold with the divided clocks propagated, and a
+# delay cell that it put between a divider and its clock mux would delay
+# that clock's whole tree (runs/clean_04b.rst): the stage fails on one. The
+# ECO holds those nets in its own hold repair and checks again at its end.
+if { [info exists ::env(CTS_CLOCK_SOURCE_PINS)] } {
+  source $::env(FLOW_SCRIPTS)/route_repair.tcl
+  set ::env(ECO_CLOCK_SOURCE_PINS) $::env(CTS_CLOCK_SOURCE_PINS)
+  check_clock_sources "the clock tree's repair"
+}
