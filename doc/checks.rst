@@ -237,12 +237,12 @@ figures say nothing about the design.
 Results
 -------
 
-These are the results of ``make signoff`` in run clean_04b (commit c4f149f,
-``runs/clean_04b.rst``), which runs every command above on the final
-databases of both levels with sign-off's extraction. The flow built them
-from an empty folder: both levels through detailed routing, and the
-channel to its sign-off, in run clean_04 (commit ce07662), then the top's
-closing ECO and GDS again in clean_04b on clean_04's routed top.
+These are the results of ``make signoff`` in run clean_05 (commit 15f2a98,
+``runs/clean_05.rst``), which runs every command above on the final
+databases of both levels with sign-off's extraction, after building both
+levels in one chain from an empty folder. Runs clean_04 (ce07662, up to
+the top's routed database) and clean_04b (c4f149f, the top's ECO onward)
+gave the same figures on the same databases.
 
 .. list-table::
    :header-rows: 1

@@ -74,6 +74,9 @@ clean_04         corr_top     ECO functional pass  0.158             0.002     0
 clean_04         corr_top     sign-off OPEN        0.265             0.038     0        0   770,984
 clean_04b        corr_top     ECO functional pass  0.111             0.027     0        0
 clean_04b        corr_top     sign-off OPEN        0.513             0.053     0        0   767,550
+clean_05         corr_channel ECO, sign-off PASS   0.193             0.032     0        0   737,730
+clean_05         corr_top     ECO functional pass  0.111             0.027     0        0
+clean_05         corr_top     sign-off OPEN        0.513             0.053     0        0   767,550
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -160,6 +163,12 @@ Records
   OPEN on its mutants alone (setup +0.513 ns, hold +0.053 ns), and the
   project's checks all pass (flat timing 32 of 32, crossings 43 of 43,
   alignment 22 of 22).
+* ``clean_05.rst``: one ``make signoff`` from an empty folder at 15f2a98,
+  both levels from the RTL to sign-off and the project's checks without a
+  stop; every figure is clean_04's and clean_04b's again (the channel
+  SIGNOFF PASS, the top SIGNOFF OPEN on its mutants alone, the project's
+  checks all pass), and the top's routed and final databases are their
+  files byte for byte.
 * ``top_mutants_01.rst``: four runs of the top's unchanged mutant check
   read 26, 26, 25 and 25 of 30, as the analysis that sets mutant 29 aside
   ends inside or outside its CPU limit; the pending row becomes a
@@ -198,8 +207,8 @@ of uncertainty; the second gives sign-off's figures as for clean_02.
 The clean_03 rows read as those of clean_02b. The clean_04 top row gives
 what the ECO's functional pass printed on its last extraction (setup over
 every endpoint, the reset synchronizers' recovery included), with the
-route stage's overflow and violations; the clean_04b rows read as
-clean_04's.
+route stage's overflow and violations; the clean_04b and clean_05 rows
+read as clean_04's.
 The top_route_07 row gives the flow's shift hold at fast after the test's
 last round.
 

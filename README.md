@@ -13,37 +13,44 @@ the hub.
 <img src="doc/images/corr_top_route.png" alt="corr_top routed" width="600">
 
 The routed top of run clean_04b after its closing ECO, as sign-off judged
-it. The routed channel at the end of this page is from run clean_04.
+it; run clean_05 built the same layout again. The routed channel at the
+end of this page is from run clean_04, whose layout clean_05 also built
+again.
 
-**The block is not signed off.** Run clean_04 (`runs/clean_04.rst`) built
-both levels with `make signoff` at 10 threads from an empty folder on the
-present build machine, in about five hours of stages. Run clean_04b
-(`runs/clean_04b.rst`) then built the top's whole closing ECO again, with
-its GDS, sign-off and the project's checks, from clean_04's routed top in
-the same folder at c4f149f, after the cause of clean_04's own-check
-failures was found in the ECO and fixed. The stages before the top's ECO
-ran at ce07662; the later commits change only the ECO scripts, the ECO
-recipes and documents.
+**The block is not signed off.** Run clean_05 (`runs/clean_05.rst`) built
+both levels with one `make signoff` at 10 threads from an empty folder, at
+commit 15f2a98, in 5 h 28 min of stages, and ended on the top's verdict
+alone:
 
-* `corr_channel`: SIGNOFF PASS (clean_04: setup +0.193 ns, hold
-  +0.032 ns, 63.3 mW).
+* `corr_channel`: SIGNOFF PASS (setup +0.193 ns, hold +0.032 ns,
+  63.3 mW).
 * `corr_top`: SIGNOFF OPEN on one item, its mutants: 25 of 30 caught in
   the all-modules draw against a bar of 85% (26 of 30), under a `tool:`
-  row. Every other check passed (clean_04b): setup +0.513 ns, hold
-  +0.053 ns, clock slew 101.3 ps at typical against 150, power 286.0 mW,
-  IR drop 1.65 mV, antenna, electrical, DRC, LVS, routing, gatesim,
-  equivalence, crossings and levels.
-* The project's own checks on the same databases all pass (clean_04b):
-  floorplan targets, reset check (22), both scan shifts (4 and 13), flat
-  timing 32 of 32 (functional setup +0.193 ns at slow, hold +0.032 ns at
-  fast; shift hold +0.032 ns), crossing report 43 of 43, divider
-  alignment 22 of 22 (`clk_smp` -0.366 ns at slow), insertion and skew.
+  row. Every other check passed: setup +0.513 ns, hold +0.053 ns, clock
+  slew 101.3 ps at typical against 150, power 286.0 mW, IR drop 1.65 mV,
+  antenna, electrical, DRC, LVS, routing, gatesim, equivalence, crossings
+  and levels.
+* The project's own checks on the same databases all pass: floorplan
+  targets, reset check (22), both scan shifts (4 and 13), flat timing 32
+  of 32 (functional setup +0.193 ns at slow, hold +0.032 ns at fast; shift
+  hold +0.032 ns), crossing report 43 of 43, divider alignment 22 of 22
+  (`clk_smp` -0.366 ns at slow), insertion and skew.
+
+The flow repeats itself at a fixed thread count: every figure above is
+that of runs clean_04 (the channel, and the top up to its routed
+database, which came out the same file) and clean_04b (the top's ECO
+onward, built on clean_04's routed top after a fix to the ECO scripts),
+so those two runs are now confirmed by one chain from an empty folder.
+The commits after 15f2a98 change documents and add a check to the top's
+clock tree stage that only reads the database (it fails the stage on a
+delay cell between a clock divider and its mux); that stage, run with it,
+wrote the same database file.
 
 The mutants' row is a `tool:` row because the check's count on the
 unchanged RTL, bench and draw is 26 or 25 of 30 from run to run: the
 analysis that sets mutant 29 aside ends just inside or just outside a CPU
 limit that no setting moves; a fifth run with sign-off 1.6d read 25
-(`runs/top_mutants_01.rst`). Each survivor was argued unreachable from
+(`runs/top_mutants_01.rst`), and clean_05's sign-off read 25 again. Each survivor was argued unreachable from
 the block ports after three recorded attempts, and the top cannot say
 SIGNOFF PASS while the check behaves so. `make signoff` fails unless both
 levels say SIGNOFF PASS, so it fails on the top's verdict: OPEN under the
@@ -56,11 +63,12 @@ the `clk_smp` divider's output, ahead of the clock mux, which delayed the
 whole `clk_smp` tree by 1.24 ns at slow. The ECO now holds those nets
 while it repairs hold, fails on a delay cell there, and brings the ports'
 `clk_smp` registers to the partitions' registers by a delay cell at the
-tree's root (c4f149f).
+tree's root (c4f149f); the clock tree stage fails on such a cell too
+(784255e).
 
-The crossing and alignment reports in `doc/reports/` are clean_04b's, and
-`make handoff` passed on its databases (35 and 43 checks); the integration
-notes quote clean_04 and clean_04b.
+The crossing and alignment reports in `doc/reports/` are clean_05's, and
+`make handoff` passed on the databases of clean_04 and clean_04b (35 and
+43 checks), which the integration notes quote.
 `signoff run --release` fails for the channel on its control mutants
 (12 of 20 with its own bench, against 14) and for the top on its mutants
 and on the channel's release (section Release). No release has been made.
@@ -70,10 +78,10 @@ specification's section "RTL freeze").
 
 ## Targets and results
 
-Each row names its run: clean_04 for the channel's sign-off, clean_04b
-for the top's ECO, its sign-off and the project's checks, and clean_03
-(`make signoff` at 8466c75 on clean_02's routed top) where a row names no
-run.
+Each row's figures are those of run clean_05, one `make signoff` from an
+empty folder at 15f2a98, where a row names no other run; runs clean_04
+and clean_04b gave the same figures, and clean_03 (`make signoff` at
+8466c75 on clean_02's routed top) is named where its figures stand.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
@@ -81,20 +89,20 @@ run.
 | Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | same | met |
 | Testbench runs | all pass | top 11 of 11, channel 10 of 10, and the partition bench from two seeds | both sign-off runs | met |
 | Coverage | 90% of lines and branches | channel 100% of lines and branches with both benches (99.2% of lines with its own bench alone), top 98.8% of lines and 98.2% of branches | both sign-off runs | met |
-| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20 with the partition testbench, 12 of 20 in control with its own bench alone, which binds at a release; top 25 caught, 4 equivalent and 1 set aside of 30 (bar 26), each survivor argued unreachable from the block ports; five later runs of the unchanged check read 26, 26, 25, 25 and 25 of 30, as its analysis of mutant 29 ends inside or outside its CPU limit; clean_04b's sign-off 25 | both sign-off runs; `--release` of both levels on the same build; the top's mutant check alone at 5892ffb, 4a3b090 and b074cd4 (`runs/top_mutants_01.rst`) | channel met outside a release, open at a release; top open in `signoff/pending` (`tool:` row) |
+| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20 with the partition testbench, 12 of 20 in control with its own bench alone, which binds at a release; top 25 caught, 4 equivalent and 1 set aside of 30 (bar 26), each survivor argued unreachable from the block ports; five later runs of the unchanged check read 26, 26, 25, 25 and 25 of 30, as its analysis of mutant 29 ends inside or outside its CPU limit; clean_04b's and clean_05's sign-offs 25 | both sign-off runs; `--release` of both levels on the same build; the top's mutant check alone at 5892ffb, 4a3b090 and b074cd4 (`runs/top_mutants_01.rst`); clean_05 at 15f2a98: the same | channel met outside a release, open at a release; top open in `signoff/pending` (`tool:` row) |
 | Lags per channel | 64 to 128, nearest 16,000 cells | 96 (11,747 cells at 64, 15,892 at 96, 20,342 at 128) | first Yosys count of `corr_channel`, 168e8f7 | met |
 | Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | channel sign-off | met |
 | Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | top sign-off | met |
 | Channels between partitions | 40 um at most | 39.84 um | `scripts/check_floorplan.py` in `make signoff` | met |
-| Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants; the same figures in clean_01 | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), clean_02 at 8e93412; clean_04 at ce07662 from an empty folder: SIGNOFF PASS, setup +0.193 ns, hold +0.032 ns | met |
-| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (2 h 47 min of detailed routing) | `make top-gds`, clean_02 at 8e93412; clean_04 at ce07662: the same in 54 min on the new machine | met |
-| Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses and 0 register clock pins over the limit, setup +0.111 ns, hold +0.027 ns, one delay cell at the `clk_smp` root; shift pass: the same, hold +0.053 ns read with the partition inputs' 0.12 ns, `clk_smp` spread 0.614 ns, no delay cell between a clock divider and its mux; functional check after it: setup +0.315 ns, hold +0.027 ns | `make top-eco`, clean_04b at c4f149f (1 h 3 min and 1 h 41 min) | met |
-| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: setup +0.513 ns, hold +0.053 ns, clock slew 101.3 ps at typical, power 286.0 mW, IR drop 1.65 mV (0.138%), antenna, electrical, DRC, LVS, routing, gatesim, equivalence, crossings and levels; mutants open (clean_04: OPEN at +0.265 / +0.038 ns; clean_03: OPEN at +0.220 / +0.053 ns; clean_02b: OPEN at +0.223 / +0.031 ns; clean_02: SIGNOFF FAIL at setup -0.398 ns and clock slew 198.63 ps) | `make signoff-top`, clean_04b at c4f149f | open in `signoff/pending` (mutants, `tool:` row) |
-| Insertion delay, block port to any sink | 5.1 ns | 3.823 ns (`clk_core`), 3.764 ns (`clk_half`), 3.747 ns (`clk_smp`), 1.890 ns (`clk_fab`) at slow | `scripts/timing_checks.py` in `make signoff`, clean_04b | met |
+| Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants; the same figures in clean_01 | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), clean_02 at 8e93412; clean_04 at ce07662 from an empty folder: SIGNOFF PASS, setup +0.193 ns, hold +0.032 ns; clean_05 at 15f2a98: the same | met |
+| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (2 h 47 min of detailed routing) | `make top-gds`, clean_02 at 8e93412; clean_04 at ce07662: the same in 54 min on the new machine; clean_05 at 15f2a98: the same | met |
+| Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses and 0 register clock pins over the limit, setup +0.111 ns, hold +0.027 ns, one delay cell at the `clk_smp` root; shift pass: the same, hold +0.053 ns read with the partition inputs' 0.12 ns, `clk_smp` spread 0.614 ns, no delay cell between a clock divider and its mux; functional check after it: setup +0.315 ns, hold +0.027 ns | `make top-eco`, clean_04b at c4f149f (1 h 3 min and 1 h 41 min); clean_05 at 15f2a98: the same | met |
+| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: setup +0.513 ns, hold +0.053 ns, clock slew 101.3 ps at typical, power 286.0 mW, IR drop 1.65 mV (0.138%), antenna, electrical, DRC, LVS, routing, gatesim, equivalence, crossings and levels; mutants open (clean_04: OPEN at +0.265 / +0.038 ns; clean_03: OPEN at +0.220 / +0.053 ns; clean_02b: OPEN at +0.223 / +0.031 ns; clean_02: SIGNOFF FAIL at setup -0.398 ns and clock slew 198.63 ps) | `make signoff-top`, clean_04b at c4f149f; clean_05 at 15f2a98: the same | open in `signoff/pending` (mutants, `tool:` row) |
+| Insertion delay, block port to any sink | 5.1 ns | 3.823 ns (`clk_core`), 3.764 ns (`clk_half`), 3.747 ns (`clk_smp`), 1.890 ns (`clk_fab`) at slow | `scripts/timing_checks.py` in `make signoff`, clean_04b; clean_05 at 15f2a98: the same | met |
 | Skew within a domain | 0.7 ns | `clk_core` 0.655 ns, `clk_half` 0.665 ns, `clk_smp` 0.597 ns, `clk_fab` 0.320 ns at slow | same | met |
-| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` -0.198 ns (slow) and -0.187 ns (fast), `clk_smp` -0.366 and -0.234 ns, 22 items pass | `scripts/alignment_report.py` in `make signoff`, clean_04b | met (failed in clean_04 at +0.734 ns) |
-| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, no multicycle, nothing cut or untimed; worst setup +1.036 ns (`clk_core` to `clk_half`, slow), worst hold +0.294 ns (`clk_smp` to `clk_core`, fast), 43 of 43 items pass | `scripts/crossing_report.py` in `make signoff`, clean_04b | met (failed in clean_04, 40 of 43) |
-| Flat timing across the levels | no negative slack | 32 passed, 0 failed: functional setup +0.193 ns (slow) and +2.232 ns (fast), functional hold +0.032 ns (fast), shift hold +0.032 ns (fast) and +0.107 ns (slow) | `scripts/timing_checks.py` in `make signoff`, clean_04b | met (failed in clean_04 at -0.165 ns) |
+| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` -0.198 ns (slow) and -0.187 ns (fast), `clk_smp` -0.366 and -0.234 ns, 22 items pass | `scripts/alignment_report.py` in `make signoff`, clean_04b; clean_05 at 15f2a98: the same | met (failed in clean_04 at +0.734 ns) |
+| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, no multicycle, nothing cut or untimed; worst setup +1.036 ns (`clk_core` to `clk_half`, slow), worst hold +0.294 ns (`clk_smp` to `clk_core`, fast), 43 of 43 items pass | `scripts/crossing_report.py` in `make signoff`, clean_04b; clean_05 at 15f2a98: the same | met (failed in clean_04, 40 of 43) |
+| Flat timing across the levels | no negative slack | 32 passed, 0 failed: functional setup +0.193 ns (slow) and +2.232 ns (fast), functional hold +0.032 ns (fast), shift hold +0.032 ns (fast) and +0.107 ns (slow) | `scripts/timing_checks.py` in `make signoff`, clean_04b; clean_05 at 15f2a98: the same | met (failed in clean_04 at -0.165 ns) |
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `scripts/reset_check.py` in `make signoff` | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` in `make signoff` | met |
 | Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 of 2,831 and 2,832 through the lockup latches), 13 passed | `scripts/scan_shift.py --level corr_top` in `make signoff` | met |
