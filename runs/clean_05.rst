@@ -15,8 +15,8 @@ the top's GDS) and clean_04b (c4f149f, the top's ECO onward); the commits
 between change only documents, ``signoff/pending`` and records. The flow
 repeats itself at a fixed thread count: the channel's ECO printed the same
 lines as clean_04's, its sign-off the same figures, and the top's clock
-tree and global route databases are the same files, byte for byte, as
-clean_04's (``md5sum``).
+tree, global route and detailed route databases are the same files, byte
+for byte, as clean_04's (``md5sum``).
 
 Stages
 ------
@@ -43,8 +43,9 @@ project's checks    14 min        all pass
 =================== ============= ============================================
 
 ``build/flow/stages.log`` holds the end of each stage outside the flow's
-own with its thread count (10) and commit (15f2a98). Two CI runs at 4
-threads shared the machine during the channel's stages, which then took
+own with its thread count (10) and commit (15f2a98). Two CI runs and a
+scratch build of the top through its clock tree, each at 4 threads,
+shared the machine during the channel's stages, which then took
 longer than in clean_04 (detailed route 26 min 44 s against 19 min 25 s).
 
 Channel
