@@ -53,6 +53,8 @@ help:
 	@echo "  images                layout pictures in doc/images"
 	@echo "  signoff               both levels to GDS, then sign-off and the project's checks"
 	@echo "  handoff               views, layout and constraints of both levels in build/handoff"
+	@echo "  checks                the project's own checks and reports on both final layouts"
+	@echo "  release               the signoff chain, both levels' release runs, checks and hand-off"
 
 # Channel partition
 .PHONY: channel-synth channel-floorplan channel-place channel-checks channel-cts channel-route channel-gds channel-views
@@ -238,8 +240,10 @@ place: channel-place top-place
 # check runs even after one has failed, and the target fails at the end.
 HANDOFF := $(CURDIR)/build/handoff
 
-.PHONY: signoff handoff
+.PHONY: signoff handoff handoff-files checks release
 SIGNOFF_DIR := $(CURDIR)/build/signoff
+SIGNOFF_JOBS ?= $(NUM_CORES)
+CHECK_JOBS ?= $(NUM_CORES)
 
 # Each level's sign-off run keeps its verdict and log beside its folder, so
 # that the channel's can run while the top is still being built
@@ -254,8 +258,24 @@ $(SIGNOFF_DIR)/corr_channel.status: $(CHANNEL_FINAL)/6_final.gds $(VIEWS)/corr_c
 $(SIGNOFF_DIR)/corr_top.status: $(TOP_FINAL)/6_final.gds $(SIGNOFF_DIR)/corr_channel.status
 $(SIGNOFF_DIR)/%.status:
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/$*.toml -j $(NUM_CORES) --record >$(SIGNOFF_DIR)/$*.log 2>&1; echo $$? >$@
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record >$(SIGNOFF_DIR)/$*.log 2>&1; echo $$? >$@
 	tail -n 40 $(SIGNOFF_DIR)/$*.log
+	$(LOG_STAGE)
+
+# The release bars, each level in a folder of its own, the top's levels check
+# reading the channel's release
+$(SIGNOFF_DIR)/corr_channel_release.status: $(CHANNEL_FINAL)/6_final.gds $(VIEWS)/corr_channel.lef
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/corr_channel.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/corr_channel_release \
+	  >$(SIGNOFF_DIR)/corr_channel_release.log 2>&1; echo $$? >$@
+	tail -n 40 $(SIGNOFF_DIR)/corr_channel_release.log
+	$(LOG_STAGE)
+
+$(SIGNOFF_DIR)/corr_top_release.status: $(TOP_FINAL)/6_final.gds $(SIGNOFF_DIR)/corr_channel_release.status
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/corr_top.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/corr_top_release \
+	  -D channel_report=build/signoff/corr_channel_release/report.json >$(SIGNOFF_DIR)/corr_top_release.log 2>&1; echo $$? >$@
+	tail -n 40 $(SIGNOFF_DIR)/corr_top_release.log
 	$(LOG_STAGE)
 
 signoff: signoff-top
@@ -266,20 +286,78 @@ signoff: signoff-top
 	  [ "$$(cat $(SIGNOFF_DIR)/$$level.status)" = 0 ] || status=1; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$$level.log || { echo "signoff: $$level is not signed off"; status=1; }; \
 	done; \
-	echo "signoff: floorplan, utilization and scan targets"; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(LOG_STAGE); \
+	exit $$status
+
+# The project's own checks and both integration reports, on the final
+# databases of both levels
+checks:
+	@status=0; \
+	echo "checks: floorplan, utilization and scan targets"; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	echo "signoff: reset check"; \
+	echo "checks: reset check"; \
 	python3 scripts/reset_check.py || status=1; \
 	for level in corr_channel corr_top; do \
-	  echo "signoff: scan shift of $$level"; \
+	  echo "checks: scan shift of $$level"; \
 	  python3 scripts/scan_shift.py --level $$level || status=1; \
 	done; \
-	echo "signoff: timing across the levels"; \
-	python3 scripts/timing_checks.py --jobs $(NUM_CORES) || status=1; \
-	echo "signoff: crossing and alignment reports"; \
+	echo "checks: timing across the levels"; \
+	python3 scripts/timing_checks.py --jobs $(CHECK_JOBS) || status=1; \
+	echo "checks: crossing and alignment reports"; \
 	python3 scripts/crossing_report.py $(REPORT_INPUTS) || status=1; \
 	python3 scripts/alignment_report.py $(REPORT_INPUTS) || status=1; \
 	$(LOG_STAGE); \
+	exit $$status
+
+# Release
+# The whole chain from a clean checkout. The channel's sign-off and release
+# runs go beside the top's flow, and the top's sign-off, release run and the
+# project's checks beside each other, then the hand-off. The flow's stages
+# keep NUM_CORES threads, so that their results repeat; each sign-off run and
+# the checks beside them take RELEASE_JOBS cores, within the machine's 15.
+# The target fails unless every run says SIGNOFF PASS and every check passes,
+# though every stage runs to its end first.
+RELEASE_RUN ?= release_10
+RELEASE_JOBS ?= 4
+RELEASE_LOG = $(SIGNOFF_DIR)/release.log
+release:
+	mkdir -p $(SIGNOFF_DIR)
+	echo "$$(date -u '+%Y-%m-%d %H:%M:%S') release: start at $$(git rev-parse --short HEAD)" >>$(RELEASE_LOG)
+	$(MAKE) --no-print-directory channel-views
+	@echo "$$(date -u '+%Y-%m-%d %H:%M:%S') release: channel views done" >>$(RELEASE_LOG)
+	@{ $(MAKE) --no-print-directory SIGNOFF_JOBS=$(RELEASE_JOBS) $(SIGNOFF_DIR)/corr_channel.status; \
+	   $(MAKE) --no-print-directory SIGNOFF_JOBS=$(RELEASE_JOBS) $(SIGNOFF_DIR)/corr_channel_release.status; \
+	   echo "$$(date -u '+%Y-%m-%d %H:%M:%S') release: channel sign-off and release runs done" >>$(RELEASE_LOG); \
+	 } >$(SIGNOFF_DIR)/release_channel.out 2>&1 & channel=$$!; \
+	$(MAKE) --no-print-directory top-eco; top=$$?; \
+	wait $$channel; \
+	echo "$$(date -u '+%Y-%m-%d %H:%M:%S') release: top flow done, exit status $$top" >>$(RELEASE_LOG); \
+	[ $$top = 0 ] || exit 1
+	@$(MAKE) --no-print-directory SIGNOFF_JOBS=$(RELEASE_JOBS) $(SIGNOFF_DIR)/corr_top.status \
+	   >$(SIGNOFF_DIR)/release_top.out 2>&1 & signoff=$$!; \
+	 $(MAKE) --no-print-directory SIGNOFF_JOBS=$(RELEASE_JOBS) $(SIGNOFF_DIR)/corr_top_release.status \
+	   >$(SIGNOFF_DIR)/release_top_release.out 2>&1 & release=$$!; \
+	 { $(MAKE) --no-print-directory CHECK_JOBS=$(RELEASE_JOBS) REPORT_JOBS=$(RELEASE_JOBS) checks; \
+	   echo $$? >$(SIGNOFF_DIR)/checks.status; \
+	   echo "$$(date -u '+%Y-%m-%d %H:%M:%S') release: checks done" >>$(RELEASE_LOG); \
+	   $(MAKE) --no-print-directory CHANNEL_RUN=$(RELEASE_RUN) TOP_RUN=$(RELEASE_RUN) REPORT_JOBS=$(RELEASE_JOBS) handoff-files; \
+	   echo $$? >$(SIGNOFF_DIR)/handoff.status; \
+	   echo "$$(date -u '+%Y-%m-%d %H:%M:%S') release: hand-off done" >>$(RELEASE_LOG); \
+	 } >$(SIGNOFF_DIR)/release_checks.out 2>&1 & checks=$$!; \
+	 wait $$signoff $$release $$checks; \
+	 echo "$$(date -u '+%Y-%m-%d %H:%M:%S') release: sign-off runs done" >>$(RELEASE_LOG)
+	@status=0; \
+	for run in corr_channel corr_channel_release corr_top corr_top_release; do \
+	  verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$run.log 2>/dev/null | tail -n 1); \
+	  echo "release: $$run: $${verdict:-no verdict}" | tee -a $(RELEASE_LOG); \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	for step in checks handoff; do \
+	  echo "release: $$step, exit status $$(cat $(SIGNOFF_DIR)/$$step.status 2>/dev/null || echo none)" | tee -a $(RELEASE_LOG); \
+	  [ "$$(cat $(SIGNOFF_DIR)/$$step.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
+	tail -n 60 $(SIGNOFF_DIR)/release_checks.out; \
 	exit $$status
 
 # Integration reports on the final databases of both levels
@@ -342,6 +420,9 @@ test-reports:
 CHANNEL_RUN ?= clean_02
 TOP_RUN ?= clean_02b
 handoff: channel-views top-eco
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/corr_channel $(HANDOFF)/corr_top
 	cp $(CHANNEL_FINAL)/6_final.gds $(HANDOFF)/corr_channel/corr_channel.gds

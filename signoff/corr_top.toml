@@ -5,9 +5,11 @@ design = "designs/corr_top.json"
 # each tool gets three times its usual time
 patience = 3
 
-# The channel's views; -D views=FOLDER reads another set
+# The channel's views and the channel run that the levels check reads;
+# -D views=FOLDER reads another set, and a release reads the channel's release
 [vars]
 views = "build/flow/views"
+channel_report = "build/signoff/corr_channel/report.json"
 
 [files]
 synth = "build/flow/corr_top/results/ihp-sg13g2/corr_top/base/1_2_yosys.v"
@@ -70,6 +72,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "corr_channel"
 lef = "$views/corr_channel.lef"
+report = "$channel_report"
 gds = "build/flow/corr_channel/results/ihp-sg13g2/corr_channel/eco/6_final.gds"
 lib = { slow = "$views/corr_channel_slow.lib", typical = "$views/corr_channel_typ.lib", fast = "$views/corr_channel_fast.lib" }
 
