@@ -21,33 +21,23 @@
     "sync": false
   },
   "bench": {
-    "top": "corr_tb",
+    "top": "corr_channel_tb",
     "files": [
-      "rtl/common/clock_mux.sv",
-      "rtl/common/reset_synchronizer.sv",
-      "rtl/common/synchronizer.sv",
-      "rtl/common/sram_incoherent.sv",
-      "rtl/top/*.sv",
-      "tb/corr_tb_stimulus.sv",
-      "tb/corr_tb_model.sv",
-      "tb/corr_tb.sv"
+      "tests/corr_channel_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/*.hex"
-    ],
-    "instance": "dut.u_channel0",
+    "data": [],
     "plusargs": [
-      "+test=workload",
-      "+test=intervals",
-      "+test=codes",
-      "+test=retrack",
-      "+test=sidelobe",
-      "+test=resets",
-      "+test=backpressure",
-      "+test=packets",
-      "+test=contention",
-      "+test=stops"
+      "+test=workload +seed=1",
+      "+test=dumps +seed=2",
+      "+test=registers +seed=3",
+      "+test=lengths +seed=4",
+      "+test=codes +seed=5",
+      "+test=gaps +seed=6",
+      "+test=stops +seed=7",
+      "+test=resets +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -93,6 +93,10 @@ the cycles that begin with a ``clk_half`` rising edge.
   with ``ch_phase[0]`` equal to 0 and hold for two cycles. The partition takes
   each of them once, at the end of that cycle, so a pulse of one ``clk_half``
   cycle is one request.
+* While ``smp_valid``, ``reg_valid`` or ``nco_valid`` is low, the data ports
+  that go with it (``smp_i`` and ``smp_q``, ``reg_addr`` and ``reg_wdata``, or
+  both NCO words) can carry any value that changes only as above, because the
+  partition ignores them.
 * ``dump_*`` outputs and ``ch_status`` change only at the start of a cycle
   with ``ch_phase[0]`` equal to 1, halfway through a ``clk_half`` cycle. The
   top takes them at the next ``clk_half`` rising edge. No transfer between

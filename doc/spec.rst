@@ -511,6 +511,20 @@ TopMetal2 over the hub and joins each partition's TopMetal1 pins from
 TopMetal2. The specification's 3% static drop is shared as 2.0% inside a
 partition and 1.0% in the top.
 
+Testbenches
+-----------
+
+The partition has a testbench of its own, which drives its ports as the
+Interface defines them and checks every output at every ``clk_core`` edge
+against a model of the channel. Its sustained workload run (a sample in every
+fourth ``clk_core`` cycle, every lag, one bank streamed in every interval and
+new NCO words after it, no stop) gives the partition's activity for power.
+The partition is hardened once and signed off on its own, so its power comes
+from a run at its own ports, and that run loads the correlators, the coherent
+memories and the dump port at the rate of the top's workload. The top's
+testbench tests the four copies where they stand, and the top's power counts
+each copy at the partition's figure.
+
 Targets
 -------
 

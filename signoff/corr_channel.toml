@@ -41,10 +41,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Incoherent accumulators of the top, whose RTL the partition's bench runs around it
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
 # Structure
 [[allow]]
 what = "constant_output"
@@ -68,9 +64,13 @@ reason = "the flow replaces the flops with scan flops at the floorplan and stitc
 [decks]
 extra_rules = false
 
-# Partition bench for the port rules that the top's bench cannot reach:
-# overruns, a dump request while a stream runs, dropped writes
-[[extra_bench]]
-top = "corr_channel_tb"
-files = ["tests/corr_channel_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+# The partition testbench is the channel's own bench (designs/corr_channel.json).
+# The top's testbench cannot stand here as an extra bench: [[extra_bench]] takes
+# a bench of corr_channel itself and has no key that names an instance inside
+# corr_top ("unknown setting extra_bench[].instance"), so it runs only in the
+# top's sign-off, where every copy of the channel is tested where it stands.
+
+# With a bench of its own, the channel's power comes from that bench's
+# sustained workload, which loads the ports as the top's workload does
+[power]
+workload = "test=workload,seed=1"
