@@ -77,6 +77,10 @@ clean_04b        corr_top     sign-off OPEN        0.513             0.053     0
 clean_05         corr_channel ECO, sign-off PASS   0.193             0.032     0        0   737,730
 clean_05         corr_top     ECO functional pass  0.111             0.027     0        0
 clean_05         corr_top     sign-off OPEN        0.513             0.053     0        0   767,550
+release_10       corr_channel ECO, sign-off PASS   0.193             0.032     0        0   737,730
+release_10       corr_top     ECO functional pass  0.111             0.027     0        0
+release_10       corr_top     sign-off OPEN        0.513             0.053     0        0   767,550
+top_release_01   corr_top     release run FAIL     0.513             0.053     0        0   767,550
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -169,6 +173,13 @@ Records
   SIGNOFF PASS, the top SIGNOFF OPEN on its mutants alone, the project's
   checks all pass), and the top's routed and final databases are their
   files byte for byte.
+* ``release_10.rst``: the release 1.0 chain, one ``make release`` from an
+  empty folder at e86aaab, with the channel's own bench; the channel says
+  SIGNOFF PASS and passes its release run beside the top's flow, the top's
+  databases are clean_05's files again, the top says SIGNOFF OPEN and fails
+  its release run on its mutants alone, and the checks and hand-off pass. It also holds run
+  top_release_01, the top's release run on clean_05's final database with
+  this chain's channel: SIGNOFF FAIL on its mutants alone, 30 checks passed.
 * ``top_mutants_01.rst``: four runs of the top's unchanged mutant check
   read 26, 26, 25 and 25 of 30, as the analysis that sets mutant 29 aside
   ends inside or outside its CPU limit; the pending row becomes a
@@ -207,8 +218,8 @@ of uncertainty; the second gives sign-off's figures as for clean_02.
 The clean_03 rows read as those of clean_02b. The clean_04 top row gives
 what the ECO's functional pass printed on its last extraction (setup over
 every endpoint, the reset synchronizers' recovery included), with the
-route stage's overflow and violations; the clean_04b and clean_05 rows
-read as clean_04's.
+route stage's overflow and violations; the clean_04b, clean_05 and
+release_10 rows read as clean_04's.
 The top_route_07 row gives the flow's shift hold at fast after the test's
 last round.
 

@@ -1,6 +1,7 @@
 name,figure,value
 corr_channel,bench_cycles_per_sample,4
-corr_channel,bench_loop_latency_cycles,1976
+corr_channel,bench_drain_cycles,207
+corr_channel,bench_dump_cycles,197
 corr_channel,cell_area_um2,737730
 corr_channel,core_area_um2,1.634e+06
 corr_channel,die_area_um2,1.65719e+06
@@ -8,7 +9,7 @@ corr_channel,excepted_endpoints,0
 corr_channel,exceptions,4
 corr_channel,hold_slack_ns,0.031983
 corr_channel,period_ns,7.1428
-corr_channel,power_mw,63.2869
+corr_channel,power_mw,64.3443
 corr_channel,setup_slack_ns,0.192664
 corr_channel,synth_cells,25828
 corr_channel,timed_endpoints,27464
@@ -24,7 +25,7 @@ corr_top,exceptions,15
 corr_top,hold_slack_ns,0.052784
 corr_top,max_delays_ns,7
 corr_top,period_ns,7.1428
-corr_top,power_mw,285.972
+corr_top,power_mw,290.201
 corr_top,setup_slack_ns,0.512878
 corr_top,synth_cells,42983
 corr_top,timed_endpoints,26734

@@ -12,108 +12,85 @@ the hub.
 
 <img src="doc/images/corr_top_route.png" alt="corr_top routed" width="600">
 
-The routed top of run clean_04b after its closing ECO, as sign-off judged
-it; run clean_05 built the same layout again. The routed channel at the
-end of this page is from run clean_04, whose layout clean_05 also built
-again.
+The routed top of run release_10 after its closing ECO, as sign-off judged
+it. Runs clean_04b and clean_05 built the same database file.
 
-**The block is not signed off.** Run clean_05 (`runs/clean_05.rst`) built
-both levels with one `make signoff` at 10 threads from an empty folder, at
-commit 15f2a98, in 5 h 28 min of stages, and ended on the top's verdict
-alone:
+## Status
 
-* `corr_channel`: SIGNOFF PASS (setup +0.193 ns, hold +0.032 ns,
-  63.3 mW).
-* `corr_top`: SIGNOFF OPEN on one item, its mutants: 25 of 30 caught in
-  the all-modules draw against a bar of 85% (26 of 30), under a `tool:`
-  row. Every other check passed: setup +0.513 ns, hold +0.053 ns, clock
-  slew 101.3 ps at typical against 150, power 286.0 mW, IR drop 1.65 mV,
-  antenna, electrical, DRC, LVS, routing, gatesim, equivalence, crossings
-  and levels.
-* The project's own checks on the same databases all pass: floorplan
-  targets, reset check (22), both scan shifts (4 and 13), flat timing 32
-  of 32 (functional setup +0.193 ns at slow, hold +0.032 ns at fast; shift
-  hold +0.032 ns), crossing report 43 of 43, divider alignment 22 of 22
-  (`clk_smp` -0.366 ns at slow), insertion and skew.
+Release 1.0 is commit e86aaab, built by run release_10
+(`runs/release_10.rst`): one `make release` from an empty folder built
+both levels to GDS, ran both levels' sign-off and release runs, the
+project's own checks and the hand-off, in 5 h 26 min. The commits after
+e86aaab change only documents and records.
 
-The flow repeats itself at a fixed thread count: every figure above is
-that of runs clean_04 (the channel, and the top up to its routed
-database, which came out the same file) and clean_04b (the top's ECO
-onward, built on clean_04's routed top after a fix to the ECO scripts),
-so those two runs are now confirmed by one chain from an empty folder.
-The commits after 15f2a98 change documents and add a check to the top's
-clock tree stage that only reads the database (it fails the stage on a
-delay cell between a clock divider and its mux); that stage, run with it,
-wrote the same database file.
+* `corr_channel` is signed off: SIGNOFF PASS (29 checks), and SIGNOFF PASS
+  at the release bars (30 checks) with its own bench alone. Setup
+  +0.193 ns, hold +0.032 ns, 64.3 mW.
+* `corr_top` is **not signed off**, for one reason and no other: its
+  mutant check stands open under a `tool:` row in `signoff/pending`. Its
+  sign-off says SIGNOFF OPEN on that item alone (25 of 30 caught against
+  26), and its release run says SIGNOFF FAIL on that item alone, because a
+  pending row holds nothing at a release. Every other check of both runs
+  passed: setup +0.513 ns, hold +0.053 ns, clock slew 101.3 ps at
+  typical, power 290.2 mW, IR drop 1.68 mV, antenna, electrical, DRC,
+  LVS, routing, gatesim, equivalence, crossings and levels (on the
+  channel's release).
+* The project's own checks all pass on the same databases, and the
+  hand-off views of both levels were written from them and checked as
+  integration reads them (35 and 43 checks).
 
-The mutants' row is a `tool:` row because the check's count on the
-unchanged RTL, bench and draw is 26 or 25 of 30 from run to run: the
-analysis that sets mutant 29 aside ends just inside or just outside a CPU
-limit that no setting moves; a fifth run with sign-off 1.6d read 25
-(`runs/top_mutants_01.rst`), and clean_05's sign-off read 25 again. Each survivor was argued unreachable from
-the block ports after three recorded attempts, and the top cannot say
-SIGNOFF PASS while the check behaves so. `make signoff` fails unless both
-levels say SIGNOFF PASS, so it fails on the top's verdict: OPEN under the
-row, or FAIL on the row in a run whose mutant check sets mutant 29 aside.
+The mutant check reads 25 or 26 of 30 on the unchanged RTL, bench and draw
+from run to run: the analysis that sets mutant 29 aside
+(`u_adc_capture.sample_q` never reset) ends just inside or just outside a
+fixed CPU limit that no setting moves, `patience` included
+(`runs/top_mutants_01.rst`). Each survivor (2, 11, 18, 29, 32) has been
+argued unreachable from the block ports after three recorded attempts
+(the specification, Interface, "Conditions that the top never produces").
+No own check stands in for the set-aside analysis: it is a proof over
+every input sequence, so an own check that decides it would be a second
+proof of the same property on the same RTL, which repeats the command's
+own analysis, and a simulation cannot decide it.
 
-In clean_04 the flat timing, crossing and alignment checks had failed
-(`func` setup -0.165 ns, `clk_smp` +0.734 ns against 0.7): the hold repair
-for the lockup latch behind the clock dividers had put two delay cells on
-the `clk_smp` divider's output, ahead of the clock mux, which delayed the
-whole `clk_smp` tree by 1.24 ns at slow. The ECO now holds those nets
-while it repairs hold, fails on a delay cell there, and brings the ports'
-`clk_smp` registers to the partitions' registers by a delay cell at the
-tree's root (c4f149f); the clock tree stage fails on such a cell too
-(784255e).
-
-The crossing and alignment reports in `doc/reports/` are clean_05's, and
-`make handoff` passed on the databases of clean_04 and clean_04b (35 and
-43 checks), which the integration notes quote.
-`signoff run --release` fails for the channel on its control mutants
-(12 of 20 with its own bench, against 14) and for the top on its mutants
-and on the channel's release (section Release). No release has been made.
 The status of every target is in the table below and every open item in
 `signoff/pending`. The RTL is frozen at commit 4946733 (see the
 specification's section "RTL freeze").
 
 ## Targets and results
 
-Each row's figures are those of run clean_05, one `make signoff` from an
-empty folder at 15f2a98, where a row names no other run; runs clean_04
-and clean_04b gave the same figures, and clean_03 (`make signoff` at
-8466c75 on clean_02's routed top) is named where its figures stand.
+Every figure is that of run release_10 at e86aaab, where a row names no
+other run. The flow repeats itself at a fixed thread count, so the layout
+figures are those of runs clean_04, clean_04b and clean_05 again.
 
-| Target | Limit | Measured | Run and commit | State |
+| Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
-| Throughput | 4.0 `clk_core` cycles per sample | 4.000 | testbench `test=workload` in the top's sign-off | met |
-| Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | same | met |
-| Testbench runs | all pass | top 11 of 11, channel 10 of 10, and the partition bench from two seeds | both sign-off runs | met |
-| Coverage | 90% of lines and branches | channel 100% of lines and branches with both benches (99.2% of lines with its own bench alone), top 98.8% of lines and 98.2% of branches | both sign-off runs | met |
-| Mutants | 26 of 30 in the all-modules draw, 14 of 20 in control | channel 28 of 30 and 14 of 20 with the partition testbench, 12 of 20 in control with its own bench alone, which binds at a release; top 25 caught, 4 equivalent and 1 set aside of 30 (bar 26), each survivor argued unreachable from the block ports; five later runs of the unchanged check read 26, 26, 25, 25 and 25 of 30, as its analysis of mutant 29 ends inside or outside its CPU limit; clean_04b's and clean_05's sign-offs 25 | both sign-off runs; `--release` of both levels on the same build; the top's mutant check alone at 5892ffb, 4a3b090 and b074cd4 (`runs/top_mutants_01.rst`); clean_05 at 15f2a98: the same | channel met outside a release, open at a release; top open in `signoff/pending` (`tool:` row) |
+| Throughput | 4.0 `clk_core` cycles per sample | 4.000 at the top and at the channel | testbench `test=workload` of each level | met |
+| Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | the top's testbench | met |
+| Testbench runs | all pass | top 11 of 11, channel 10 of 10 | both sign-off runs | met |
+| Coverage | 90% of lines and branches | channel 100% of lines and branches with its own bench, top 98.8% of lines and 98.2% of branches | both sign-off runs | met |
+| Mutants, channel | 26 of 30 over all modules, 14 of 20 in control | 28 of 30 and 14 of 20 with its own bench alone, at the release bars | the channel's sign-off and release runs | met, control at the bar |
+| Mutants, top | the same | 25 of 30 in the sign-off and 25 in the release run, 16 of 20 in control; survivors 2, 11, 18, 29, 32 | the top's sign-off and release runs | open (`tool:` row) |
 | Lags per channel | 64 to 128, nearest 16,000 cells | 96 (11,747 cells at 64, 15,892 at 96, 20,342 at 128) | first Yosys count of `corr_channel`, 168e8f7 | met |
 | Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | channel sign-off | met |
 | Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | top sign-off | met |
-| Channels between partitions | 40 um at most | 39.84 um | `scripts/check_floorplan.py` in `make signoff` | met |
-| Channel sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.177 ns, hold +0.031 ns, power 63.3 mW, DRC, LVS, antenna, IR drop, gatesim, mutants; the same figures in clean_01 | `make signoff-channel` (`signoff run signoff/corr_channel.toml -j 10 --record`), clean_02 at 8e93412; clean_04 at ce07662 from an empty folder: SIGNOFF PASS, setup +0.193 ns, hold +0.032 ns; clean_05 at 15f2a98: the same | met |
-| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (2 h 47 min of detailed routing) | `make top-gds`, clean_02 at 8e93412; clean_04 at ce07662: the same in 54 min on the new machine; clean_05 at 15f2a98: the same | met |
-| Top closing ECO | stage checks clean | functional pass: 0 slew, capacitance, fanout and antenna misses and 0 register clock pins over the limit, setup +0.111 ns, hold +0.027 ns, one delay cell at the `clk_smp` root; shift pass: the same, hold +0.053 ns read with the partition inputs' 0.12 ns, `clk_smp` spread 0.614 ns, no delay cell between a clock divider and its mux; functional check after it: setup +0.315 ns, hold +0.027 ns | `make top-eco`, clean_04b at c4f149f (1 h 3 min and 1 h 41 min); clean_05 at 15f2a98: the same | met |
-| Top sign-off, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed: setup +0.513 ns, hold +0.053 ns, clock slew 101.3 ps at typical, power 286.0 mW, IR drop 1.65 mV (0.138%), antenna, electrical, DRC, LVS, routing, gatesim, equivalence, crossings and levels; mutants open (clean_04: OPEN at +0.265 / +0.038 ns; clean_03: OPEN at +0.220 / +0.053 ns; clean_02b: OPEN at +0.223 / +0.031 ns; clean_02: SIGNOFF FAIL at setup -0.398 ns and clock slew 198.63 ps) | `make signoff-top`, clean_04b at c4f149f; clean_05 at 15f2a98: the same | open in `signoff/pending` (mutants, `tool:` row) |
-| Insertion delay, block port to any sink | 5.1 ns | 3.823 ns (`clk_core`), 3.764 ns (`clk_half`), 3.747 ns (`clk_smp`), 1.890 ns (`clk_fab`) at slow | `scripts/timing_checks.py` in `make signoff`, clean_04b; clean_05 at 15f2a98: the same | met |
-| Skew within a domain | 0.7 ns | `clk_core` 0.655 ns, `clk_half` 0.665 ns, `clk_smp` 0.597 ns, `clk_fab` 0.320 ns at slow | same | met |
-| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` -0.198 ns (slow) and -0.187 ns (fast), `clk_smp` -0.366 and -0.234 ns, 22 items pass | `scripts/alignment_report.py` in `make signoff`, clean_04b; clean_05 at 15f2a98: the same | met (failed in clean_04 at +0.734 ns) |
-| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, no multicycle, nothing cut or untimed; worst setup +1.036 ns (`clk_core` to `clk_half`, slow), worst hold +0.294 ns (`clk_smp` to `clk_core`, fast), 43 of 43 items pass | `scripts/crossing_report.py` in `make signoff`, clean_04b; clean_05 at 15f2a98: the same | met (failed in clean_04, 40 of 43) |
-| Flat timing across the levels | no negative slack | 32 passed, 0 failed: functional setup +0.193 ns (slow) and +2.232 ns (fast), functional hold +0.032 ns (fast), shift hold +0.032 ns (fast) and +0.107 ns (slow) | `scripts/timing_checks.py` in `make signoff`, clean_04b; clean_05 at 15f2a98: the same | met (failed in clean_04 at -0.165 ns) |
-| Four-state reset check | no control output unknown | 22 passed, 0 failed | `scripts/reset_check.py` in `make signoff` | met |
-| Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` in `make signoff` | met |
-| Scan shift, top | every chain shifts | 10 chains through 32,143 flops (chains 8 and 9 of 2,831 and 2,832 through the lockup latches), 13 passed | `scripts/scan_shift.py --level corr_top` in `make signoff` | met |
-| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43: LEF and Liberty read beside the kit without a warning, arcs unchanged by the rewrite, standalone constraints on every port, `adc_clk` through the view within 0.037 ns of the database (slow rise 3.181 to 3.546 ns after the `clk_core` edge on the database) | `make handoff CHANNEL_RUN=clean_04 TOP_RUN=clean_04b` on the databases of clean_04 and clean_04b, whose figures the integration notes quote | met, on a top that is not signed off |
-
-What was not run: `signoff run --release` on clean_04 and clean_04b,
-the same on clean_03 (started, lost with the
-machine before they ended), and a release. The stages' targets
-depend on the databases before them, not on the scripts, so a stage runs
-again with changed scripts once its database and those after it are
-deleted from `build/`.
+| Channels between partitions | 40 um at most | 39.84 um | `scripts/check_floorplan.py` | met |
+| Setup, both modes, slow corner with 5% OCV | no negative slack | channel +0.193 ns, top +0.513 ns, flat +0.193 ns | both sign-off runs, `scripts/timing_checks.py` | met |
+| Hold, slow and fast corners | no negative slack | channel +0.032 ns, top +0.053 ns, flat +0.032 ns | the same | met |
+| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (1 h 18 min of detailed routing) | `make top-gds` | met |
+| Top closing ECO | stage checks clean | functional pass setup +0.111 ns, hold +0.027 ns; shift pass hold +0.053 ns with the partition inputs' 0.12 ns, `clk_smp` spread 0.614 ns; functional check setup +0.315 ns | `make top-eco` | met |
+| Channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks | `signoff run signoff/corr_channel.toml` | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, mutants open; release run SIGNOFF FAIL on mutants alone | `signoff run signoff/corr_top.toml` | open (`tool:` row) |
+| Clock slew | 150 ps | 101.3 ps at typical | top sign-off | met |
+| Static IR drop | 2.0% in a partition, 1.0% in the top | top 1.68 mV (0.140%) | both sign-off runs | met |
+| Insertion delay, block port to any sink | 5.1 ns | 3.823 ns (`clk_core`), 3.764 ns (`clk_half`), 3.747 ns (`clk_smp`), 1.890 ns (`clk_fab`) at slow | `scripts/timing_checks.py` | met |
+| Skew within a domain | 0.7 ns | `clk_core` 0.655 ns, `clk_half` 0.665 ns, `clk_smp` 0.597 ns, `clk_fab` 0.320 ns at slow | the same | met |
+| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` -0.198 ns (slow) and -0.187 ns (fast), `clk_smp` -0.366 and -0.234 ns, 22 items pass | `scripts/alignment_report.py` | met |
+| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, nothing cut or untimed; worst setup +1.036 ns, worst hold +0.294 ns, 43 of 43 items pass | `scripts/crossing_report.py` | met |
+| Flat timing across the levels | no negative slack | 32 passed, 0 failed | `scripts/timing_checks.py` | met |
+| Four-state reset check | no control output unknown | 22 passed, 0 failed | `scripts/reset_check.py` | met |
+| Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` | met |
+| Scan shift, top | every chain shifts | 10 chains through 32,143 flops, 13 passed | `scripts/scan_shift.py --level corr_top` | met |
+| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43 | `make handoff-files` in `make release` | met, on a top that is not signed off |
+| Power | reported | channel 64.3 mW (its own workload), top 290.2 mW | both sign-off runs | reported |
 
 ## Using the repository
 
@@ -125,18 +102,18 @@ It runs the reference model's self-tests, the four-state reset check, the
 testbench and coverage of both levels and the channel's mutants through
 `signoff`, the channel's flow through placement with its floorplan and scan
 checks, and the early sign-off of both levels. The top's mutants are not in
-CI: on the unchanged design their count is 26 or 25 of 30 from run to run
-(`runs/top_mutants_01.rst`), so CI would pass or fail by chance; `make
-signoff` runs them. CI takes about 25 minutes at 4 jobs on the build
-machine.
+CI: their count on the unchanged design is 26 or 25 of 30 from run to run,
+so CI would pass or fail by chance; `make signoff` and `make release` run
+them. CI took 17 minutes at 3 jobs on the build machine.
 
-Every stage of the flow and of sign-off runs at 10 threads (`NUM_CORES` in
-the Makefile), since placement and routing results depend on the count, and
-the figures above come from that count unless their run says otherwise. The
-stages resume from each stage's saved database, so a build longer than one
-session can go on with `make signoff` in the same folder. Stages outside the
-flow's own log their end, thread count and commit in
-`build/flow/stages.log`.
+Every stage of the flow runs at 10 threads (`NUM_CORES`), since placement
+and routing results depend on the count, and the figures above come from
+that count. The stages resume from each stage's saved database, so a build
+longer than one session can go on in the same folder. A stage's target
+depends on the databases before it, not on the scripts, so a stage runs
+again with changed scripts once its database and those after it are
+deleted from `build/`. Stages outside the flow's own log their end and
+commit in `build/flow/stages.log`.
 
 | Command | What it does |
 |---|---|
@@ -147,7 +124,9 @@ flow's own log their end, thread count and commit in
 | `make top-gds` | the top to GDS on the channel's views |
 | `make top-eco` | the top's closing ECO (functional pass, kept as `5_route_func.odb`, then shift pass), then its GDS |
 | `make signoff-channel`, `make signoff-top` | `signoff run` of one level on its final layout, with `--record`; the verdict and log stay in `build/signoff/` |
-| `make signoff` | every level from a clean checkout to GDS, both levels' sign-off, then the own checks and both reports |
+| `make signoff` | every level from a clean checkout to GDS, both levels' sign-off, then `make checks` |
+| `make checks` | the project's own checks and both integration reports on the final layouts |
+| `make release` | the chain of `make signoff`, both levels' `signoff run --release`, `make checks` and the hand-off, with independent stages side by side |
 | `make reports` | the crossing and divider-alignment reports of both final layouts |
 | `make test-reports` | both reports and the hand-off check on their failing cases |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, standalone SDC and pin order of both levels in `build/handoff/`, checked as integration reads them |
@@ -155,59 +134,85 @@ flow's own log their end, thread count and commit in
 | `python3 tests/test_model.py` | the reference model's self-tests |
 | `python3 -m model` | the reference model on a test case |
 
-The tools are those installed on the build machine: the `signoff` command
-(the project's sign-off, and the only judge of "signed off"), OpenROAD-flow-scripts with OpenROAD and Yosys
-(`read_slang`), Verilator, Icarus Verilog, KLayout, ImageMagick (for
-`make images` only) and Python 3 with NumPy. The IHP SG13G2 PDK is read from
-`$PDK_ROOT`. `build/` holds every generated file and starts empty.
+`make release` runs these stages. Each flow stage keeps its 10 threads,
+and each sign-off run and the checks beside another stage take 4 cores
+(`RELEASE_JOBS`), within the machine's 15:
 
-## Hand-off views
-
-`make handoff` writes these for L = `corr_channel` and `corr_top` under
-`build/handoff/L/`. They are not committed. `make handoff` built every
-file listed from the final databases of run clean_04b (the channel's from
-run clean_04) and checked them as integration reads them (35 of 35 checks
-for the channel, 43 of 43 for the top;
-`make handoff CHANNEL_RUN=clean_04 TOP_RUN=clean_04b`). The top's views
-are those of a layout whose sign-off is open on its mutants.
-
-| File | Contents | Written by |
+| Order | Stages | Wall time in release_10 |
 |---|---|---|
-| `L.gds` | layout | `make channel-eco`, `make top-eco` |
-| `L.lef` | abstract, with each pin's antenna gate and diffusion area | `flow/scripts/write_views.tcl`, slow session |
-| `L_slow.lib`, `L_typ.lib`, `L_fast.lib` | timing views with supply pins | `write_views.tcl`, one corner a session, then `scripts/handoff_views.py` |
-| `L.v`, `L_pg.v` | final netlist without and with `VDD` and `VSS` | `scripts/handoff_views.py` |
-| `L_slow.spef`, `L_typ.spef`, `L_fast.spef` | parasitics at each sign-off corner | `scripts/handoff_views.py` |
-| `L.func.sdc`, `L.shift.sdc` | standalone constraints, the reference arrivals written as numbers | `scripts/handoff_views.py` |
-| `L_pins.csv` | pin order and positions | `scripts/handoff_views.py` |
-| `build/reports/crossing_report.txt`, `alignment_report.txt` | the two reports; those of run clean_03 are committed in `doc/reports/` | `make reports` |
+| 1 | the channel to GDS, its ECO and views | 60 min |
+| 2 | the top to GDS and through its closing ECO, beside the channel's sign-off and then its release run (16 and 16 min at 4 cores) | 3 h 57 min |
+| 3 | the top's sign-off and the top's release run (its `levels` check reading the channel's release), and beside them `make checks` and then the hand-off | 30 min |
+
+The whole chain took 5 h 26 min in release_10, against 5 h 28 min for clean_05's
+`make signoff`, which ran its stages one after the other without the
+release runs and the hand-off. Most of it is the top's detailed route
+(1 h 18 min) and its closing ECO (2 h 24 min), whose router stood on one
+worker for about 40 minutes of its shift pass.
+
+The target fails unless all four sign-off runs say SIGNOFF PASS and the
+checks and hand-off pass, though every stage runs to its end first. While
+the top's mutants stay open it therefore exits non-zero, as `make signoff`
+does. Its summary and stage times are in `build/signoff/release.log`.
+
+## Tools
+
+The project needs the tools installed on the build machine: the `signoff`
+command, which is the project's sign-off and the only judge of "signed
+off"; OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`);
+Verilator; Icarus Verilog; KLayout; ImageMagick (for `make images` only);
+and Python 3 with NumPy. The IHP SG13G2 PDK is read from `$PDK_ROOT`.
+`build/` holds every generated file and starts empty.
 
 ## Release
 
-No release has been made, and release 1.0 is not made by this build.
-Release 1.0 needs SIGNOFF PASS at both levels from one `make signoff` and
-both levels passing `signoff run --release` on that build. On the build of
-runs clean_02 and clean_02b (the release run on clean_03 did not end):
+Release 1.0 is commit e86aaab. Run release_10 ran `make release` there from
+an empty folder (`runs/release_10.rst`):
 
-* `corr_top` says SIGNOFF OPEN on its mutants in the normal run, and
-  `signoff run signoff/corr_top.toml --release -j 4` fails on the same
-  mutants (25 of 30 against 26; a pending row holds nothing at a release)
-  and on `levels`, which needs the channel's release to pass; its other
-  28 checks pass (`runs/clean_02b.rst`).
-* `corr_channel` says SIGNOFF PASS, and its `--release` fails on one bar:
-  at a release only a design's own bench counts, and the channel's own
-  bench is the top's testbench around `u_channel0`, which catches 12 of
-  the 20 control mutants against 14. The eight survivors change what a
-  partition does between two `clk_half` edges or behind a queued request,
-  which the top never produces (Interface, "Conditions that the top never
-  produces"). The partition testbench alone catches 14 of 20 in a trial
-  run, but it is not made the channel's own bench, because the
-  specification has the top's testbench give the activity for power.
+| Run | Verdict |
+|---|---|
+| `signoff run signoff/corr_channel.toml -j 4 --record` | SIGNOFF PASS, 29 passed |
+| `signoff run signoff/corr_channel.toml --release -j 4` | SIGNOFF PASS, 30 passed |
+| `signoff run signoff/corr_top.toml -j 4 --record` | SIGNOFF OPEN, 29 passed; open: mutants |
+| `signoff run signoff/corr_top.toml --release -j 4 -D channel_report=build/signoff/corr_channel_release/report.json` | SIGNOFF FAIL, 30 passed; failed: mutants |
+| `make checks` | all pass: floorplan 0 failures, reset 22, scan 4 and 13, flat 32, crossings 43, alignment 22 |
+| `make handoff-files` | channel 35 of 35, top 43 of 43 |
 
-Both are listed misses: the top's mutants after three recorded attempts,
-now under a `tool:` row since the check's count changes from run to run
-(`signoff/pending`, `runs/top_mutants_01.rst`), and the channel's control
-bar at a release (`runs/clean_02.rst`, "Channel release").
+The channel is released at the release bars. The top is released as a
+block that is not signed off, on its mutants alone.
+
+The hand-off manifest of that run (`build/handoff/`, sizes in bytes and the
+first 16 digits of each file's SHA-256; the GDS files carry their write
+date, so another build gives other digits for them):
+
+| File | Bytes | SHA-256, first 16 digits |
+|---|---|---|
+| `corr_channel/corr_channel.func.sdc` | 2426 | 22270256cac6b622 |
+| `corr_channel/corr_channel.gds` | 48838766 | e381afa6e50a69c4 |
+| `corr_channel/corr_channel.lef` | 45064 | ce27b1a68a6e089a |
+| `corr_channel/corr_channel.shift.sdc` | 2339 | c07610440c1ade3b |
+| `corr_channel/corr_channel.v` | 5065725 | 003e06639431d744 |
+| `corr_channel/corr_channel_fast.lib` | 172098 | 87961c4a80bff2a3 |
+| `corr_channel/corr_channel_fast.spef` | 38863409 | 63035d5c460ea418 |
+| `corr_channel/corr_channel_pg.v` | 6199734 | 1af08c775f8667ad |
+| `corr_channel/corr_channel_pins.csv` | 9837 | 3786c6f1db6232fe |
+| `corr_channel/corr_channel_slow.lib` | 172094 | 9196bd516e45e446 |
+| `corr_channel/corr_channel_slow.spef` | 38863409 | 05953f1ee6b2edc9 |
+| `corr_channel/corr_channel_typ.lib` | 172091 | 256fbecc7675fffc |
+| `corr_channel/corr_channel_typ.spef` | 38863406 | a11fbf82b8cdf275 |
+| `corr_top/corr_top.func.sdc` | 6227 | feab20da668eec97 |
+| `corr_top/corr_top.gds` | 122187690 | 1f85b65e899ad1a8 |
+| `corr_top/corr_top.lef` | 26739 | e31b3d0a338e56f0 |
+| `corr_top/corr_top.shift.sdc` | 2969 | 1c84a7f64098aa50 |
+| `corr_top/corr_top.v` | 5724811 | 3bd098f69ee834b4 |
+| `corr_top/corr_top_fast.lib` | 84419 | 615c2d08d17e9f2c |
+| `corr_top/corr_top_fast.spef` | 57784659 | ca3e2029e365e703 |
+| `corr_top/corr_top_pg.v` | 7120601 | 5828961e600296d6 |
+| `corr_top/corr_top_pins.csv` | 5232 | 4f3edc928c5db8b7 |
+| `corr_top/corr_top_slow.lib` | 84422 | 65d86e8ea5a5a1d8 |
+| `corr_top/corr_top_slow.spef` | 57784659 | 03568c7a5436793d |
+| `corr_top/corr_top_typ.lib` | 84415 | 8ec51daa61467fbb |
+| `corr_top/corr_top_typ.spef` | 57784656 | 5320afa0e46863ed |
 
 ## Documents
 
@@ -222,5 +227,3 @@ bar at a release (`runs/clean_02.rst`, "Channel release").
 | `doc/checks.rst` | the project's own check scripts and their results |
 | `flow/README.rst` | the physical flow, stage by stage |
 | `runs/README.rst` | the table of flow runs and the record of each deciding run |
-
-![corr_channel routed](doc/images/corr_channel_route.png)
