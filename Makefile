@@ -17,9 +17,11 @@ export QT_QPA_PLATFORM := offscreen
 # of a configuration would stay; each recipe removes the files first.
 
 # Each stage outside the flow's own adds a line with its time, thread count
-# and commit when it finishes; the flow's stages log their times in logs/
+# and commit when it finishes; the flow's stages log their times in logs/.
+# Sign-off runs and the checks log the cores that they were given.
 STAGE_LOG = $(BUILD)/stages.log
-LOG_STAGE = mkdir -p $(BUILD) && echo "$$(date -u '+%Y-%m-%d %H:%M:%S') $@ threads=$(NUM_CORES) commit=$$(git rev-parse --short HEAD)" >>$(STAGE_LOG)
+STAGE_THREADS = $(NUM_CORES)
+LOG_STAGE = mkdir -p $(BUILD) && echo "$$(date -u '+%Y-%m-%d %H:%M:%S') $@ threads=$(STAGE_THREADS) commit=$$(git rev-parse --short HEAD)" >>$(STAGE_LOG)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES)
@@ -256,6 +258,7 @@ signoff-top: signoff-channel top-eco
 
 $(SIGNOFF_DIR)/corr_channel.status: $(CHANNEL_FINAL)/6_final.gds $(VIEWS)/corr_channel.lef
 $(SIGNOFF_DIR)/corr_top.status: $(TOP_FINAL)/6_final.gds $(SIGNOFF_DIR)/corr_channel.status
+$(SIGNOFF_DIR)/%.status: private STAGE_THREADS = $(SIGNOFF_JOBS)
 $(SIGNOFF_DIR)/%.status:
 	mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record >$(SIGNOFF_DIR)/$*.log 2>&1; echo $$? >$@
@@ -292,6 +295,7 @@ signoff: signoff-top
 
 # The project's own checks and both integration reports, on the final
 # databases of both levels
+checks: private STAGE_THREADS = $(CHECK_JOBS)
 checks:
 	@status=0; \
 	echo "checks: floorplan, utilization and scan targets"; \

@@ -237,12 +237,13 @@ figures say nothing about the design.
 Results
 -------
 
-These are the results of ``make signoff`` in run clean_05 (commit 15f2a98,
-``runs/clean_05.rst``), which runs every command above on the final
-databases of both levels with sign-off's extraction, after building both
-levels in one chain from an empty folder. Runs clean_04 (ce07662, up to
-the top's routed database) and clean_04b (c4f149f, the top's ECO onward)
-gave the same figures on the same databases.
+These are the results of ``make checks`` in run release_10 (commit
+e86aaab, ``runs/release_10.rst``), the release 1.0 chain, which runs every
+command above on the final databases of both levels with sign-off's
+extraction, after building both levels in one chain from an empty folder.
+Runs clean_04 (ce07662, up to the top's routed database), clean_04b
+(c4f149f, the top's ECO onward) and clean_05 (15f2a98) gave the same
+figures on the same layouts.
 
 .. list-table::
    :header-rows: 1

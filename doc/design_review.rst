@@ -52,7 +52,7 @@ that covers each row.
      - A divider balanced like any ``clk_core`` sink lags its partner edge by 1.8 ns or more.
      - high
      - The dividers are clocked early from the root and left out of the balancing. ``ch_phase`` comes from a separate counter on the balanced tree.
-     - RTL assertion ``phase_check`` in ``corr_top`` and the partition's port-timing assertions. The divider edge-alignment report (``scripts/alignment_report.py``) at both corners: on the final top of run clean_04b, ``clk_half`` -0.198 / -0.187 ns and ``clk_smp`` -0.366 / -0.234 ns (slow / fast) against 0.7 ns.
+     - RTL assertion ``phase_check`` in ``corr_top`` and the partition's port-timing assertions. The divider edge-alignment report (``scripts/alignment_report.py``) at both corners: on the final top of run release_10, ``clk_half`` -0.198 / -0.187 ns and ``clk_smp`` -0.366 / -0.234 ns (slow / fast) against 0.7 ns.
    * - R8
      - ``fab_rst_n`` in the middle of a code load leaves the decoder counting, so the next header is written into the code memory.
      - high
@@ -72,12 +72,12 @@ that covers each row.
      - A stock tree over the 5.5 mm clock path takes 4.2 ns on the wire alone.
      - medium
      - The top's ``clk_core`` trunk is designed on wide Metal5 with large buffers at long spacing.
-     - Insertion delay and skew in ``scripts/timing_checks.py``: on the final top of run clean_04b, ``clk_core`` reaches every sink within 3.823 ns at slow, with 0.655 ns of skew (sign-off's extraction). On the clock tree of run top_cts_05 it was 3.051 ns and 0.526 ns with wires estimated from placement.
+     - Insertion delay and skew in ``scripts/timing_checks.py``: on the final top of run release_10, ``clk_core`` reaches every sink within 3.823 ns at slow, with 0.655 ns of skew (sign-off's extraction). On the clock tree of run top_cts_05 it was 3.051 ns and 0.526 ns with wires estimated from placement.
    * - R12
      - Capture registers balanced to the partitions miss ADC hold by about 2 ns.
      - medium
      - ``adc_clk`` is taken from the ``clk_smp`` branch that clocks the capture registers.
-     - ``func`` hold at the fast corner on ``adc_data``, timed on the top's final database with the project's constraints by ``scripts/handoff_views.py`` in ``make handoff``: +1.861 ns at worst (``adc_data[1]``, run clean_04b; +2.301 ns at ``adc_data[3]`` in run clean_02b).
+     - ``func`` hold at the fast corner on ``adc_data``, timed on the top's final database with the project's constraints by ``scripts/handoff_views.py`` in ``make handoff``: +1.861 ns at worst (``adc_data[1]``, run release_10; +2.301 ns at ``adc_data[3]`` in run clean_02b).
    * - N1
      - A noise dip on the leading edge (lags 35 to 40 at 430, 560, 780, 760, 900 and 1000, fraction 128/256) stops the walk at lag 38 with nothing to interpolate, and no result is defined.
      - high
@@ -92,7 +92,7 @@ that covers each row.
      - An asynchronous reset of one domain clears registers of the domain that keeps running between its clock edges.
      - high
      - The other domain sees each reset through a synchronizer, as a synchronous clear. Pointer synchronizers are one stage longer than the clear's.
-     - Testbench run ``test=resets`` in mid-traffic. The crossings check of the top's sign-off run (passed, runs clean_02, clean_02b, clean_03, clean_04 and clean_04b).
+     - Testbench run ``test=resets`` in mid-traffic. The crossings check of the top's sign-off run (passed, runs clean_02, clean_02b, clean_03, clean_04, clean_04b, clean_05 and release_10).
    * - N4
      - A channel stopped and restarted gets the loop update computed for its previous satellite.
      - high

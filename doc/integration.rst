@@ -10,15 +10,13 @@ protocol are given in :doc:`interface`, the constraints in
 :doc:`constraints`.
 
 Unless a row names another run, the figures here are those of run
-clean_04b for the top and of run clean_04 for the channel
-(``runs/clean_04.rst`` and ``runs/clean_04b.rst``): clean_04 built both
-levels with ``make signoff`` from an empty folder, and clean_04b built the
-top's closing ECO, GDS and sign-off again on clean_04's routed top after a
-fix to the ECO scripts. The channel signed off. The top passed every
-sign-off check but its mutants, which stay open, so these views are not
-yet those of a signed-off block. Pin positions, supply straps and clock
-arrivals were read from those databases with ``scripts/handoff_views.py``
-in ``make handoff CHANNEL_RUN=clean_04 TOP_RUN=clean_04b``.
+release_10 (``runs/release_10.rst``), the release 1.0 chain, which built
+both levels with ``make release`` from an empty folder. The channel signed
+off, at the release bars too. The top passed every sign-off check but its
+mutants, which stay open, so these views are not yet those of a signed-off
+block. Pin positions, supply straps and clock arrivals were read from those
+databases with ``scripts/handoff_views.py`` in the same chain's hand-off
+(``make handoff-files CHANNEL_RUN=release_10 TOP_RUN=release_10``).
 
 Placement and layers
 --------------------
@@ -64,7 +62,7 @@ registers. The mean is that of the top's own registers of the clock,
 midway between each one's earliest and latest arrival, as the hand-off
 constraints count the port budgets from the register nearest it. The
 latest sink counts the partitions' registers too, and is that of
-``scripts/timing_checks.py`` in run clean_04b at the slow corner, against the
+``scripts/timing_checks.py`` in run release_10 at the slow corner, against the
 specification's 5.1 ns. ``clk_smp`` has no port budget, so the hand-off
 does not measure its mean.
 
@@ -130,9 +128,9 @@ them. Connect every strap.
 
 The specification's 3% static drop on each rail is shared between the block's
 levels: 1.0% in the top and 2.0% inside each partition. At sign-off the top
-dropped 1.65 mV (0.138%, VSS; VDD 1.52 mV) in run clean_04b and each
-partition 1.24 mV (0.103%, VDD; VSS 1.22 mV) against its 2.0% in run
-clean_04. Sign-off holds every TopMetal2 strap at
+dropped 1.68 mV (0.140%, VSS; VDD 1.54 mV) in run release_10 and each
+partition 1.26 mV (0.105%, VDD; VSS 1.23 mV) against its 2.0% in the same
+run. Sign-off holds every TopMetal2 strap at
 the supply along its whole length. The drop of your grid up to the straps,
 and along the straps if you feed them only at their ends, comes on top of the
 block's figure.
@@ -198,7 +196,7 @@ takes its latency through that arc. With the block placed as ``u_corr``:
 The ``adc_clk`` edges leave the block after the edge at the ``clk_core`` pin
 as below, earliest to latest, with ``clk_core`` driven by ``sg13g2_buf_4``,
 20 fF on ``adc_clk`` and the 5% derates. ``scripts/handoff_views.py`` timed
-the first two rows on the database of run clean_04b with the hand-off
+the first two rows on the database of run release_10 with the hand-off
 parasitics and the project's constraints, and the last two through the top's
 Liberty views in the same conditions, with the clock created as above.
 
@@ -254,12 +252,12 @@ mode. Hold both reset pins high and shift at 25 MHz or less.
 Chain Ports            Runs through      Flops        Measured on
 ===== ================ ================= ============ ========================================
 0, 1  ``scan_in[0:1]`` ``u_channel0``    3,310 each   ``scan_shift.py --level corr_channel``,
-                                                      clean_04b
+                                                      release_10
 2, 3  ``scan_in[2:3]`` ``u_channel1``    3,310 each   same
 4, 5  ``scan_in[4:5]`` ``u_channel2``    3,310 each   same
 6, 7  ``scan_in[6:7]`` ``u_channel3``    3,310 each   same
 8     ``scan_in[8]``   the top           2,831        ``scan_shift.py --level corr_top``,
-                                                      clean_04b
+                                                      release_10
 9     ``scan_in[9]``   the top           2,832        same
 ===== ================ ================= ============ ========================================
 
@@ -304,7 +302,7 @@ with a comment that names the run. Set ``sdc_corner`` before you read them::
     set sdc_corner slow
     read_sdc corr_top.func.sdc
 
-On runs clean_04 and clean_04b every port's worst setup and hold slack under the hand-off
+On run release_10 every port's worst setup and hold slack under the hand-off
 constraints, on the written netlist, matched that under the project's
 constraints on the database within 0.1 ps, in both modes at all three
 corners, for both levels, and neither level's constraints gave a warning.
@@ -342,15 +340,15 @@ within 0.05 ns.
 Views                             Read warnings Arcs unchanged Pin groups alike ``adc_clk``, largest
                                                                                 difference (ns)
 ================================= ============= ============== ================ ====================
-``corr_top``, clean_04b           none          137 of 137     110 of 110       0.037 (slow, fall)
-``corr_channel``, clean_04        none          328 of 328     223 of 223       no forwarded clock
+``corr_top``, release_10          none          137 of 137     110 of 110       0.037 (slow, fall)
+``corr_channel``, release_10      none          328 of 328     223 of 223       no forwarded clock
 ================================= ============= ============== ================ ====================
 
 The same figures hold at all three corners. On the top, the arc from
 ``adc_clk`` to itself was dropped and the one from ``clk_core`` added, and no
 other arc came or went. ``make handoff`` built and checked both levels'
-views from the final databases of run clean_04b, whose channel is that of
-run clean_04 (35 of 35 checks on the channel, 43 of 43 on the top).
+views from the final databases of run release_10 (35 of 35 checks on the
+channel, 43 of 43 on the top).
 
 Crossing and alignment reports
 ------------------------------
@@ -377,7 +375,7 @@ crossing with its ``clk_core`` partner and gives the divided edge minus the
 ``clk_core`` edge, by the partner's level, against the specification's
 0.7 ns at both corners.
 
-On run clean_04b, with sign-off's extraction:
+On run release_10, with sign-off's extraction:
 
 ================================ ============ ========= ========= ========= =========
 Clock pair                       Endpoints    Setup,    Hold,     Setup,    Hold,
@@ -400,7 +398,7 @@ unconstrained. The thinnest setup is ``clk_core`` to ``clk_half`` in the
 ``i_q[36]``). The ``clk_smp`` to ``clk_core`` setup, the thinnest in run
 clean_03 (+0.707 ns), now reads +1.187 ns in the ``u_channel3`` group,
 from the port's ``smp_valid`` register to ``u_capture.samples_left[1]``,
-and +1.671 to +1.925 ns in the other three, since clean_04b's ECO aligns
+and +1.671 to +1.925 ns in the other three, since the ECO (from run clean_04b on) aligns
 the ports' ``clk_smp`` registers with the partitions' registers. In run
 clean_02b the ``u_channel1`` group of that pair read +0.413 ns, and in
 run clean_02 the ``u_channel3`` group failed at -0.938 ns. The divided

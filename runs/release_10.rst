@@ -48,7 +48,8 @@ hand-off                    5 min       after the checks
 
 The sign-off lines of ``build/flow/stages.log`` print ``threads=10``,
 which is ``NUM_CORES``. The runs themselves took ``-j 4``
-(``RELEASE_JOBS``), as their command lines show.
+(``RELEASE_JOBS``), as their command lines show. Since this run the
+sign-off and check lines print the cores that they were given.
 
 Channel
 -------
@@ -216,11 +217,17 @@ clean_02's build with the top's testbench as the channel's bench
 What the run does not show
 --------------------------
 
-* The crossing and alignment reports and the documents were not yet brought
-  to this run in ``doc/``; they still cite clean_05, whose top is the same file.
+* The documents were brought to this run after it ended: ``doc/reports/``
+  holds the crossing and alignment reports as this chain wrote them, and
+  ``doc/integration.rst``, ``doc/checks.rst`` and ``doc/design_review.rst``
+  cite it. Every line of its checks and hand-off output that carries a
+  figure or a verdict equals clean_05's checks and clean_04b's hand-off,
+  but for the paths of the folders and the table widths that follow them
+  (``diff`` of the two outputs).
 * The top is not signed off: its mutants stay open under the ``tool:``
   row, and its release run fails on them.
 * The channel's control mutants are at their bar (14 of 20), with no room.
 * top_release_01 ran on a copy of clean_05's final top database, not on
-  this chain's; the chain's own final database is compared with it by
-  ``md5sum`` when it is written.
+  this chain's. The chain's own release run judged the chain's database,
+  which ``md5sum`` shows to be the same file, and gave the same verdict
+  and figures.

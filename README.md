@@ -78,9 +78,9 @@ figures are those of runs clean_04, clean_04b and clean_05 again.
 | Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (1 h 18 min of detailed routing) | `make top-gds` | met |
 | Top closing ECO | stage checks clean | functional pass setup +0.111 ns, hold +0.027 ns; shift pass hold +0.053 ns with the partition inputs' 0.12 ns, `clk_smp` spread 0.614 ns; functional check setup +0.315 ns | `make top-eco` | met |
 | Channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks | `signoff run signoff/corr_channel.toml` | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, mutants open; release run SIGNOFF FAIL on mutants alone | `signoff run signoff/corr_top.toml` | open (`tool:` row) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, mutants open; release run SIGNOFF FAIL on mutants alone | `signoff run signoff/corr_top.toml` | open (`tool:` row) |
 | Clock slew | 150 ps | 101.3 ps at typical | top sign-off | met |
-| Static IR drop | 2.0% in a partition, 1.0% in the top | top 1.68 mV (0.140%) | both sign-off runs | met |
+| Static IR drop | 2.0% in a partition, 1.0% in the top | channel 1.26 mV (0.105%), top 1.68 mV (0.140%) | both sign-off runs | met |
 | Insertion delay, block port to any sink | 5.1 ns | 3.823 ns (`clk_core`), 3.764 ns (`clk_half`), 3.747 ns (`clk_smp`), 1.890 ns (`clk_fab`) at slow | `scripts/timing_checks.py` | met |
 | Skew within a domain | 0.7 ns | `clk_core` 0.655 ns, `clk_half` 0.665 ns, `clk_smp` 0.597 ns, `clk_fab` 0.320 ns at slow | the same | met |
 | Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` -0.198 ns (slow) and -0.187 ns (fast), `clk_smp` -0.366 and -0.234 ns, 22 items pass | `scripts/alignment_report.py` | met |
@@ -112,8 +112,8 @@ that count. The stages resume from each stage's saved database, so a build
 longer than one session can go on in the same folder. A stage's target
 depends on the databases before it, not on the scripts, so a stage runs
 again with changed scripts once its database and those after it are
-deleted from `build/`. Stages outside the flow's own log their end and
-commit in `build/flow/stages.log`.
+deleted from `build/`. Stages outside the flow's own log their end,
+thread or core count and commit in `build/flow/stages.log`.
 
 | Command | What it does |
 |---|---|
