@@ -229,7 +229,23 @@ $(TOP_FINAL)/5_route_shift.odb: $(TOP_FINAL)/5_route_func.odb
 	cp $(TOP_FINAL)/5_route.odb $@
 	$(LOG_STAGE)
 
-$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_route_shift.odb
+# Then a diode goes beside every gate that a partition output drives where
+# the shift pass's hold cells brought in a gate without one
+# (runs/antenna_01.rst), and the functional check runs again
+$(TOP_FINAL)/5_route_antenna.odb: $(TOP_FINAL)/5_route_shift.odb
+	rm -f $(basename $(TOP_VARS)).*
+	$(TOP_FLOW) vars
+	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$< ECO_SDC=$(TOP_FINAL)/5_route.sdc \
+	  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_ANTENNA_HOLD_ROUNDS=3 ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
+	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
+	  $(OPENROAD) -log $(TOP_REPORTS)/eco_antenna.log -exit flow/scripts/partition_antennas.tcl
+	FLOW_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_FINAL)/5_route.odb ECO_SDC=$(TOP_FINAL)/5_route.sdc ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
+	  $(OPENROAD) -log $(TOP_REPORTS)/eco_antenna_check.log -exit flow/scripts/check_func.tcl
+	cp $(TOP_FINAL)/5_route.odb $@
+	$(LOG_STAGE)
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_route_antenna.odb
 	$(TOP_FLOW) FLOW_VARIANT=eco do-finish
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 	$(LOG_STAGE)
@@ -311,6 +327,8 @@ checks:
 	echo "checks: crossing and alignment reports"; \
 	python3 scripts/crossing_report.py $(REPORT_INPUTS) || status=1; \
 	python3 scripts/alignment_report.py $(REPORT_INPUTS) || status=1; \
+	echo "checks: antenna ratios under the strict deck"; \
+	python3 scripts/antenna_check.py --threads $(CHECK_JOBS) || status=1; \
 	$(LOG_STAGE); \
 	exit $$status
 
@@ -494,6 +512,34 @@ test-check-floorplan:
 	else \
 	  echo "check_floorplan rejected the bad layout, as it must"; \
 	fi
+
+# Antenna ratios of both final layouts under the kit's deck made strict
+# about the layer at which a diffusion joins a gate's net. The deck runs on
+# one core whatever the thread count (24 minutes on the top).
+.PHONY: antenna-check test-antenna-check
+antenna-check:
+	python3 scripts/antenna_check.py --threads $(CHECK_JOBS)
+
+# The check must fail on a gate whose plate no diffusion joins, and on one
+# whose output diffusion joins only through Metal3, which the kit's own deck
+# passes, and pass a small plate
+ANTENNA_CASES = $(CURDIR)/build/checks/antenna_cases
+test-antenna-check:
+	@mkdir -p $(ANTENNA_CASES)
+	@klayout -b -r tests/cases/checks/antenna_case.py -rd folder=$(ANTENNA_CASES) >$(ANTENNA_CASES)/cases.log 2>&1 || \
+	  { echo "antenna cases not written, see $(ANTENNA_CASES)/cases.log"; exit 1; }
+	@for case in bad late; do \
+	  if python3 scripts/antenna_check.py --gds $(ANTENNA_CASES)/antenna_$$case.gds --topcell antenna_case \
+	      --work $(ANTENNA_CASES)/work >$(ANTENNA_CASES)/$$case.log 2>&1; then \
+	    echo "antenna_check passed the $$case case"; exit 1; \
+	  elif grep -q "over the tolerance  FAIL" $(ANTENNA_CASES)/$$case.log; then \
+	    echo "antenna_check rejected the $$case case, as it must"; \
+	  else echo "antenna_check failed the $$case case for another reason, see $(ANTENNA_CASES)/$$case.log"; exit 1; fi; \
+	done
+	@if python3 scripts/antenna_check.py --gds $(ANTENNA_CASES)/antenna_good.gds --topcell antenna_case \
+	    --work $(ANTENNA_CASES)/work >$(ANTENNA_CASES)/good.log 2>&1; then \
+	  echo "antenna_check passed the good case, as it must"; \
+	else echo "antenna_check failed the good case, see $(ANTENNA_CASES)/good.log"; exit 1; fi
 
 # Layout pictures: each level placed, and the routed channel from the flow's final report
 .PHONY: images

@@ -35,6 +35,9 @@ be read, a tool stops with an error or a run times out. Scratch files go to
    * - ``timing_checks.py``, clocks
      - Insertion delay and skew of each ``func`` clock
      - At most 5.1 ns and 0.7 ns
+   * - ``antenna_check.py``
+     - Cumulative antenna ratio of every gate in each level's final GDS, with the kit's antenna deck made strict about the layer at which a diffusion joins the net
+     - The kit's 200 (Ant.b); up to 220 stands as marginal
 
 Four-state reset check
 ----------------------
@@ -199,6 +202,36 @@ Run the reports with::
 A session takes about 3 minutes at this size, and four run side by side with
 ``--jobs 4``.
 
+Strict antenna check
+--------------------
+
+The kit's antenna deck gives a gate the limits of a protected gate as soon
+as any diffusion joins its net, on whatever layer. Where a partition drives
+a net of the top, its output transistor reaches the partition's pin only
+through the partition's own upper metal, so the top's lower wires to a gate
+gather charge with no diffusion on them while they are etched, and the
+deck passes the gate. Sign-off's antenna check passes it too, and so does
+OpenROAD's ``check_antennas``, which reads the partition's pin as a
+diffusion on the pin's layer. The check runs a copy of the kit's deck,
+written at run time into ``build/checks/antenna/`` from ``$PDK_ROOT``, in
+which a layer's area counts toward a gate's ratio only while no diffusion
+has joined its net through that layer and those below, and no net counts as
+protected as a whole. The sign-off command's own help (section closing, on
+this kit) gives the same edits and lets a ratio up to 220 stand against the
+kit's 200 with them; the check lists every gate over 200, passes it as
+marginal up to 220 and fails it above, and fails any item of the deck's
+other antenna rules. A gate inside the partition's cell is reported once and
+stands in all four placements.
+
+Run it with::
+
+    python3 scripts/antenna_check.py --threads 4
+    python3 scripts/antenna_check.py --gds FILE --topcell CELL
+
+The deck runs on one core whatever the thread count: 8 minutes on the
+channel and 24 on the top. ``make checks`` runs it on both levels, and
+``make antenna-check`` alone.
+
 Failing cases
 -------------
 
@@ -220,6 +253,15 @@ Each check was seen to fail on a bad input kept in ``tests/cases/checks/``.
    * - ``timing_port_hold.sdc``
      - 5 ns of output hold in ``shift`` from the reference register
      - All 45 outputs fail at both corners, worst -4.808 ns at slow and -4.911 ns at fast
+   * - ``antenna_case.py``, ``antenna_bad``
+     - An ``sg13g2_inv_1`` whose input carries a 2 x 175 um Metal2 plate that no diffusion joins
+     - Both gate fingers over the tolerance at 1,447.9, 0 passed, 2 failed
+   * - ``antenna_case.py``, ``antenna_late``
+     - The same plate, joined to the inverter's own output diffusion through Metal3 only; the kit's own deck reports nothing
+     - Both gate fingers over the tolerance at 1,447.9, 0 passed, 2 failed
+   * - ``antenna_case.py``, ``antenna_good``
+     - A 2 x 10 um plate, as a case that must pass
+     - No gate over any antenna rule, 1 passed
    * - ``timing_bad.sdc``
      - 5 ns of setup uncertainty on ``clk_core``, a false path and a multicycle inside the family, 1 ns of source latency on ``clk_half`` and 6 ns on ``clk_fab``
      - 476 ``clk_half`` to ``clk_core`` endpoints cut at both corners, and both exceptions fail the exceptions table. On a trial clock tree the ``clk_fab`` insertion read 9.1 ns, against 3.1 ns without the case
@@ -229,6 +271,12 @@ Run them with::
     python3 scripts/reset_check.py --replace tests/cases/checks/channel_status.sv --work build/checks/reset_bad
     python3 scripts/scan_shift.py --level corr_channel --netlist tests/cases/checks/scan_bad_channel.v --work build/checks/scan_bad
     python3 scripts/timing_checks.py --modes func --extra-sdc tests/cases/checks/timing_bad.sdc --work build/checks/timing_bad
+    make test-antenna-check
+
+``tests/cases/checks/antenna_case.py`` writes the three antenna layouts at
+run time from the kit's inverter, and ``make test-antenna-check``, which CI
+runs, fails unless the first two fail and the third passes. The kit's own
+deck reported 12 items on ``antenna_bad`` and none on ``antenna_late``.
 
 Each must exit non-zero with the failures above. The trial clock tree was
 built outside the flow only to try the alignment and clock reports, and its
@@ -293,6 +341,18 @@ figures on the same layouts.
      - 43 passed, 0 failed.
    * - ``alignment_report.py``
      - 22 passed, 0 failed.
+
+The strict antenna check joined ``make checks`` after release_10. In run
+antenna_01 (``runs/antenna_01.rst``), on release_10's channel and a top
+built from release_10's databases through the partition antenna stage, it
+gave 36 passed and 4 failed: the clock input of one coherent accumulator
+memory in the channel reads 225.4 against the tolerance of 220, two
+fingers, once in the channel's layout and once in the top's. Every other
+gate over 200 is marginal: six more in the channel (200.4 to 219.2) and
+four of the top's own (200.0 to 205.3). On release_10's top, before the
+stage, four inputs of delay cells behind partition outputs read 244.4 to
+2,071.1. The other checks of that run passed with the figures the record
+gives.
 
 Run clean_02 (commit 835706f) gave 30 passed and 2 failed in the flat check
 and 41 and 2 in the crossing report, on one ``clk_smp`` path into

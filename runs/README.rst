@@ -81,6 +81,8 @@ release_10       corr_channel ECO, sign-off PASS   0.193             0.032     0
 release_10       corr_top     ECO functional pass  0.111             0.027     0        0
 release_10       corr_top     sign-off OPEN        0.513             0.053     0        0   767,550
 top_release_01   corr_top     release run FAIL     0.513             0.053     0        0   767,550
+antenna_01       corr_top     antenna stage, GDS   0.372             0.062     0        0
+antenna_01       corr_top     sign-off OPEN        0.508             0.056     0        0   768,834
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -180,6 +182,13 @@ Records
   its release run on its mutants alone, and the checks and hand-off pass. It also holds run
   top_release_01, the top's release run on clean_05's final database with
   this chain's channel: SIGNOFF FAIL on its mutants alone, 30 checks passed.
+* ``antenna_01.rst``: the kit's antenna deck made strict about the layer
+  at which a diffusion joins a net, on release_10's GDS, found the inputs
+  of delay cells behind partition outputs at ratios up to 2,071 against
+  200; a new stage after the top's shift pass puts a diode beside every
+  gate that a partition output drives, repairs the hold that the reroute
+  moved, and the top's sign-off on its result says SIGNOFF OPEN on the
+  mutants alone.
 * ``top_mutants_01.rst``: four runs of the top's unchanged mutant check
   read 26, 26, 25 and 25 of 30, as the analysis that sets mutant 29 aside
   ends inside or outside its CPU limit; the pending row becomes a
@@ -219,7 +228,8 @@ The clean_03 rows read as those of clean_02b. The clean_04 top row gives
 what the ECO's functional pass printed on its last extraction (setup over
 every endpoint, the reset synchronizers' recovery included), with the
 route stage's overflow and violations; the clean_04b, clean_05 and
-release_10 rows read as clean_04's.
+release_10 rows read as clean_04's. The first antenna_01 row gives the
+functional check's setup and hold after the partition antenna stage.
 The top_route_07 row gives the flow's shift hold at fast after the test's
 last round.
 

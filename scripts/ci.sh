@@ -51,6 +51,7 @@ step top-function signoff_step "$out/top-function.signoff" signoff/corr_top.toml
 # Channel through placement with its checks, and the floorplan check on its bad case
 step channel-place make ci-place NUM_CORES="$jobs"
 step floorplan-check-fails make test-check-floorplan
+step antenna-check-cases make test-antenna-check
 
 # Constraints and taps on the placed channel and the synthesized top
 step channel-early signoff_step "$out/channel-early.signoff" signoff/corr_channel.toml \

@@ -21,7 +21,9 @@ Release 1.0 is commit e86aaab, built by run release_10
 (`runs/release_10.rst`): one `make release` from an empty folder built
 both levels to GDS, ran both levels' sign-off and release runs, the
 project's own checks and the hand-off, in 5 h 26 min. The commits after
-e86aaab change only documents and records.
+e86aaab change documents and records, and add the partition antenna stage
+and the strict antenna check described below, which release 1.0 does not
+hold.
 
 * `corr_channel` is signed off: SIGNOFF PASS (29 checks), and SIGNOFF PASS
   at the release bars (30 checks) with its own bench alone. Setup
@@ -38,6 +40,21 @@ e86aaab change only documents and records.
 * The project's own checks all pass on the same databases, and the
   hand-off views of both levels were written from them and checked as
   integration reads them (35 and 43 checks).
+
+After release 1.0, run antenna_01 (`runs/antenna_01.rst`) ran the kit's
+antenna deck made strict about the layer at which a diffusion joins a
+gate's net, as the sign-off command's help gives it, on release_10's GDS.
+Sign-off and the kit's deck pass the layout, but the strict deck read
+ratios up to 2,071 against 200 at the inputs of delay cells that the top's
+ECO had put behind partition outputs. The top's flow now has a stage that
+puts a diode beside every gate that a partition output drives, and
+`make checks` runs the strict check (`scripts/antenna_check.py`). On
+release_10's databases with that stage, the strict deck reads no gate of the top over 220, and the top's sign-off
+says SIGNOFF OPEN on its mutants alone (setup +0.508 ns, hold
++0.056 ns). The check still fails on one gate of the channel, the clock
+input of a coherent accumulator memory (225.4 against 220), which stands
+in all four placements: a listed miss until the channel's own flow puts a
+diode there and both levels are built again.
 
 The mutant check reads 25 or 26 of 30 on the unchanged RTL, bench and draw
 from run to run: the analysis that sets mutant 29 aside
@@ -90,6 +107,7 @@ figures are those of runs clean_04, clean_04b and clean_05 again.
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` | met |
 | Scan shift, top | every chain shifts | 10 chains through 32,143 flops, 13 passed | `scripts/scan_shift.py --level corr_top` | met |
 | Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43 | `make handoff-files` in `make release` | met, on a top that is not signed off |
+| Antenna ratio of every gate, kit's deck made strict about the layer at which a diffusion joins | the kit's 200; up to 220 stands, as the sign-off command's help allows | run antenna_01: top's own gates at most 205.3 (2,071.1 in release_10 before the partition antenna stage); channel 225.4 at one memory clock input, six more gates 200.4 to 219.2 | `scripts/antenna_check.py`, run antenna_01 | open (channel 225.4) |
 | Power | reported | channel 64.3 mW (its own workload), top 290.2 mW | both sign-off runs | reported |
 
 ## Using the repository
@@ -101,10 +119,11 @@ The test command, which CI runs, is:
 It runs the reference model's self-tests, the four-state reset check, the
 testbench and coverage of both levels and the channel's mutants through
 `signoff`, the channel's flow through placement with its floorplan and scan
-checks, and the early sign-off of both levels. The top's mutants are not in
+checks, the early sign-off of both levels, and the strict antenna check
+on its failing and passing cases. The top's mutants are not in
 CI: their count on the unchanged design is 26 or 25 of 30 from run to run,
 so CI would pass or fail by chance; `make signoff` and `make release` run
-them. CI took 17 minutes at 3 jobs on the build machine.
+them. CI took 6 minutes at 8 jobs on the build machine.
 
 Every stage of the flow runs at 10 threads (`NUM_CORES`), since placement
 and routing results depend on the count, and the figures above come from
@@ -122,10 +141,11 @@ thread or core count and commit in `build/flow/stages.log`.
 | `make channel-eco` | the closing ECO on the routed channel, then its GDS (flow variant `eco`) |
 | `make channel-views` | the channel's LEF and Liberty views, one corner a session |
 | `make top-gds` | the top to GDS on the channel's views |
-| `make top-eco` | the top's closing ECO (functional pass, kept as `5_route_func.odb`, then shift pass), then its GDS |
+| `make top-eco` | the top's closing ECO (functional pass, kept as `5_route_func.odb`, then shift pass), the partition antenna stage, then its GDS |
 | `make signoff-channel`, `make signoff-top` | `signoff run` of one level on its final layout, with `--record`; the verdict and log stay in `build/signoff/` |
 | `make signoff` | every level from a clean checkout to GDS, both levels' sign-off, then `make checks` |
-| `make checks` | the project's own checks and both integration reports on the final layouts |
+| `make checks` | the project's own checks, both integration reports and the strict antenna check on the final layouts |
+| `make antenna-check`, `make test-antenna-check` | the strict antenna check of both final layouts, and on its three cases |
 | `make release` | the chain of `make signoff`, both levels' `signoff run --release`, `make checks` and the hand-off, with independent stages side by side |
 | `make reports` | the crossing and divider-alignment reports of both final layouts |
 | `make test-reports` | both reports and the hand-off check on their failing cases |
@@ -179,7 +199,9 @@ an empty folder (`runs/release_10.rst`):
 | `make handoff-files` | channel 35 of 35, top 43 of 43 |
 
 The channel is released at the release bars. The top is released as a
-block that is not signed off, on its mutants alone.
+block that is not signed off, on its mutants alone. Release 1.0's top layout
+still has the gates behind partition outputs that run antenna_01 later
+found over the strict antenna ratio, which sign-off and the kit's deck pass.
 
 The hand-off manifest of that run (`build/handoff/`, sizes in bytes and the
 first 16 digits of each file's SHA-256; the GDS files carry their write
