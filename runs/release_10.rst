@@ -227,6 +227,11 @@ What the run does not show
 * The top is not signed off: its mutants stay open under the ``tool:``
   row, and its release run fails on them.
 * The channel's control mutants are at their bar (14 of 20), with no room.
+* No antenna check stricter than sign-off's ran on this run's layouts. Run
+  antenna_01 later read this top's GDS with the kit's deck made strict about
+  the layer at which a diffusion joins a net, and found four inputs of
+  delay cells behind partition outputs at 244.4 to 2,071.1 against 200, and
+  one memory clock input in the channel at 225.4 (``runs/antenna_01.rst``).
 * top_release_01 ran on a copy of clean_05's final top database, not on
   this chain's. The chain's own release run judged the chain's database,
   which ``md5sum`` shows to be the same file, and gave the same verdict
