@@ -123,7 +123,7 @@ checks, the early sign-off of both levels, and the strict antenna check
 on its failing and passing cases. The top's mutants are not in
 CI: their count on the unchanged design is 26 or 25 of 30 from run to run,
 so CI would pass or fail by chance; `make signoff` and `make release` run
-them. CI took 6 minutes at 8 jobs on the build machine.
+them. CI took 9 minutes at 8 jobs on the build machine.
 
 Every stage of the flow runs at 10 threads (`NUM_CORES`), since placement
 and routing results depend on the count, and the figures above come from
