@@ -60,6 +60,7 @@
       "+test=retrack",
       "+test=sidelobe",
       "+test=resets",
+      "+test=resets +fab_period_ns=50",
       "+test=backpressure",
       "+test=packets",
       "+test=contention",

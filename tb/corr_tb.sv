@@ -7,14 +7,12 @@ module corr_tb;
     import corr_tb_stimulus::*;
     import corr_tb_model::*;
 
-    localparam real FAB_PERIOD = 20.0;
     // Starts clk_fab 50 ps after a clk_core rising edge. The two grids slide past each other by
     // 8 ps per us, so no fabric edge crosses a clk_core edge for the first 170 us of a run, which
     // is where the workload times its calibrated starts.
     localparam real FAB_START = 3.62;
     localparam real ADC_DELAY_MIN = 1.5;
     localparam real ADC_DELAY_MAX = 13.0;
-    localparam int RESET_SYNC_CYCLES = 4;
 
     // Ports
     logic clk_core = 0;
@@ -63,6 +61,7 @@ module corr_tb;
     int seed = 1;
     real core_period = 7.1428;
     real watchdog_us = 2000.0;
+    real fab_period = 20.0;
 
     // Scan held off in every run
     initial begin
@@ -92,15 +91,16 @@ module corr_tb;
         core_cycles <= core_cycles + 1;
     end
 
-    // clk_fab, asynchronous, started off the clk_core grid
+    // clk_fab, asynchronous, started off the clk_core grid, with its period from +fab_period_ns
     initial begin
+        void'($value$plusargs("fab_period_ns=%f", fab_period));
         clk_fab = 0;
         #(FAB_START);
         forever begin
             clk_fab = 1;
-            #(FAB_PERIOD / 2.0);
+            #(fab_period / 2.0);
             clk_fab = 0;
-            #(FAB_PERIOD / 2.0);
+            #(fab_period / 2.0);
         end
     end
 
@@ -501,9 +501,11 @@ module corr_tb;
         if (fab_in_reset && (cfg_ready !== 1'b0 || wav_valid !== 1'b0)) begin
             fail("cfg_ready or wav_valid high while fab_rst_n is low");
         end
-        if (core_in_reset && $realtime > core_reset_time + RESET_SYNC_CYCLES * FAB_PERIOD
-            && (cfg_ready !== 1'b0 || wav_valid !== 1'b0)) begin
-            fail("cfg_ready or wav_valid high while rst_n is low");
+        if (rst_n === 1'b0 && (cfg_ready !== 1'b0 || wav_valid !== 1'b0)) begin
+            fail($sformatf("%s at a clk_fab edge %0.2f ns after rst_n fell (clk_fab %0.2f ns)",
+                           (cfg_ready !== 1'b0 && wav_valid !== 1'b0) ? "cfg_ready and wav_valid high"
+                           : (cfg_ready !== 1'b0) ? "cfg_ready high" : "wav_valid high",
+                           $realtime + 1.0 - core_reset_time, fab_period));
         end
     endfunction
 
@@ -527,7 +529,7 @@ module corr_tb;
             apply_resets();
             drive_fabric();
             ->fabric_tick;
-            #(FAB_PERIOD - 2.0);
+            #(fab_period - 2.0);
             sample_fabric();
         end
     end
@@ -872,7 +874,7 @@ module corr_tb;
                 real phase;
                 real difference;
                 @(fabric_tick);
-                next_edge = $realtime - 1.0 + 2.0 * FAB_PERIOD;
+                next_edge = $realtime - 1.0 + 2.0 * fab_period;
                 phase = next_edge - samples_now.time_of[$];
                 phase = phase - $floor(phase / period4) * period4;
                 difference = phase - calibrated_phase;
