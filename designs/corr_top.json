@@ -57,13 +57,13 @@
       "+test=workload",
       "+test=intervals",
       "+test=codes",
-      "+test=retrack",
+      "+test=retrack,last_lag",
       "+test=sidelobe",
-      "+test=resets",
+      "+test=resets,core_reset",
       "+test=resets +fab_period_ns=50",
-      "+test=backpressure",
+      "+test=backpressure,packet_order",
       "+test=packets",
-      "+test=contention",
+      "+test=contention,loop_loads",
       "+test=stops",
       "+test=shortest"
     ]

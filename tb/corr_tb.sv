@@ -61,7 +61,13 @@ module corr_tb;
     int seed = 1;
     real core_period = 7.1428;
     real watchdog_us = 2000.0;
+    real watchdog_end = 0.0;
+
+    // clk_fab period from +fab_period_ns. A test may change it, and the clock takes the new period at
+    // a rising edge so that the fabric tick keeps its place in the cycle.
     real fab_period = 20.0;
+    real fab_period_next = 20.0;
+    real run_fab_period = 20.0;
 
     // Scan held off in every run
     initial begin
@@ -91,12 +97,15 @@ module corr_tb;
         core_cycles <= core_cycles + 1;
     end
 
-    // clk_fab, asynchronous, started off the clk_core grid, with its period from +fab_period_ns
+    // clk_fab, asynchronous, started off the clk_core grid
     initial begin
         void'($value$plusargs("fab_period_ns=%f", fab_period));
+        fab_period_next = fab_period;
+        run_fab_period = fab_period;
         clk_fab = 0;
         #(FAB_START);
         forever begin
+            fab_period = fab_period_next;
             clk_fab = 1;
             #(fab_period / 2.0);
             clk_fab = 0;
@@ -116,6 +125,7 @@ module corr_tb;
     function automatic void new_epoch();
         epoch = models.size() / CHANNELS;
         samples_now = new();
+        last_read = -1;
         for (int channel = 0; channel < CHANNELS; channel++) begin
             chan_model model;
             model = new(channel, samples_now);
@@ -340,6 +350,8 @@ module corr_tb;
         end else if (words.size() != length) begin
             fail($sformatf("output packet %08x has %0d words, expected %0d", words[0], words.size(), length));
             return;
+        end else begin
+            check_expectations(words);
         end
         first = words[0];
         slot = rx_epoch * CHANNELS + int'(first[27:26]);
@@ -357,6 +369,68 @@ module corr_tb;
                 end
             end
         endcase
+    endfunction
+
+    // Words that a test expects in one packet, checked ahead of the model
+    typedef struct {
+        int kind;
+        int channel;
+        longint last;
+        int word;
+        bit [31:0] value;
+        bit [31:0] mask;
+        string what;
+        bit seen;
+    } expectation_t;
+
+    expectation_t expectations [$];
+
+    function automatic void expect_word(int kind, int channel, longint last, int word, bit [31:0] value, bit [31:0] mask,
+                                        string what);
+        expectation_t wanted;
+        wanted.kind = kind;
+        wanted.channel = channel;
+        wanted.last = last;
+        wanted.word = word;
+        wanted.value = value;
+        wanted.mask = mask;
+        wanted.what = what;
+        wanted.seen = 0;
+        expectations.push_back(wanted);
+    endfunction
+
+    function automatic string retrack_text(bit [31:0] word);
+        return $sformatf("found %0d minimum %0d edge %0d, Lp %0d, pos %0d", word[31], word[30], word[29], word[22:16],
+                         word[13:0]);
+    endfunction
+
+    function automatic void check_expectations(bit [31:0] words [$]);
+        foreach (expectations[index]) begin
+            expectation_t wanted;
+            string detail;
+            wanted = expectations[index];
+            if (int'(words[0][31:28]) != wanted.kind || int'(words[0][27:26]) != wanted.channel
+                || words.size() <= wanted.word || longint'(words[1]) != wanted.last) begin
+                continue;
+            end
+
+            // Skip load packets, which carry the sample of the latest update
+            if (wanted.kind == 'h5 && words[7][29]) begin
+                continue;
+            end
+            expectations[index].seen = 1;
+            if (((words[wanted.word] ^ wanted.value) & wanted.mask) != 0) begin
+                detail = "";
+                if (wanted.kind == 'hA && wanted.word == LAGS + 2) begin
+                    detail = $sformatf(", that is %s against %s", retrack_text(words[wanted.word]),
+                                       retrack_text(wanted.value));
+                end
+                fail($sformatf("%s: channel %0d, packet %08x for sample %0d: word %0d is %08x, expected %08x under mask %08x (%s)%s",
+                               test_name, wanted.channel, words[0], wanted.last, wanted.word, words[wanted.word],
+                               wanted.value, wanted.mask, wanted.what, detail));
+                return;
+            end
+        end
     endfunction
 
     function automatic void check_status(bit [31:0] words [$]);
@@ -387,39 +461,50 @@ module corr_tb;
         count_status++;
     endfunction
 
+    // rst_n as the outside world applies it, on the fabric tick or at any other time
+    function automatic void assert_core_reset();
+        real now;
+        now = $realtime;
+        rst_n = 0;
+        core_in_reset = 1;
+        core_reset_time = now;
+        cut_pending = 0;
+        if (cfg_in_packet) begin
+            cfg_discard = 1;
+            cut_pending = 1;
+        end
+        if (rx_words.size() > 0) begin
+            rx_cut_allowed = 1;
+            cut_pending = 1;
+        end
+        status_requests.delete();
+        top_flags.set(now, 8'h00);
+        $display("[%0t] rst_n asserted, cutting %0d configuration and %0d output packets", $time, cfg_in_packet,
+                 rx_words.size() > 0);
+    endfunction
+
+    function automatic void release_core_reset();
+        rst_n = 1;
+        core_in_reset = 0;
+        sample_count = 0;
+        new_epoch();
+        if (cut_pending) begin
+            top_flags.set($realtime, FLAG_CUT);
+        end
+        $display("[%0t] rst_n released", $time);
+    endfunction
+
     // Resets as the outside world applies them
     function automatic void apply_resets();
         real now;
         now = $realtime;
         if (request_core_reset) begin
             request_core_reset = 0;
-            rst_n = 0;
-            core_in_reset = 1;
-            core_reset_time = now;
-            cut_pending = 0;
-            if (cfg_in_packet) begin
-                cfg_discard = 1;
-                cut_pending = 1;
-            end
-            if (rx_words.size() > 0) begin
-                rx_cut_allowed = 1;
-                cut_pending = 1;
-            end
-            status_requests.delete();
-            top_flags.set(now, 8'h00);
-            $display("[%0t] rst_n asserted, cutting %0d configuration and %0d output packets", $time, cfg_in_packet,
-                     rx_words.size() > 0);
+            assert_core_reset();
         end
         if (request_core_release) begin
             request_core_release = 0;
-            rst_n = 1;
-            core_in_reset = 0;
-            sample_count = 0;
-            new_epoch();
-            if (cut_pending) begin
-                top_flags.set(now, FLAG_CUT);
-            end
-            $display("[%0t] rst_n released", $time);
+            release_core_reset();
         end
         if (request_fab_reset) begin
             request_fab_reset = 0;
@@ -534,13 +619,14 @@ module corr_tb;
         end
     end
 
-    // Watchdog, about twice each run's own length
+    // Watchdog, about twice each test's own length
     initial begin
-        #1;
-        watchdog_us = (test_name == "intervals") ? 8000.0 : 2000.0;
-        void'($value$plusargs("watchdog_us=%f", watchdog_us));
-        #(watchdog_us * 1000.0);
-        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+        forever begin
+            #(5000.0);
+            if (watchdog_end > 0.0 && $realtime > watchdog_end) begin
+                fail($sformatf("watchdog: test %s still going after %0.0f us", test_name, watchdog_us));
+            end
+        end
     end
 
     // Waits
@@ -1716,20 +1802,381 @@ module corr_tb;
                  $time, SHORTEST_INTERVALS, latency_max);
     endtask
 
-    initial begin
-        test_name = "workload";
-        seed = 1;
-        void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("seed=%d", seed));
-        verbose = $test$plusargs("verbose");
-        void'($urandom(seed));
-        cfg_stall_percent = 20;
+    // Peak at the last lag with the largest lower sum at lag 0. With START_CHIP 0 and a code word of
+    // 2^32 - 1, sample n >= 1 uses chip n - 1, and the code holds two -1 chips that interval 2 reaches at
+    // samples 100 and 300 of the interval. A sample (3k, k) gives the baseband (10k, 0) at carrier phase 0,
+    // so lag L sums 10 (S - 2 t(L)), where S sums k over the interval and t(L) sums the two samples that
+    // meet a -1 chip at lag L.
+    localparam int LAST_LAG_INTERVAL = 2;
+    localparam int LAST_LAG_SUM = 12;
+    localparam int LAST_LAG_CHIP_SAMPLES [2] = '{100, 300};
+    localparam int LAST_LAG_FILL = 500;
+
+    function automatic int last_lag_amplitude(int lag);
+        case (lag)
+            0: return 18;
+            1: return 14;
+            2: return 10;
+            LAGS - 4: return 8;
+            LAGS - 3: return 12;
+            LAGS - 2: return 16;
+            LAGS - 1: return 20;
+            default: return 6;
+        endcase
+    endfunction
+
+    task automatic run_last_lag();
+        bit [31:0] code [$];
+        int pattern [1024];
+        int total;
+        longint first;
+        longint last;
+        longint unsigned peak;
+        longint unsigned threshold;
+        longint unsigned below;
+        longint unsigned above;
+        int position;
+        bit [31:0] retrack_word;
+        run_context run;
+        string missing;
+        if (!select_stream("e1_four")) begin
+            fail(stimulus_error);
+            return;
+        end
+        print_case("e1_four, silenced, with set samples in interval 2");
+        silence_from(last_read + 1);
+
+        // Set up channel 0 with the DLL alone, carrier word 0 and a chip per sample
+        setups[0] = default_setup("two_chips", 0, 32'h0);
+        setups[0].boc = 0;
+        setups[0].code_length = 4096;
+        setups[0].fraction = 100;
+        setups[0].rise = 255;
+        setups[0].track_point = 64 * (LAGS - 3);
+        setups[0].code_aid = 32'hFFFF_FFFF;
+        setups[0].loop_control = 2'b01;
+        setups[0].target_lag = -1.0;
+        for (int index = 0; index < 128; index++) begin
+            code.push_back(32'h0);
+        end
+        foreach (LAST_LAG_CHIP_SAMPLES[index]) begin
+            int chip;
+            chip = LAST_LAG_INTERVAL * 1024 + LAST_LAG_CHIP_SAMPLES[index] - 1;
+            code[chip / 32][chip % 32] = 1'b1;
+        end
+        channel_packet(0, 'h000, code);
+        write_channel_registers(0);
+        write_top_registers(0, 1);
+        wait_cfg_idle();
+        wait_loads(0);
+        start(0);
+        wait_interval(0, 0, "(last lag)");
+        run = channel_model(0).context_now;
+        first = run.s0 + LAST_LAG_INTERVAL * 1024;
+        last = first + 1023;
+        require(first > last_read + 100, "bench: interval 2 began before its samples could be set");
+        if (failed) begin
+            return;
+        end
+
+        // Build the samples of interval 2, t(L) at the two chips and then a fill that brings the sum to S
+        foreach (pattern[index]) begin
+            pattern[index] = 0;
+        end
+        total = 0;
+        for (int lag = 0; lag < LAGS; lag++) begin
+            int share;
+            share = (LAST_LAG_SUM - last_lag_amplitude(lag)) / 2;
+            pattern[LAST_LAG_CHIP_SAMPLES[0] + lag] = share >>> 1;
+            pattern[LAST_LAG_CHIP_SAMPLES[1] + lag] = share - (share >>> 1);
+            total += share;
+        end
+        for (int index = LAST_LAG_FILL; total != LAST_LAG_SUM; index++) begin
+            pattern[index] = (LAST_LAG_SUM - total > 0) ? 2 : -2;
+            total += pattern[index];
+        end
+        foreach (pattern[index]) begin
+            int level_i;
+            int level_q;
+            level_i = 3 * pattern[index];
+            level_q = pattern[index];
+            set_sample(first + index, {level_i[3:0], level_q[3:0]});
+        end
+        if (stimulus_failed) begin
+            fail(stimulus_error);
+            return;
+        end
+
+        // Work out the retracker word that the stated sums give
+        peak = 100 * last_lag_amplitude(LAGS - 1) * last_lag_amplitude(LAGS - 1);
+        threshold = (peak * longint'(setups[0].fraction)) >> 8;
+        below = 100 * last_lag_amplitude(LAGS - 3) * last_lag_amplitude(LAGS - 3);
+        above = 100 * last_lag_amplitude(LAGS - 2) * last_lag_amplitude(LAGS - 2);
+        position = 64 * (LAGS - 3) + int'((64 * (threshold - below)) / (above - below));
+        retrack_word = {1'b1, 2'b00, 6'h0, 7'(LAGS - 1), 2'h0, 14'(position)};
+        expect_word('hA, 0, last, LAGS + 2, retrack_word, 32'hE07F_3FFF,
+                    $sformatf("found, Lp %0d, pos %0d", LAGS - 1, position));
+        expect_word('h5, 0, last, 7, 32'h8000_0000, 32'h8000_0000, "DLL updated");
+        $display("[%0t] last_lag: samples %0d to %0d set, expecting found, Lp %0d, pos %0d", $time, first, last,
+                 LAGS - 1, position);
+
+        // Check the sums that the samples give before the packets arrive
+        wait_sample(last + 8);
+        missing = run.advance_through(LAST_LAG_INTERVAL);
+        if (missing != "") begin
+            fail($sformatf("bench: interval %0d of channel 0 cannot be computed without the %s", LAST_LAG_INTERVAL,
+                           missing));
+            return;
+        end
+        for (int lag = 0; lag < LAGS; lag++) begin
+            longint unsigned wanted;
+            wanted = 100 * last_lag_amplitude(lag) * last_lag_amplitude(lag);
+            if (run.runs[LAST_LAG_INTERVAL].power_sum[lag] != wanted) begin
+                fail($sformatf("bench: the set samples give W[%0d] = %0d, not %0d", lag,
+                               run.runs[LAST_LAG_INTERVAL].power_sum[lag], wanted));
+                return;
+            end
+        end
+        $display("[%0t] last_lag: W[%0d] = %0d, W[%0d] = %0d, W[0] = %0d as built", $time, LAGS - 1,
+                 run.runs[LAST_LAG_INTERVAL].power_sum[LAGS - 1], LAGS - 2, run.runs[LAST_LAG_INTERVAL].power_sum[LAGS - 2],
+                 run.runs[LAST_LAG_INTERVAL].power_sum[0]);
+
+        wait_interval(0, LAST_LAG_INTERVAL, "(last lag)");
+        wait_waveforms(0, LAST_LAG_INTERVAL + 1);
+        foreach (expectations[index]) begin
+            require(expectations[index].seen, $sformatf("last_lag: no packet carried the %s word for sample %0d",
+                                                        expectations[index].what, last));
+        end
+        $display("[%0t] last_lag: peak at lag %0d found at pos %0d and the DLL updated", $time, LAGS - 1, position);
+    endtask
+
+    // Switch clk_fab to another period at its next rising edge
+    task automatic set_fab_period(real period);
+        if (period == fab_period) begin
+            return;
+        end
+        fab_period_next = period;
+        wait_fab(2);
+        $display("[%0t] clk_fab period %0.2f ns", $time, period);
+    endtask
+
+    // rst_n alone, seen at the fabric ports, at several clk_fab periods
+    task automatic run_core_reset();
+        bit [31:0] words [$];
+        int first;
+        int count;
+        real periods [2] = '{50.0, 40.0};
+        int cycles [2] = '{9, 8};
+        if (!select_stream("e1_four")) begin
+            fail(stimulus_error);
+            return;
+        end
+        print_case("e1_four, no channel running");
+        cfg_stall_percent = 0;
+
+        // Send status requests back to back through rst_n, which falls 5.78 ns after a clk_fab edge
+        set_fab_period(20.05);
+        wav_ready_percent = 70;
+        first = cfg_accepted_count;
+        repeat (120) begin
+            status_packet();
+        end
+        wait_words(first, 40);
+        @(fabric_tick);
+        #(4.78);
+        assert_core_reset();
+        #(10.0 * core_period);
+        release_core_reset();
+        count = count_status;
+        wait_cfg_idle();
+        wait_fab(200);
+        require(count_status > count, "core_reset: no status request was answered after rst_n");
+        $display("[%0t] core_reset: status requests through rst_n at 20.05 ns, %0d answered after it", $time,
+                 count_status - count);
+
+        // Drop the requests that were merged with others, so the next flags are judged from their own request
+        status_requests.delete();
+
+        // Offer a top write to an unknown address and a status request in the cycle in which rst_n falls
+        wav_ready_percent = 100;
+        foreach (periods[index]) begin
+            set_fab_period(periods[index]);
+            wait_cfg_idle();
+            wait_fab(50);
+            count = count_status;
+            words = '{32'h1};
+            top_packet(0, 'h0A, words);
+            status_packet();
+            request_core_reset = 1;
+            @(fabric_tick);
+            #(cycles[index] * core_period);
+            release_core_reset();
+            wait_status(count + 1);
+            $display("[%0t] core_reset: top write offered as rst_n fell for %0d clk_core cycles at %0.0f ns answered with the address flag",
+                     $time, cycles[index], periods[index]);
+        end
+
+        // Pulse rst_n between two clk_fab edges with the output drained, after which nothing may leave
+        set_fab_period(100.0);
+        wait_cfg_idle();
+        count = count_status;
+        words = '{32'h1};
+        top_packet(0, 'h0A, words);
+        status_packet();
+        wait_status(count + 1);
+        wait_fab(20);
+        @(fabric_tick);
+        #(14.0);
+        assert_core_reset();
+        #(10.0 * core_period);
+        release_core_reset();
+        wait_fab(100);
+        require(count_status == count + 1 && rx_words.size() == 0, "core_reset: output after rst_n with nothing requested");
+        $display("[%0t] core_reset: rst_n between two edges at 100 ns left nothing to send", $time);
+
+        set_fab_period(run_fab_period);
+        status_check("after rst_n alone at 20.05, 50, 40 and 100 ns");
+    endtask
+
+    // LOOP_LOADs to a stopped channel that meet while another channel's dump, walk and update are under way.
+    // A load waits only while the engine serves an earlier request, so the rounds step the writes by 4
+    // samples across the 32 samples before channel 1's new words take effect.
+    localparam int LOAD_ROUNDS = 8;
+
+    task automatic run_loop_loads();
+        int loads;
+        int latency;
+        int packets;
+        int passed_over;
+        run_context run;
+        if (!select_stream("e1_four")) begin
+            fail(stimulus_error);
+            return;
+        end
+        print_case("e1_four");
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            setups[channel] = default_setup($sformatf("e1_standin%0d", channel + 1), 0,
+                                            carrier_word(case_doppler["e1_four"][channel]));
+            setups[channel].track_point = 64 * 45;
+        end
+        configure(1);
+        configure(3, 0);
+        wait_cfg_idle();
+        wait_loads(1);
+        wait_loads(3);
+        start(1);
+        wait_interval(1, 0);
+        run = channel_model(1).context_now;
+        latency = latency_at_end[run.s0 + run.interval - 1] / 4;
+        $display("[%0t] loop_loads: channel 1's words take effect %0d samples after its interval end", $time, latency);
+        cfg_stall_percent = 0;
+        wav_ready_percent = 100;
+        loads = 0;
+        for (int round = 0; round < LOAD_ROUNDS; round++) begin
+            longint last;
+            int offset;
+            last = run.s0 + longint'(round + 2) * run.interval - 1;
+            offset = latency - 32 + 4 * round;
+            wait_sample(last + offset);
+            packets = count_load_packets;
+            passed_over = count_loads_passed;
+
+            // Write CODE_AID, CARRIER_AID, LOOP_CONTROL and LOOP_LOAD four times, each time with other aiding words
+            for (int write = 0; write < 4; write++) begin
+                bit [31:0] words [$];
+                loads++;
+                setups[3].code_aid = NOMINAL_CODE_WORD + 32'd1000 * loads;
+                setups[3].carrier_aid = carrier_word(100.0 * loads);
+                words = '{setups[3].code_aid, setups[3].carrier_aid, 32'd0, 32'd0};
+                top_packet(3, CODE_AID, words);
+            end
+            wait_cfg_idle();
+            wait_loads(3);
+            $display("[%0t] loop_loads: four LOOP_LOADs of channel 3 written from %0d samples after channel 1's interval end at %0d answered by %0d packets, %0d passed over with lost set",
+                     $time, offset, last, count_load_packets - packets, count_loads_passed - passed_over);
+        end
+        wait_interval(1, LOAD_ROUNDS + 1);
+    endtask
+
+    // Four channels a quarter interval apart, with the output too slow for their packets, so that waiting
+    // waveform packets are replaced. The packets need about 30% of the clk_fab cycles.
+    localparam int ORDER_INTERVALS = 80;
+    localparam int ORDER_READY_PERCENT = 18;
+
+    task automatic run_packet_order();
+        longint finish;
+        if (!select_stream("e1_four")) begin
+            fail(stimulus_error);
+            return;
+        end
+        print_case("e1_four");
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            setups[channel] = default_setup($sformatf("e1_standin%0d", channel + 1), 0,
+                                            carrier_word(case_doppler["e1_four"][channel]));
+            setups[channel].loop_control = 2'b00;
+            setups[channel].spacing = 2;
+            setups[channel].track_point = 64 * 45;
+            channel_model(channel).fixed_words = 1;
+            channel_model(channel).skip_loop_ok = 1;
+            channel_model(channel).skip_wave_ok = 1;
+        end
+        configure_all();
+
+        // Start a quarter interval apart
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            start(channel, 1);
+            wait_cfg_idle();
+            wait_sample(sample_count + 240);
+        end
+        wav_ready_percent = ORDER_READY_PERCENT;
+        finish = sample_count + longint'(ORDER_INTERVALS) * 1024;
+        $display("[%0t] packet_order: wav_ready high in %0d%% of the cycles until sample %0d", $time,
+                 ORDER_READY_PERCENT, finish);
+        for (int step = 1; step <= 4; step++) begin
+            wait_sample(finish - longint'(4 - step) * ORDER_INTERVALS * 256);
+            $display("[%0t] packet_order: %0d waveforms checked, %0d replaced", $time, count_waveforms,
+                     count_replaced_waves);
+        end
+
+        // Wait for an update of the interval now running, since replaced loop-state packets leave gaps
+        wav_ready_percent = 100;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            run_context run;
+            run = channel_model(channel).context_now;
+            wait_interval(channel, int'((sample_count - run.s0) / run.interval));
+        end
+        require(count_replaced_waves >= CHANNELS, "packet_order: too few waiting waveform packets were replaced");
+        $display("[%0t] packet_order: %0d waveforms left in the order their runs ended, %0d replaced", $time,
+                 count_waveforms, count_replaced_waves);
+    endtask
+
+    // Stop every channel, drain the output and reset both domains, so that the next test of a run starts
+    // as after power-up
+    task automatic restart();
+        int quiet;
+        set_fab_period(run_fab_period);
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            stop(channel);
+        end
+        wait_cfg_idle();
         wav_mode = WAV_RANDOM;
-        wav_ready_percent = 85;
-        new_epoch();
-        reset_both();
-        $display("[%0t] reset released, test %s", $time, test_name);
-        case (test_name)
+        wav_ready_percent = 100;
+        quiet = 0;
+        while (quiet < 300) begin
+            @(fabric_tick);
+            quiet = (wav_valid_seen || rx_words.size() > 0) ? 0 : quiet + 1;
+        end
+        request_core_reset = 1;
+        request_fab_reset = 1;
+        wait_fab(12);
+        request_core_release = 1;
+        wait_fab(3);
+        request_fab_release = 1;
+        wait_fab(2);
+    endtask
+
+    task automatic run_test(string name);
+        case (name)
             "workload": run_workload();
             "intervals": run_intervals();
             "codes": run_codes();
@@ -1741,13 +2188,64 @@ module corr_tb;
             "contention": run_contention();
             "stops": run_stops();
             "shortest": run_shortest();
-            default: fail($sformatf("unknown test %s", test_name));
+            "last_lag": run_last_lag();
+            "core_reset": run_core_reset();
+            "loop_loads": run_loop_loads();
+            "packet_order": run_packet_order();
+            default: fail($sformatf("unknown test %s", name));
         endcase
-        if (!failed) begin
+    endtask
+
+    // A run holds one test, or several separated by commas, each after a reset of both domains
+    initial begin
+        string list;
+        string names [$];
+        int from;
+        list = "workload";
+        seed = 1;
+        void'($value$plusargs("test=%s", list));
+        void'($value$plusargs("seed=%d", seed));
+        verbose = $test$plusargs("verbose");
+        void'($urandom(seed));
+        from = 0;
+        for (int index = 0; index <= list.len(); index++) begin
+            if (index == list.len() || list[index] == ",") begin
+                names.push_back(list.substr(from, index - 1));
+                from = index + 1;
+            end
+        end
+        new_epoch();
+        foreach (names[position]) begin
+            test_name = names[position];
+            watchdog_us = (test_name == "intervals") ? 8000.0 : (test_name == "packet_order") ? 5000.0 : 2000.0;
+            void'($value$plusargs("watchdog_us=%f", watchdog_us));
+            watchdog_end = $realtime + watchdog_us * 1000.0;
+            if (position == 0) begin
+                cfg_stall_percent = 20;
+                wav_mode = WAV_RANDOM;
+                wav_ready_percent = 85;
+                reset_both();
+            end else begin
+                restart();
+                cfg_stall_percent = 20;
+                wav_mode = WAV_RANDOM;
+                wav_ready_percent = 85;
+                count_aborts = 0;
+                expectations.delete();
+                clear_results();
+            end
+            $display("[%0t] reset released, test %s", $time, test_name);
+            run_test(test_name);
+            if (failed) begin
+                break;
+            end
             $display("[%0t] %0d waveform and %0d loop-state packets checked, worst loop latency %0d cycles",
                      $time, count_waveforms, count_loop_packets, latency_max);
             $display("[%0t] walks ended %0d found, %0d minimum, %0d edge", $time, count_found, count_minimum,
                      count_edge);
+            $display("[%0t] test %s passed", $time, test_name);
+        end
+        if (!failed) begin
             $display("BENCH PASS");
         end
         $finish;

@@ -76,6 +76,8 @@ package corr_tb_model;
     int count_fll_mid_run = 0;
     int count_waveforms = 0;
     int count_loop_packets = 0;
+    int count_load_packets = 0;
+    int count_loads_passed = 0;
     int count_order_ties = 0;
     int count_order_reversed = 0;
     int count_clipped_sums = 0;
@@ -84,6 +86,33 @@ package corr_tb_model;
     // Waveform order across channels
     longint order_sample [$];
     int order_channel [$];
+
+    // Clear the results before each test of a run
+    function automatic void clear_results();
+        latency_max = 0;
+        latency_at_end.delete();
+        last_lag_peaks.delete();
+        count_found = 0;
+        count_minimum = 0;
+        count_edge = 0;
+        count_margin_found = 0;
+        count_boc_minimum = 0;
+        count_overwritten = 0;
+        count_replaced_waves = 0;
+        count_lost = 0;
+        count_dll_updates = 0;
+        count_fll_mid_run = 0;
+        count_waveforms = 0;
+        count_loop_packets = 0;
+        count_load_packets = 0;
+        count_loads_passed = 0;
+        count_order_ties = 0;
+        count_order_reversed = 0;
+        count_clipped_sums = 0;
+        count_saturated_sums = 0;
+        order_sample.delete();
+        order_channel.delete();
+    endfunction
 
     function automatic int scale16(int sum, int shift);
         int scaled;
@@ -843,9 +872,32 @@ package corr_tb_model;
             count_loop_packets++;
             apply = longint'(words[2]);
             if (words[7][29]) begin
+                int answered;
                 if (load_stamp.size() == 0) begin
                     fail($sformatf("channel %0d: loop-state packet with load set, but no LOOP_LOAD was sent", channel));
                     return;
+                end
+
+                // Find the LOOP_LOAD that the packet answers. Only one with lost set may pass over older ones.
+                answered = 0;
+                while (answered < load_stamp.size()
+                       && (words[3] != load_code[answered] || words[4] != load_carrier[answered])) begin
+                    answered++;
+                end
+                if (answered == load_stamp.size()) begin
+                    answered = 0;
+                end
+                if (answered > 0 && !words[7][28]) begin
+                    fail($sformatf("channel %0d: load packet carries the aiding words of LOOP_LOAD %0d of the %0d waiting, with lost clear, so the %0d before it went unanswered",
+                                   channel, answered + 1, load_stamp.size(), answered));
+                    return;
+                end
+                count_load_packets++;
+                count_loads_passed += answered;
+                repeat (answered) begin
+                    void'(load_stamp.pop_front());
+                    void'(load_code.pop_front());
+                    void'(load_carrier.pop_front());
                 end
                 expected = '{{4'h5, channel[1:0], 10'd7, 16'h0}, 32'h0, 32'h0, load_code[0], load_carrier[0], 32'h0, 32'h0,
                              32'h2000_0000};
@@ -1160,12 +1212,12 @@ package corr_tb_model;
             return ((word ^ expected) & mask) == 0;
         endfunction
 
-        // Dumps are granted in the order the intervals ended, ties by channel number
+        // Runs are dumped in the order they ended, ties by channel number, and their waveforms leave in that order
         function void order_check(longint last);
             for (int index = 0; index < order_sample.size(); index++) begin
                 if (order_sample[index] > last
                     || (order_sample[index] == last && order_channel[index] > channel)) begin
-                    fail($sformatf("dump order: channel %0d run ending at sample %0d came after channel %0d ending at %0d",
+                    fail($sformatf("waveform order: channel %0d's run ending at sample %0d left after channel %0d's run ending at sample %0d",
                                    channel, last, order_channel[index], order_sample[index]));
                     return;
                 end

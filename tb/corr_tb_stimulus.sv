@@ -34,6 +34,11 @@ package corr_tb_stimulus;
     path_t paths [$];
     logic [7:0] synthesized [$];
 
+    // Samples that a test sets one by one, and the sample from which the others are 0
+    logic [7:0] set_samples [longint];
+    longint silent_from = -1;
+    longint last_read = -1;
+
     function automatic void stimulus_fault(string message);
         if (!stimulus_failed) begin
             stimulus_error = message;
@@ -87,6 +92,8 @@ package corr_tb_stimulus;
         stream_name = name;
         paths.delete();
         synthesized.delete();
+        set_samples.delete();
+        silent_from = -1;
         if (!read_hex({CASE_FOLDER, name, ".adc.hex"}, STREAM_LENGTH, words)) begin
             return 0;
         end
@@ -186,8 +193,34 @@ package corr_tb_stimulus;
         return {level_i[3:0], level_q[3:0]};
     endfunction
 
+    // Drive 0 from a sample not yet driven on, apart from samples set one by one
+    function automatic void silence_from(longint sample);
+        if (sample <= last_read) begin
+            stimulus_fault("the stream was silenced from a sample already driven");
+            return;
+        end
+        silent_from = sample;
+    endfunction
+
+    function automatic void set_sample(longint sample, logic [7:0] value);
+        if (sample <= last_read) begin
+            stimulus_fault($sformatf("sample %0d was set after it was driven", sample));
+            return;
+        end
+        set_samples[sample] = value;
+    endfunction
+
     // Global sample k of the stream in use
     function automatic logic [7:0] adc_sample(longint sample);
+        if (sample > last_read) begin
+            last_read = sample;
+        end
+        if (set_samples.exists(sample)) begin
+            return set_samples[sample];
+        end
+        if (silent_from >= 0 && sample >= silent_from) begin
+            return 8'h00;
+        end
         if (paths.size() == 0) begin
             return stream_samples[sample % STREAM_LENGTH];
         end
