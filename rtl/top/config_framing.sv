@@ -5,6 +5,7 @@ module config_framing #(
 ) (
     input  logic                  clk_fab,
     input  logic                  rst_n,
+    input  logic                  core_rst_n,
     input  logic                  core_running,
     input  logic                  output_open,
 
@@ -74,11 +75,11 @@ module config_framing #(
     assign fifo_write = (accept && !discard && core_running) || marker_write;
     assign fifo_data = marker_write ? {1'b1, 1'b0, 32'd0} : {1'b0, cfg_last, cfg_data};
 
-    // Offer room for one word in the next cycle
+    // Offer room for one word in the next cycle, never while either domain is in reset
     assign count_next = fifo_count + {{ADDRESS_BITS{1'b0}}, fifo_write};
 
-    always_ff @(posedge clk_fab or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk_fab or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             cfg_ready <= 1'b0;
         end else begin
             cfg_ready <= core_running && !cut_pending && (count_next < DEPTH[ADDRESS_BITS:0]);

@@ -33,6 +33,7 @@ module fabric_interface #(
 );
 
     logic                  core_running;
+    logic                  fab_core_rst_n;
     logic                  config_write;
     logic [33:0]           config_write_data;
     logic [ADDRESS_BITS:0] config_count;
@@ -57,18 +58,24 @@ module fabric_interface #(
         end
     end
 
-    // See the core's reset from clk_fab
+    // Clear the clk_fab side's view of the core with either reset
+    // The core's reset clears it at once, so that cfg_ready and wav_valid
+    // fall with rst_n at any clk_fab rate. Its release meets the first stage
+    // while half_running is still low, which it stays for a clk_half cycle.
+    assign fab_core_rst_n = fab_rst_n && half_rst_n;
+
     synchronizer u_core_running_sync (
         .clk   (clk_fab),
-        .rst_n (fab_rst_n),
+        .rst_n (fab_core_rst_n),
         .d     (half_running),
         .q     (core_running)
     );
 
     // See the fabric side running from clk_half
-    // This is the fabric side's own view of the core, so clk_half waits
-    // after its own reset until clk_fab has seen it end. Both FIFOs are then
-    // empty on both sides before either pointer moves again.
+    // core_running is low from the start of either reset until clk_fab has
+    // seen the core leave it, and clears the clk_fab side's FIFO pointers at
+    // each clk_fab edge meanwhile. clk_half therefore restarts its own
+    // pointers only after both sides are empty.
     synchronizer u_fabric_ready_sync (
         .clk   (clk_half),
         .rst_n (half_rst_n),
@@ -82,6 +89,7 @@ module fabric_interface #(
     ) u_config_framing (
         .clk_fab      (clk_fab),
         .rst_n        (fab_rst_n),
+        .core_rst_n   (fab_core_rst_n),
         .core_running (core_running),
         .output_open  (output_open),
         .cfg_data     (cfg_data),
@@ -162,6 +170,7 @@ module fabric_interface #(
     output_framing u_output_framing (
         .clk_fab      (clk_fab),
         .rst_n        (fab_rst_n),
+        .core_rst_n   (fab_core_rst_n),
         .core_running (core_running),
         .output_open  (output_open),
         .fifo_data    (output_read_data),

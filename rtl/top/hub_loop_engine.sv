@@ -72,6 +72,8 @@ module hub_loop_engine
 
     // Request order: slot 0 is the interval request, slot 1 + c a load of channel c
     logic [CHANNELS-1:0]       load_pending;
+    logic [CHANNELS-1:0]       load_merged;
+    logic                      load_lost;
     logic [CHANNELS:0]         order_arrive;
     logic [CHANNELS:0]         order_pending;
     logic [CHANNELS:0]         oldest;
@@ -355,9 +357,14 @@ module hub_loop_engine
             aborted <= 1'b0;
             request_started <= 1'b0;
             load_pending <= '0;
+            load_merged <= '0;
+            load_lost <= 1'b0;
             second_cycle <= 1'b0;
         end else begin
             load_pending <= load_pending | loop_load;
+            // Mark a load that arrives while one of its channel waits, since the
+            // two are served as one and the processor must see that one went unanswered
+            load_merged <= load_merged | (load_pending & loop_load);
             second_cycle <= (state == INTERVAL || state == APPLY) && !second_cycle;
             case (state)
                 IDLE: begin
@@ -372,6 +379,8 @@ module hub_loop_engine
                         state <= LOAD;
                         channel <= oldest_load;
                         load_pending[oldest_load] <= loop_load[oldest_load];
+                        load_merged[oldest_load] <= 1'b0;
+                        load_lost <= load_merged[oldest_load];
                     end
                 end
                 INTERVAL: begin
@@ -463,7 +472,7 @@ module hub_loop_engine
                         dll_rate[c] <= '0;
                         carrier_rate[c] <= '0;
                         previous_valid[c] <= 1'b0;
-                        record_status[c] <= {3'b001, lost};
+                        record_status[c] <= {3'b001, lost || load_lost};
                         record_error[c] <= '0;
                     end
                     if (state == APPLY && second_cycle) begin

@@ -136,7 +136,8 @@ module hub_packetizer
         end
     end
 
-    // Choose the oldest packet in one cycle and take it in the next, if it still waits
+    // Choose the oldest packet in one cycle and take it in the next, if it is still the oldest
+    // A packet that replaced the chosen one in between takes the newest place, so it waits.
     always_ff @(posedge clk) begin
         if (state == IDLE) begin
             chosen <= oldest;
@@ -144,7 +145,7 @@ module hub_packetizer
         end
     end
 
-    assign take = state == SELECT && |(chosen & order_pending);
+    assign take = state == SELECT && |(chosen & oldest);
     assign wave_take = take ? chosen[CHANNELS-1:0] : '0;
     assign loop_take = take ? chosen[2*CHANNELS-1:CHANNELS] : '0;
     assign status_take = take && chosen[STATUS_SLOT];

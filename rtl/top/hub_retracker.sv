@@ -103,12 +103,7 @@ module hub_retracker (
                             minimum <= 1'b0;
                             reached_edge <= 1'b0;
                             step <= '0;
-                            if (peak_lag == 7'd0) begin
-                                reached_edge <= 1'b1;
-                                done <= 1'b1;
-                            end else begin
-                                state <= SCALE;
-                            end
+                            state <= SCALE;
                         end
                     end
                     SCALE: begin
@@ -117,9 +112,17 @@ module hub_retracker (
                             state <= PREPARE;
                         end
                     end
+                    // Decide a peak at lag 0 here, since start comes with the last sum,
+                    // before the peak has taken it
                     PREPARE: begin
-                        state <= WALK;
-                        issuing <= 1'b1;
+                        if (peak_lag == 7'd0) begin
+                            reached_edge <= 1'b1;
+                            done <= 1'b1;
+                            state <= IDLE;
+                        end else begin
+                            state <= WALK;
+                            issuing <= 1'b1;
+                        end
                     end
                     WALK: begin
                         if (walk_lag == 7'd0) begin

@@ -3,6 +3,7 @@
 module output_framing (
     input  logic        clk_fab,
     input  logic        rst_n,
+    input  logic        core_rst_n,
     input  logic        core_running,
     output logic        output_open,
 
@@ -55,25 +56,29 @@ module output_framing (
     assign load = !wav_valid || wav_ready;
     assign fifo_read = core_running && load && !abort_pending && !fifo_empty;
 
-    // Withdraw the offered word while the core is in reset
-    always_ff @(posedge clk_fab or negedge rst_n) begin
-        if (!rst_n) begin
+    // Withdraw the offered word at once when either domain enters reset
+    always_ff @(posedge clk_fab or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             wav_valid <= 1'b0;
-            wav_data  <= 32'd0;
-            wav_last  <= 1'b0;
         end else if (!core_running) begin
             wav_valid <= 1'b0;
         end else if (load) begin
+            wav_valid <= abort_pending || !fifo_empty;
+        end
+    end
+
+    // Load the offered word
+    always_ff @(posedge clk_fab or negedge rst_n) begin
+        if (!rst_n) begin
+            wav_data <= 32'd0;
+            wav_last <= 1'b0;
+        end else if (core_running && load) begin
             if (abort_pending) begin
-                wav_valid <= 1'b1;
-                wav_data  <= ABORT_WORD;
-                wav_last  <= 1'b1;
-            end else begin
-                wav_valid <= !fifo_empty;
-                if (!fifo_empty) begin
-                    wav_data <= fifo_data[31:0];
-                    wav_last <= fifo_data[32];
-                end
+                wav_data <= ABORT_WORD;
+                wav_last <= 1'b1;
+            end else if (!fifo_empty) begin
+                wav_data <= fifo_data[31:0];
+                wav_last <= fifo_data[32];
             end
         end
     end
