@@ -49,6 +49,7 @@ module corr_top (
     logic              half_rst_n;
     logic              smp_rst_n;
     logic              fab_sync_rst_n;
+    logic              fab_core_rst_n;
     logic [1:0]        phase_count;
 
     // Samples
@@ -134,7 +135,8 @@ module corr_top (
         .core_release_n (core_release_n),
         .half_rst_n     (half_rst_n),
         .smp_rst_n      (smp_rst_n),
-        .fab_sync_rst_n (fab_sync_rst_n)
+        .fab_sync_rst_n (fab_sync_rst_n),
+        .fab_core_rst_n (fab_core_rst_n)
     );
 
     // Phase count for the partitions
@@ -163,27 +165,28 @@ module corr_top (
     fabric_interface #(
         .ADDRESS_BITS (FIFO_ADDRESS_BITS)
     ) u_fabric_interface (
-        .clk_half     (clk_half),
-        .half_rst_n   (half_rst_n),
-        .clk_fab      (clk_fab_root),
-        .fab_rst_n    (fab_sync_rst_n),
-        .cfg_data     (cfg_data),
-        .cfg_last     (cfg_last),
-        .cfg_valid    (cfg_valid),
-        .cfg_ready    (cfg_ready),
-        .wav_data     (wav_data),
-        .wav_last     (wav_last),
-        .wav_valid    (wav_valid),
-        .wav_ready    (wav_ready),
-        .fabric_ready (fabric_ready),
-        .config_data  (config_data),
-        .config_empty (config_empty),
-        .config_read  (config_read),
-        .out_valid    (out_valid),
-        .out_data     (out_data),
-        .out_last     (out_last),
-        .out_ready    (out_ready),
-        .output_cut   (output_cut)
+        .clk_half       (clk_half),
+        .half_rst_n     (half_rst_n),
+        .clk_fab        (clk_fab_root),
+        .fab_rst_n      (fab_sync_rst_n),
+        .fab_core_rst_n (fab_core_rst_n),
+        .cfg_data       (cfg_data),
+        .cfg_last       (cfg_last),
+        .cfg_valid      (cfg_valid),
+        .cfg_ready      (cfg_ready),
+        .wav_data       (wav_data),
+        .wav_last       (wav_last),
+        .wav_valid      (wav_valid),
+        .wav_ready      (wav_ready),
+        .fabric_ready   (fabric_ready),
+        .config_data    (config_data),
+        .config_empty   (config_empty),
+        .config_read    (config_read),
+        .out_valid      (out_valid),
+        .out_data       (out_data),
+        .out_last       (out_last),
+        .out_ready      (out_ready),
+        .output_cut     (output_cut)
     );
 
     // Configuration decoder

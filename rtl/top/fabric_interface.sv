@@ -7,6 +7,7 @@ module fabric_interface #(
     input  logic        half_rst_n,
     input  logic        clk_fab,
     input  logic        fab_rst_n,
+    input  logic        fab_core_rst_n,
 
     // Fabric ports
     input  logic [31:0] cfg_data,
@@ -33,7 +34,6 @@ module fabric_interface #(
 );
 
     logic                  core_running;
-    logic                  fab_core_rst_n;
     logic                  config_write;
     logic [33:0]           config_write_data;
     logic [ADDRESS_BITS:0] config_count;
@@ -58,12 +58,9 @@ module fabric_interface #(
         end
     end
 
-    // Clear the clk_fab side's view of the core with either reset
-    // The core's reset clears it at once, so that cfg_ready and wav_valid
-    // fall with rst_n at any clk_fab rate. Its release meets the first stage
-    // while half_running is still low, which it stays for a clk_half cycle.
-    assign fab_core_rst_n = fab_rst_n && half_rst_n;
-
+    // See the core's reset from clk_fab
+    // Either reset clears this view at once, so that cfg_ready and wav_valid
+    // fall with rst_n at any clk_fab rate.
     synchronizer u_core_running_sync (
         .clk   (clk_fab),
         .rst_n (fab_core_rst_n),

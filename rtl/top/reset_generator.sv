@@ -12,7 +12,8 @@ module reset_generator (
     output logic core_release_n,
     output logic half_rst_n,
     output logic smp_rst_n,
-    output logic fab_sync_rst_n
+    output logic fab_sync_rst_n,
+    output logic fab_core_rst_n
 );
 
     logic release_stage;
@@ -72,6 +73,16 @@ module reset_generator (
         .async_rst_n (fab_rst_n),
         .test_mode   (test_mode),
         .rst_n       (fab_sync_rst_n)
+    );
+
+    // Synchronize either reset to clk_fab for the fabric side's view of the core
+    // It asserts with rst_n itself, since the clk_fab side must close its ports
+    // before the core's own reset could reach it through a synchronizer.
+    reset_synchronizer u_fab_core_reset (
+        .clk         (clk_fab),
+        .async_rst_n (rst_n && fab_rst_n),
+        .test_mode   (test_mode),
+        .rst_n       (fab_core_rst_n)
     );
 
 endmodule
