@@ -107,7 +107,8 @@ Ports                                                    Mode  Clock        Inpu
 ``scan_in``, ``scan_en`` and every functional input      shift ``scan_clk`` 0.0, 16.0
 ``scan_out`` and every functional output                 shift ``scan_clk``                0.0, 16.0
 ``rst_n``, ``fab_rst_n``                                 both  none         at most 7.0
-``scan_in``                                              func  none         at most 7.0
+``scan_in[0:8]``                                         func  ``clk_core`` 0.0, 1.0
+``scan_in[9]``                                           func  ``clk_half`` 0.0, 1.0
 ``scan_out``                                             func  none                        at most 7.0
 ======================================================== ===== ============ ============== ===============
 
@@ -213,9 +214,8 @@ corr_top both ``set_max_delay 7.0 -ignore_clock_latency`` and           Each res
 corr_top func ``set_max_delay 7.0 -ignore_clock_latency`` and           The two clocks meet only in the two FIFOs and their
               ``set_false_path -hold`` between ``clk_fab`` and          running flags, all behind two-stage synchronizers
               ``clk_half``, both ways
-corr_top func ``set_max_delay 7.0 -ignore_clock_latency`` and           The scan ports carry no data while ``scan_en`` is 0,
-              ``set_false_path -hold`` from ``scan_in`` and to          and a chain may begin or end in any domain
-              ``scan_out``
+corr_top func ``set_max_delay 7.0 -ignore_clock_latency`` and           The scan outputs carry no data while ``scan_en`` is 0,
+              ``set_false_path -hold`` to ``scan_out``                  and a chain may end in any domain
 ============= ========================================================= =======================================================
 
 The 7.0 ns bound is the specification's longest bound on an asynchronous

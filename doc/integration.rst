@@ -230,9 +230,9 @@ A reset of one domain alone does the following (see :doc:`interface`, Resets):
   waiting for a header;
 * ``cfg_ready`` stays low until both domains have left reset, and
   ``wav_valid`` is low while either is in reset;
-* after ``rst_n`` alone, configuration words are dropped up to the next
-  ``cfg_last``, and an output packet that the reset cut is closed with the
-  abort word ``0xF0000000`` and ``wav_last``;
+* after ``rst_n`` alone, the rest of a configuration packet that the reset cut
+  is discarded up to and including its ``cfg_last``, and an output packet that
+  the reset cut is closed with the abort word ``0xF0000000`` and ``wav_last``;
 * after ``fab_rst_n`` alone, the next output packet starts with its header.
 
 The processor therefore needs no reset of its own when either of the block's

@@ -10,7 +10,9 @@ Block ports
 -----------
 
 Every port is registered inside the block. Inputs on ``clk_fab`` are taken on
-the rising edge when both ``valid`` and ``ready`` are high.
+the rising edge when both ``valid`` and ``ready`` are high. Once ``wav_valid``
+is high, ``wav_data``, ``wav_last`` and ``wav_valid`` hold until the word is
+taken. Only a reset withdraws it.
 
 ============== ====== ========= ==================================================
 Port           Dir    Clock     Function
@@ -189,8 +191,9 @@ partition testbench (``tests/corr_channel_tb.sv``) tests it.
 * The top requests every finished bank well before the next swap, so
   ``ch_status.overrun`` stays 0 at the block ports. Four channels that finish
   together at the shortest interval, with every walk-back running to lag 0,
-  get their new words within 1,764 ``clk_core`` cycles of their last samples,
-  against 4,096 between swaps (testbench run ``test=shortest``).
+  get their new words within the measured loop latency (see :doc:`spec`, Loop
+  latency), against 4,096 cycles between swaps (testbench run
+  ``test=shortest``).
 * The top requests a partition only after it has received the last word of
   that partition's previous stream, so a request never waits behind a stream.
   The first word reaches the dump scheduler a fixed 3 ``clk_half`` cycles
@@ -270,8 +273,9 @@ Bits      Header field
 ========= ==========================================================================
 
 A channel write sends data word ``i`` to channel register ``address + i`` on
-``reg_*``. A top write does the same in the top register space below. A status
-request has no data words and produces a status packet.
+``reg_*``. A top write does the same in the top register space below.
+Addresses wrap modulo 1,024 in a channel write and modulo 256 in a top write.
+A status request has no data words and produces a status packet.
 
 The decoder checks each packet against its ``cfg_last``:
 
@@ -308,6 +312,10 @@ Address Name           Fields
 ======= ============== ===============================================================
 
 Any other address sets the ``address`` flag of the top.
+
+A top register written while its channel runs is used by every interval that
+ends after the write. An interval that ended less than 3,000 ``clk_core``
+cycles before the write may use either value.
 
 Power and incoherent accumulation
 ---------------------------------
@@ -374,9 +382,11 @@ Otherwise ``carrier_word = CARRIER_AID + carrier_rate``. Either way
 ``(Ip, Qp)`` becomes ``(Ic, Qc)``.
 
 ``LOOP_LOAD`` clears ``dll_rate``, ``carrier_rate`` and the held ``(Ip, Qp)``,
-sets ``code_word`` to ``CODE_AID``, and sends ``CODE_AID`` and ``CARRIER_AID``.
-Requests reach the engine in the order they arrive and are served one at a
-time.
+sets ``code_word`` to ``CODE_AID``, and sends the ``CODE_AID`` and
+``CARRIER_AID`` that the registers hold when the engine serves it. Requests
+reach the engine in the order they arrive and are served one at a time. A
+``LOOP_LOAD`` accepted within 3,000 ``clk_core`` cycles after an interval's
+last sample may be served before or after that interval's update.
 
 Output packets
 --------------
@@ -402,9 +412,9 @@ packet read them. The packet then carries a mix of both runs.
 
 Loop-state packet, after each loop update (8 words):
 
-======== =======================================================================
+======== =================================================================================================
 Word     Contents
-======== =======================================================================
+======== =================================================================================================
 0        [31:28] 0x5, [27:26] channel, [25:16] 7, [15:0] interval count
 1        Global sample number of the interval's last sample
 2        Global sample number of the first sample that uses the new words
@@ -412,8 +422,8 @@ Word     Contents
 4        ``carrier_word``
 5        ``dll_rate``
 6        ``carrier_rate``
-7        [31] DLL updated, [30] FLL updated, [29] load, [28] lost, [15:0] ``e``
-======== =======================================================================
+7        [31] DLL updated, [30] FLL updated, [29] load, [28] lost, [15:0] ``e`` (0 unless the DLL updated)
+======== =================================================================================================
 
 A loop-state packet that cannot leave before the next one of its channel is
 replaced by it, and ``lost`` is set in the newer one. A loop update never waits
@@ -421,7 +431,9 @@ for the output stream.
 
 Status packet, in answer to a status request (6 words): a header with
 [31:28] 0x3 and [25:16] 5, then ``ch_status`` of channels 0 to 3, then the top
-flags. Sending it clears the top flags.
+flags. Its words are those at the time the top builds the packet, after every
+configuration word before the request has taken effect. Sending it clears the
+top flags.
 
 ===== =========== ==========================================================
 Bit   Top flag    Meaning
@@ -471,7 +483,13 @@ Stop and restart
 A stop cancels the channel's waiting or active dump, its retracker walk and
 its pending loop update, clears its incoherent run, its loop rates and its held
 ``(Ip, Qp)``. A stream already begun is received to its end and discarded. A
-restart is held until the cancellation is complete.
+restart is held until the cancellation is complete. Whether a stop within
+3,000 ``clk_core`` cycles of a run's last sample cancels that run's waveform
+packet is free.
+
+The latency from a configuration word to its effect is not fixed. Packets name
+the samples (sample 0 through the interval count and last-sample number, a
+load through its apply sample).
 
 Resets
 ------
@@ -486,9 +504,10 @@ clear.
 * ``cfg_ready`` is low until both domains have left reset.
 * ``wav_valid`` is low while either domain is in reset.
 * ``clk_fab`` keeps one in-packet bit per stream that ``rst_n`` does not clear.
-  After ``rst_n`` alone, configuration words are discarded up to and including
-  the next ``cfg_last``, and an output packet that the reset cut is closed with
-  the abort word ``0xF0000000`` and ``wav_last``. The ``cut`` flag is set.
+  After ``rst_n`` alone, the rest of a configuration packet that the reset cut
+  is discarded up to and including its ``cfg_last``, and an output packet that
+  the reset cut is closed with the abort word ``0xF0000000`` and ``wav_last``.
+  The ``cut`` flag is set.
 * After ``fab_rst_n`` the processor side has been reset too, and the next
   output packet starts with its header.
 
@@ -507,13 +526,16 @@ Further rules
 * Each channel has one waiting waveform packet. A newer run replaces it if it
   has not begun to leave, and the gap in the run count shows the loss.
 * A loop-state packet caused by ``LOOP_LOAD`` carries the interval count and
-  the last-sample number of the channel's latest update (0 before any), with
-  ``load`` set in word 7.
+  the last-sample number of the channel's latest update (0 before the first
+  update after ``rst_n``), with ``load`` set in word 7. A stop does not clear
+  them.
 * A replaced loop-state packet takes the newest place in the output order.
 * Top registers reset to 0. Channel registers reset to 0, so ``INTERVAL``
   reads as 1,024 and ``CODE_LENGTH`` as 4,096 until written.
-* ``channel_idle`` stays high for a running channel. A status request that
-  arrives while another waits is merged with it.
+* A ``CONTROL`` write with ``run`` set to a running channel is held only until
+  four ``clk_half`` cycles have passed since the previous ``CONTROL`` write. A
+  status request merges with an earlier one whose packet the top has not
+  started, so every request is answered by a packet built after it.
 * The first sample delivered to the partitions after ``rst_n`` is sample 1,
   because the capture registers first run on ``adc_clk`` edge 2.
 * A ``dump_start`` taken on the edge of a bank swap is served after the swap:

@@ -253,7 +253,8 @@ cycles.
      - 1,980
      - 2,560
 
-The measured figure is the testbench workload's ``loop_latency_cycles``.
+In the testbench workload (``loop_latency_cycles``) this case takes 1,976
+cycles at 96 lags and 2,552 at 128 lags.
 
 Top size by unit
 ~~~~~~~~~~~~~~~~
