@@ -65,7 +65,7 @@ set_output_delay {*}$fabric -min 0.0 $fabric_outputs
 
 # Bound both reset pins up to their synchronizers' first stages and drop the
 # removal checks. Each reset asserts asynchronously and is released through a
-# two-stage synchronizer in its own domain.
+# two-stage synchronizer in each domain that it reaches.
 set resets [get_ports {rst_n fab_rst_n}]
 set_max_delay 7.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

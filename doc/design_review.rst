@@ -86,12 +86,12 @@ that covers each row.
    * - N2
      - After ``rst_n`` alone the decoder takes a word in the middle of a code load as a header, and a cut waveform packet joins the next one.
      - high
-     - ``clk_fab`` keeps an in-packet bit per stream that ``rst_n`` does not clear. Configuration words are discarded through ``cfg_last``, and a cut output packet is closed with an abort word.
+     - ``clk_fab`` keeps an in-packet bit per stream that ``rst_n`` does not clear. The rest of a cut configuration packet is discarded through its ``cfg_last``, and a cut output packet is closed with an abort word.
      - Testbench run ``test=resets`` (abort word, discard through ``cfg_last``, ``cut`` flag).
    * - N3
      - An asynchronous reset of one domain clears registers of the domain that keeps running between its clock edges.
      - high
-     - The other domain sees each reset through a synchronizer, as a synchronous clear. Pointer synchronizers are one stage longer than the clear's.
+     - Either reset clears the ``clk_fab`` side's view of the core as it asserts, and a reset synchronizer on ``clk_fab`` releases it, so ``cfg_ready`` and ``wav_valid`` fall at once. The ``clk_half`` side sees ``fab_rst_n`` through a synchronizer, as a synchronous clear, and restarts its FIFO pointers only after ``clk_fab`` has seen the core leave reset. Pointer synchronizers are one stage longer than the clear's.
      - Testbench run ``test=resets`` in mid-traffic. The crossings check of the top's sign-off run (passed, runs clean_02, clean_02b, clean_03, clean_04, clean_04b, clean_05 and release_10).
    * - N4
      - A channel stopped and restarted gets the loop update computed for its previous satellite.

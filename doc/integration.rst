@@ -114,7 +114,12 @@ does not measure its mean.
 
 The Liberty views carry this latency inside their arcs, so balance your own
 tree to the ``clk_core`` and ``clk_fab`` pins, not to the registers behind
-them. ``clk_fab`` may have any phase and frequency relation to ``clk_core``.
+them. ``clk_fab`` may run at any frequency up to 50 MHz, the 20 ns period
+that the constraints time, with any phase relation to ``clk_core``, and may
+stop and restart at any time. While it is stopped, the fabric ports hold, and
+the core goes on as it does while ``wav_ready`` is low: loop updates never
+wait, and a waveform packet that cannot leave is replaced by the next one of
+its channel.
 
 Supplies
 --------
@@ -219,17 +224,21 @@ Resets
 ``rst_n`` resets the ``clk_core`` family and ``fab_rst_n`` the ``clk_fab``
 domain. Both are active low, assert asynchronously at any time and in any
 order, and are released through two-stage synchronizers inside the block, so
-the clock of each domain must run while its reset is released. The divided
-domains leave reset two ``clk_core`` cycles after ``clk_core``. The four-state
-reset check holds each reset low for 8 cycles of its clock, and you should
-hold each for at least that long.
+the clock of each domain must run while its reset is released. ``rst_n`` also
+closes the fabric ports at once, and they open again only once ``clk_fab``
+has run for two cycles after its release and seen the core leave reset. A
+reset while ``clk_fab`` is stopped therefore keeps the ports closed until
+``clk_fab`` runs again. The divided domains leave reset two ``clk_core``
+cycles after ``clk_core``. The four-state reset check holds each reset low for
+8 cycles of its clock, and you should hold each for at least that long.
 
 A reset of one domain alone does the following (see :doc:`interface`, Resets):
 
 * either reset empties both FIFOs and returns the configuration decoder to
   waiting for a header;
-* ``cfg_ready`` stays low until both domains have left reset, and
-  ``wav_valid`` is low while either is in reset;
+* ``cfg_ready`` and ``wav_valid`` fall as either reset asserts, before the next
+  ``clk_fab`` edge. ``cfg_ready`` stays low until both domains have left reset,
+  and ``wav_valid`` is low while either is in reset;
 * after ``rst_n`` alone, the rest of a configuration packet that the reset cut
   is discarded up to and including its ``cfg_last``, and an output packet that
   the reset cut is closed with the abort word ``0xF0000000`` and ``wav_last``;

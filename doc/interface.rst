@@ -386,7 +386,9 @@ sets ``code_word`` to ``CODE_AID``, and sends the ``CODE_AID`` and
 ``CARRIER_AID`` that the registers hold when the engine serves it. Requests
 reach the engine in the order they arrive and are served one at a time. A
 ``LOOP_LOAD`` accepted within 3,000 ``clk_core`` cycles after an interval's
-last sample may be served before or after that interval's update.
+last sample may be served before or after that interval's update. A
+``LOOP_LOAD`` that arrives while another of its channel waits is served with
+it, and the packet that answers both has ``lost`` set.
 
 Output packets
 --------------
@@ -495,12 +497,17 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk_core``, ``clk_half`` and ``clk_smp`` domains and
-``fab_rst_n`` resets the ``clk_fab`` domain. Each asserts asynchronously in its
-own domain. The other domain sees it through a synchronizer, as a synchronous
-clear.
+``fab_rst_n`` resets the ``clk_fab`` domain. Each asserts asynchronously. The
+``clk_fab`` side's view of the core is cleared by either reset as it asserts
+and released through a reset synchronizer on ``clk_fab``. The ``clk_fab``
+side then sees the core running once ``clk_half`` has left reset, through a
+two-stage synchronizer, and the ``clk_half`` side sees the ``clk_fab`` side
+running two ``clk_half`` cycles after that. Each side clears its FIFO
+pointers while it does not see the other running.
 
 * Either reset empties both FIFOs and returns the configuration decoder to
   waiting for a header.
+* ``cfg_ready`` and ``wav_valid`` fall as either reset asserts.
 * ``cfg_ready`` is low until both domains have left reset.
 * ``wav_valid`` is low while either domain is in reset.
 * ``clk_fab`` keeps one in-packet bit per stream that ``rst_n`` does not clear.
@@ -529,7 +536,8 @@ Further rules
   the last-sample number of the channel's latest update (0 before the first
   update after ``rst_n``), with ``load`` set in word 7. A stop does not clear
   them.
-* A replaced loop-state packet takes the newest place in the output order.
+* A replacing loop-state or waveform packet takes the newest place in the
+  output order.
 * Top registers reset to 0. Channel registers reset to 0, so ``INTERVAL``
   reads as 1,024 and ``CODE_LENGTH`` as 4,096 until written.
 * A ``CONTROL`` write with ``run`` set to a running channel is held only until

@@ -94,7 +94,7 @@ reason = "sg13g2_dllrq_1 with RESET_B tied high, placed by the flow's stitch whe
 scheme = "reset"
 from = ["rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "each asserts asynchronously and is released through a two-stage reset synchronizer in its own domain"
+reason = "each asserts asynchronously and is released through a two-stage reset synchronizer in each domain that it reaches, rst_n in clk_fab too for the fabric side's view of the core"
 
 [[crossing]]
 scheme = "other"
@@ -112,7 +112,7 @@ reason = "Gray-coded pointers of both FIFOs, one bit changing per step, into two
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fabric_interface.half_running", "u_fabric_interface.u_core_running_sync.q"]
-reason = "level flags that tell each side of the FIFOs that the other has left reset, into two-stage synchronizers"
+reason = "level flags that tell each side of the FIFOs that the other has left reset, into two-stage synchronizers. Either reset clears the clk_fab side's flag as it asserts, and each side holds its FIFO pointers clear while its flag is low"
 
 # FIFO words
 [[crossing]]
