@@ -47,7 +47,7 @@ that covers each row.
      - A walk-back and the next channel's stream meet on one macro, and a waveform held back by ``wav_ready`` is overwritten unmarked.
      - high
      - The scheduler holds the next grant until the walk-back ends. Each macro has one arbiter (stream, walk-back, packetizer). The status word flags overwritten words.
-     - Testbench runs ``test=contention`` (four staggered start orders) and ``test=backpressure`` (overwritten and replaced waveforms, lost loop-state packets).
+     - Testbench runs ``test=contention`` (four staggered start orders), ``test=backpressure`` (overwritten and replaced waveforms, lost loop-state packets) and ``test=packet_order`` (replaced waveforms leave in the order of completion).
    * - R7
      - A divider balanced like any ``clk_core`` sink lags its partner edge by 1.8 ns or more.
      - high
@@ -67,7 +67,7 @@ that covers each row.
      - A loop update waiting for the sample boundary overwrites a register write of the same NCO word.
      - medium
      - The loop engine is the only NCO writer. Processor words reach it as aiding and ``LOOP_LOAD``.
-     - Testbench run ``test=contention`` (a ``LOOP_LOAD`` override during tracking).
+     - Testbench runs ``test=contention`` (a ``LOOP_LOAD`` override during tracking) and ``test=loop_loads`` (four waiting ``LOOP_LOAD`` writes answered, or marked ``lost``).
    * - R11
      - A stock tree over the 5.5 mm clock path takes 4.2 ns on the wire alone.
      - medium
@@ -82,7 +82,7 @@ that covers each row.
      - A noise dip on the leading edge (lags 35 to 40 at 430, 560, 780, 760, 900 and 1000, fraction 128/256) stops the walk at lag 38 with nothing to interpolate, and no result is defined.
      - high
      - A minimum ends the walk only after the power has risen from it by the programmable ``rise`` margin. A walk that ends without a crossing reports ``minimum`` or ``edge`` and the DLL coasts on aiding.
-     - Model self-test ``retracker`` (this case exactly). Testbench runs ``test=retrack`` (notched leading edge, rise 0 and 40) and ``test=sidelobe``.
+     - Model self-test ``retracker`` (this case exactly). Testbench runs ``test=retrack`` (notched leading edge, rise 0 and 40), ``test=last_lag`` (peak at the last lag, largest lower sum at lag 0) and ``test=sidelobe``.
    * - N2
      - After ``rst_n`` alone the decoder takes a word in the middle of a code load as a header, and a cut waveform packet joins the next one.
      - high
@@ -92,7 +92,7 @@ that covers each row.
      - An asynchronous reset of one domain clears registers of the domain that keeps running between its clock edges.
      - high
      - Either reset clears the ``clk_fab`` side's view of the core as it asserts, and a reset synchronizer on ``clk_fab`` releases it, so ``cfg_ready`` and ``wav_valid`` fall at once. The ``clk_half`` side sees ``fab_rst_n`` through a synchronizer, as a synchronous clear, and restarts its FIFO pointers only after ``clk_fab`` has seen the core leave reset. Pointer synchronizers are one stage longer than the clear's.
-     - Testbench run ``test=resets`` in mid-traffic. The crossings check of the top's sign-off run (passed, runs clean_02, clean_02b, clean_03, clean_04, clean_04b, clean_05 and release_10).
+     - Testbench runs ``test=resets`` in mid-traffic at ``clk_fab`` periods of 20 and 50 ns, with ``cfg_ready`` and ``wav_valid`` checked low at every ``clk_fab`` edge while ``rst_n`` is low, and ``test=core_reset`` (``rst_n`` at ``clk_fab`` periods of 20.05, 40, 50 and 100 ns). The crossings check of the top's sign-off run (passed, runs clean_02, clean_02b, clean_03, clean_04, clean_04b, clean_05 and release_10).
    * - N4
      - A channel stopped and restarted gets the loop update computed for its previous satellite.
      - high
