@@ -2039,11 +2039,17 @@ module corr_tb;
     endtask
 
     // LOOP_LOADs to a stopped channel that meet while another channel's dump, walk and update are under way.
-    // A load waits only while the engine serves an earlier request, so the rounds step the writes by 4
-    // samples across the 32 samples before channel 1's new words take effect.
-    localparam int LOAD_ROUNDS = 8;
+    // A load waits only while the engine serves an earlier request, so the rounds step the writes across the
+    // 32 samples before the running channel's new words take effect. The pairs rotate the running and the
+    // stopped channel, so that every channel has its loads merged once. The first pair steps by 4 samples,
+    // the others by 8.
+    localparam int LOAD_PAIRS = 4;
+    localparam int LOAD_WINDOW = 32;
 
     task automatic run_loop_loads();
+        int running_channels [LOAD_PAIRS] = '{1, 2, 3, 0};
+        int target_channels [LOAD_PAIRS] = '{3, 0, 1, 2};
+        int pair_rounds [LOAD_PAIRS] = '{8, 4, 4, 4};
         int loads;
         int latency;
         int packets;
@@ -2059,43 +2065,61 @@ module corr_tb;
                                             carrier_word(case_doppler["e1_four"][channel]));
             setups[channel].track_point = 64 * 45;
         end
-        configure(1);
-        configure(3, 0);
-        wait_cfg_idle();
-        wait_loads(1);
-        wait_loads(3);
-        start(1);
-        wait_interval(1, 0);
-        run = channel_model(1).context_now;
-        latency = latency_at_end[run.s0 + run.interval - 1] / 4;
-        $display("[%0t] loop_loads: channel 1's words take effect %0d samples after its interval end", $time, latency);
-        cfg_stall_percent = 0;
-        wav_ready_percent = 100;
+        configure_all();
         loads = 0;
-        for (int round = 0; round < LOAD_ROUNDS; round++) begin
-            longint last;
-            int offset;
-            last = run.s0 + longint'(round + 2) * run.interval - 1;
-            offset = latency - 32 + 4 * round;
-            wait_sample(last + offset);
-            packets = count_load_packets;
-            passed_over = count_loads_passed;
+        for (int pair = 0; pair < LOAD_PAIRS; pair++) begin
+            int running;
+            int target;
+            int pair_passed;
+            running = running_channels[pair];
+            target = target_channels[pair];
+            pair_passed = count_loads_passed;
 
-            // Write CODE_AID, CARRIER_AID, LOOP_CONTROL and LOOP_LOAD four times, each time with other aiding words
-            for (int write = 0; write < 4; write++) begin
-                bit [31:0] words [$];
-                loads++;
-                setups[3].code_aid = NOMINAL_CODE_WORD + 32'd1000 * loads;
-                setups[3].carrier_aid = carrier_word(100.0 * loads);
-                words = '{setups[3].code_aid, setups[3].carrier_aid, 32'd0, 32'd0};
-                top_packet(3, CODE_AID, words);
+            // Start the running channel and measure its update latency
+            start(running);
+            wait_interval(running, 0);
+            run = channel_model(running).context_now;
+            latency = latency_at_end[run.s0 + run.interval - 1] / 4;
+            $display("[%0t] loop_loads: channel %0d's words take effect %0d samples after its interval end", $time,
+                     running, latency);
+            cfg_stall_percent = 0;
+            wav_ready_percent = 100;
+
+            for (int round = 0; round < pair_rounds[pair]; round++) begin
+                longint last;
+                int offset;
+                last = run.s0 + longint'(round + 2) * run.interval - 1;
+                offset = latency - LOAD_WINDOW + round * LOAD_WINDOW / pair_rounds[pair];
+                wait_sample(last + offset);
+                packets = count_load_packets;
+                passed_over = count_loads_passed;
+
+                // Write CODE_AID, CARRIER_AID, LOOP_CONTROL and LOOP_LOAD four times, each time with other aiding words
+                for (int write = 0; write < 4; write++) begin
+                    bit [31:0] words [$];
+                    loads++;
+                    setups[target].code_aid = NOMINAL_CODE_WORD + 32'd1000 * loads;
+                    setups[target].carrier_aid = carrier_word(100.0 * loads);
+                    words = '{setups[target].code_aid, setups[target].carrier_aid, 32'd0, 32'd0};
+                    top_packet(target, CODE_AID, words);
+                end
+                wait_cfg_idle();
+                wait_loads(target);
+                $display("[%0t] loop_loads: four LOOP_LOADs of channel %0d written from %0d samples after channel %0d's interval end at %0d answered by %0d packets, %0d passed over with lost set",
+                         $time, target, offset, running, last, count_load_packets - packets,
+                         count_loads_passed - passed_over);
             end
-            wait_cfg_idle();
-            wait_loads(3);
-            $display("[%0t] loop_loads: four LOOP_LOADs of channel 3 written from %0d samples after channel 1's interval end at %0d answered by %0d packets, %0d passed over with lost set",
-                     $time, offset, last, count_load_packets - packets, count_loads_passed - passed_over);
+            wait_interval(running, pair_rounds[pair] + 1);
+            require(count_loads_passed > pair_passed,
+                    $sformatf("loop_loads: no LOOP_LOAD of channel %0d arrived while another of its channel waited", target));
+
+            // Stop the running channel, which is a target in a later pair
+            if (pair < LOAD_PAIRS - 1) begin
+                stop(running);
+                wait_cfg_idle();
+                wait_fab(200);
+            end
         end
-        wait_interval(1, LOAD_ROUNDS + 1);
     endtask
 
     // Four channels a quarter interval apart, with the output too slow for their packets, so that waiting
