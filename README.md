@@ -17,6 +17,14 @@ it. Runs clean_04b and clean_05 built the same database file.
 
 ## Status
 
+The top's RTL changed at commits 7c91dd0 and 17afe17, which mend four
+faults that the testbench now shows: the retracker at the last lag, the
+`clk_fab` side's view of `rst_n`, merged `LOOP_LOAD` writes and the output
+order of replacing waveform packets. Every layout figure below is of
+release 1.0's RTL, before those commits. Run release_11 builds both
+levels again from an empty folder on the mended RTL and is not yet
+recorded here, so the top is not signed off on its present RTL.
+
 Release 1.0 is commit e86aaab, built by run release_10
 (`runs/release_10.rst`): one `make release` from an empty folder built
 both levels to GDS, ran both levels' sign-off and release runs, the
@@ -69,7 +77,7 @@ proof of the same property on the same RTL, which repeats the command's
 own analysis, and a simulation cannot decide it.
 
 The status of every target is in the table below and every open item in
-`signoff/pending`. The RTL is frozen at commit 4946733 (see the
+`signoff/pending`. The RTL is frozen at commit 17afe17 (see the
 specification's section "RTL freeze").
 
 ## Targets and results
@@ -82,7 +90,7 @@ figures are those of runs clean_04, clean_04b and clean_05 again.
 |---|---|---|---|---|
 | Throughput | 4.0 `clk_core` cycles per sample | 4.000 at the top and at the channel | testbench `test=workload` of each level | met |
 | Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | the top's testbench | met |
-| Testbench runs | all pass | top 11 of 11, channel 10 of 10 | both sign-off runs | met |
+| Testbench runs | all pass | top 12 of 12 at 6246abb (`signoff run signoff/corr_top.toml --only lock,design,bench,coverage`), channel 10 of 10 | both sign-off runs | met |
 | Coverage | 90% of lines and branches | channel 100% of lines and branches with its own bench, top 98.8% of lines and 98.2% of branches | both sign-off runs | met |
 | Mutants, channel | 26 of 30 over all modules, 14 of 20 in control | 28 of 30 and 14 of 20 with its own bench alone, at the release bars | the channel's sign-off and release runs | met, control at the bar |
 | Mutants, top | the same | 25 of 30 in the sign-off and 25 in the release run, 16 of 20 in control; survivors 2, 11, 18, 29, 32 | the top's sign-off and release runs | open (`tool:` row) |
