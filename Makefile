@@ -245,7 +245,23 @@ $(TOP_FINAL)/5_route_antenna.odb: $(TOP_FINAL)/5_route_shift.odb
 	cp $(TOP_FINAL)/5_route.odb $@
 	$(LOG_STAGE)
 
-$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_route_antenna.odb
+# Then a delay cell goes beside the driver of each partition input pin that a
+# top register drives under 0.07 ns of shift hold, timed at the fast corner
+# alone, as sign-off times it (runs/release_11.rst), and the functional check
+# runs again
+TOP_HOLD_MARGIN ?= 0.07
+$(TOP_FINAL)/5_route_hold.odb: $(TOP_FINAL)/5_route_antenna.odb
+	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$< ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc \
+	  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_CORNER=fast ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 \
+	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
+	  $(OPENROAD) -log $(TOP_REPORTS)/eco_hold.log -exit flow/scripts/partition_hold.tcl
+	FLOW_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_FINAL)/5_route.odb ECO_SDC=$(TOP_FINAL)/5_route.sdc ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
+	  $(OPENROAD) -log $(TOP_REPORTS)/eco_hold_check.log -exit flow/scripts/check_func.tcl
+	cp $(TOP_FINAL)/5_route.odb $@
+	$(LOG_STAGE)
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/5_route_hold.odb
 	$(TOP_FLOW) FLOW_VARIANT=eco do-finish
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
 	$(LOG_STAGE)
@@ -340,7 +356,7 @@ checks:
 # the checks beside them take RELEASE_JOBS cores, within the machine's 15.
 # The target fails unless every run says SIGNOFF PASS and every check passes,
 # though every stage runs to its end first.
-RELEASE_RUN ?= release_10
+RELEASE_RUN ?= release_11
 RELEASE_JOBS ?= 4
 RELEASE_LOG = $(SIGNOFF_DIR)/release.log
 release:
