@@ -247,14 +247,18 @@ $(TOP_FINAL)/5_route_antenna.odb: $(TOP_FINAL)/5_route_shift.odb
 
 # Then a delay cell goes beside the driver of each partition input pin that a
 # top register drives under 0.07 ns of shift hold, timed at the fast corner
-# alone, as sign-off times it (runs/release_11.rst), and the functional check
-# runs again
+# alone, as sign-off times it (runs/release_11.rst). A session with both
+# corners then upsizes any driver that the reroute left over its slew or
+# capacitance limit, and the functional check runs again
 TOP_HOLD_MARGIN ?= 0.07
 $(TOP_FINAL)/5_route_hold.odb: $(TOP_FINAL)/5_route_antenna.odb
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$< ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc \
 	  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_CORNER=fast ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_hold.log -exit flow/scripts/partition_hold.tcl
+	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$(TOP_FINAL)/5_route.odb ECO_SDC=$(TOP_FINAL)/5_route.sdc \
+	  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
+	  $(OPENROAD) -log $(TOP_REPORTS)/eco_electrical.log -exit flow/scripts/electrical_upsize.tcl
 	FLOW_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_FINAL)/5_route.odb ECO_SDC=$(TOP_FINAL)/5_route.sdc ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_hold_check.log -exit flow/scripts/check_func.tcl
