@@ -92,7 +92,7 @@ that covers each row.
      - An asynchronous reset of one domain clears registers of the domain that keeps running between its clock edges.
      - high
      - Either reset clears the ``clk_fab`` side's view of the core as it asserts, and a reset synchronizer on ``clk_fab`` releases it, so ``cfg_ready`` and ``wav_valid`` fall at once. The ``clk_half`` side sees ``fab_rst_n`` through a synchronizer, as a synchronous clear, and restarts its FIFO pointers only after ``clk_fab`` has seen the core leave reset. Pointer synchronizers are one stage longer than the clear's.
-     - Testbench runs ``test=resets`` in mid-traffic at ``clk_fab`` periods of 20 and 50 ns, with ``cfg_ready`` and ``wav_valid`` checked low at every ``clk_fab`` edge while ``rst_n`` is low, and ``test=core_reset`` (``rst_n`` at ``clk_fab`` periods of 20.05, 40, 50 and 100 ns). The crossings check of the top's sign-off run (passed, runs clean_02, clean_02b, clean_03, clean_04, clean_04b, clean_05 and release_10).
+     - Testbench runs ``test=resets`` in mid-traffic at ``clk_fab`` periods of 20 and 50 ns, with ``cfg_ready`` and ``wav_valid`` checked low at every ``clk_fab`` edge while ``rst_n`` is low, and ``test=core_reset`` (``rst_n`` at ``clk_fab`` periods of 20.05, 40, 50 and 100 ns). The crossings check of the top's sign-off run (passed, runs clean_02, clean_02b, clean_03, clean_04, clean_04b, clean_05, release_10 and release_11).
    * - N4
      - A channel stopped and restarted gets the loop update computed for its previous satellite.
      - high

@@ -17,6 +17,10 @@ mutants, which stay open, so these views are not yet those of a signed-off
 block. Pin positions, supply straps and clock arrivals were read from those
 databases with ``scripts/handoff_views.py`` in the same chain's hand-off
 (``make handoff-files CHANNEL_RUN=release_10 TOP_RUN=release_10``).
+Run release_11 (``runs/release_11.rst``) built both levels again on the
+mended RTL of 17afe17, and its hand-off passed the same checks, but its
+top is not signed off, and the figures here other than the scan chains'
+are still release_10's.
 
 Placement and layers
 --------------------
@@ -261,13 +265,13 @@ mode. Hold both reset pins high and shift at 25 MHz or less.
 Chain Ports            Runs through      Flops        Measured on
 ===== ================ ================= ============ ========================================
 0, 1  ``scan_in[0:1]`` ``u_channel0``    3,310 each   ``scan_shift.py --level corr_channel``,
-                                                      release_10
+                                                      release_11
 2, 3  ``scan_in[2:3]`` ``u_channel1``    3,310 each   same
 4, 5  ``scan_in[4:5]`` ``u_channel2``    3,310 each   same
 6, 7  ``scan_in[6:7]`` ``u_channel3``    3,310 each   same
-8     ``scan_in[8]``   the top           2,831        ``scan_shift.py --level corr_top``,
-                                                      release_10
-9     ``scan_in[9]``   the top           2,832        same
+8     ``scan_in[8]``   the top           2,835        ``scan_shift.py --level corr_top``,
+                                                      release_11
+9     ``scan_in[9]``   the top           2,835        same
 ===== ================ ================= ============ ========================================
 
 Each chain runs from ``scan_in[k]`` to ``scan_out[k]``, 32,143 flops in all.
