@@ -83,6 +83,10 @@ release_10       corr_top     sign-off OPEN        0.513             0.053     0
 top_release_01   corr_top     release run FAIL     0.513             0.053     0        0   767,550
 antenna_01       corr_top     antenna stage, GDS   0.372             0.062     0        0
 antenna_01       corr_top     sign-off OPEN        0.508             0.056     0        0   768,834
+release_11       corr_channel ECO, sign-off PASS   0.177             0.031     0        0   737,640
+release_11       corr_top     ECO functional pass  0.296             0.021     0        0
+release_11       corr_top     sign-off FAIL        0.024             -0.105    0        0   762,710
+release_11       corr_top     sign-off OPEN        0.025             0.032     0        0   762,730
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -189,6 +193,12 @@ Records
   gate that a partition output drives, repairs the hold that the reroute
   moved, and the top's sign-off on its result says SIGNOFF OPEN on the
   mutants alone.
+* ``release_11.rst``: both levels again from an empty folder on the
+  mended RTL of 17afe17; the channel says SIGNOFF PASS and passes its
+  release run, the top's first sign-off fails on one shift hold miss at a
+  partition input, which a new partition hold stage mends, and the
+  project's flat timing and crossing report fail on a ``clk_smp`` to
+  ``clk_core`` setup miss of -0.046 ns into ``u_channel0``.
 * ``top_mutants_01.rst``: four runs of the top's unchanged mutant check
   read 26, 26, 25 and 25 of 30, as the analysis that sets mutant 29 aside
   ends inside or outside its CPU limit; the pending row becomes a
@@ -229,7 +239,9 @@ what the ECO's functional pass printed on its last extraction (setup over
 every endpoint, the reset synchronizers' recovery included), with the
 route stage's overflow and violations; the clean_04b, clean_05 and
 release_10 rows read as clean_04's. The first antenna_01 row gives the
-functional check's setup and hold after the partition antenna stage.
+functional check's setup and hold after the partition antenna stage. The
+release_11 functional row gives the functional check after the shift pass,
+and its last row the sign-off run after the partition hold stage.
 The top_route_07 row gives the flow's shift hold at fast after the test's
 last round.
 

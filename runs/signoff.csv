@@ -2,31 +2,31 @@ name,figure,value
 corr_channel,bench_cycles_per_sample,4
 corr_channel,bench_drain_cycles,207
 corr_channel,bench_dump_cycles,197
-corr_channel,cell_area_um2,737730
+corr_channel,cell_area_um2,737643
 corr_channel,core_area_um2,1.634e+06
 corr_channel,die_area_um2,1.65719e+06
 corr_channel,excepted_endpoints,0
 corr_channel,exceptions,4
-corr_channel,hold_slack_ns,0.031983
+corr_channel,hold_slack_ns,0.030739
 corr_channel,period_ns,7.1428
-corr_channel,power_mw,64.3443
-corr_channel,setup_slack_ns,0.192664
+corr_channel,power_mw,64.3427
+corr_channel,setup_slack_ns,0.176718
 corr_channel,synth_cells,25828
 corr_channel,timed_endpoints,27464
-corr_channel,wire_length_um,2.51539e+06
+corr_channel,wire_length_um,2.51544e+06
 corr_top,bench_cycles_per_sample,4
 corr_top,bench_loop_latency_cycles,1976
-corr_top,cell_area_um2,768834
+corr_top,cell_area_um2,762730
 corr_top,core_area_um2,8.83562e+06
 corr_top,die_area_um2,9.11346e+06
 corr_top,die_aspect,1.99803
-corr_top,excepted_endpoints,212
+corr_top,excepted_endpoints,216
 corr_top,exceptions,15
-corr_top,hold_slack_ns,0.056105
+corr_top,hold_slack_ns,0.032436
 corr_top,max_delays_ns,7
 corr_top,period_ns,7.1428
-corr_top,power_mw,290.202
-corr_top,setup_slack_ns,0.508413
-corr_top,synth_cells,42983
-corr_top,timed_endpoints,26734
-corr_top,wire_length_um,4.53254e+06
+corr_top,power_mw,289.862
+corr_top,setup_slack_ns,0.024584
+corr_top,synth_cells,43453
+corr_top,timed_endpoints,26767
+corr_top,wire_length_um,4.57463e+06

@@ -17,52 +17,38 @@ it. Runs clean_04b and clean_05 built the same database file.
 
 ## Status
 
-The top's RTL changed at commits 7c91dd0 and 17afe17, which mend four
-faults that the testbench now shows: the retracker at the last lag, the
+The top's RTL was mended at commits 7c91dd0 and 17afe17 for four faults
+that the testbench now shows: the retracker at the last lag, the
 `clk_fab` side's view of `rst_n`, merged `LOOP_LOAD` writes and the output
-order of replacing waveform packets. Every layout figure below is of
-release 1.0's RTL, before those commits. Run release_11 builds both
-levels again from an empty folder on the mended RTL and is not yet
-recorded here, so the top is not signed off on its present RTL.
-
-Release 1.0 is commit e86aaab, built by run release_10
-(`runs/release_10.rst`): one `make release` from an empty folder built
-both levels to GDS, ran both levels' sign-off and release runs, the
-project's own checks and the hand-off, in 5 h 26 min. The commits after
-e86aaab change documents and records, and add the partition antenna stage
-and the strict antenna check described below, which release 1.0 does not
-hold.
+order of replacing waveform packets. Run release_11
+(`runs/release_11.rst`) built both levels again from an empty folder on
+the mended RTL with `make release`, and the top's partition hold stage,
+added after that chain, then ran on its databases.
 
 * `corr_channel` is signed off: SIGNOFF PASS (29 checks), and SIGNOFF PASS
-  at the release bars (30 checks) with its own bench alone. Setup
-  +0.193 ns, hold +0.032 ns, 64.3 mW.
-* `corr_top` is **not signed off**, for one reason and no other: its
-  mutant check stands open under a `tool:` row in `signoff/pending`. Its
-  sign-off says SIGNOFF OPEN on that item alone (25 of 30 caught against
-  26), and its release run says SIGNOFF FAIL on that item alone, because a
-  pending row holds nothing at a release. Every other check of both runs
-  passed: setup +0.513 ns, hold +0.053 ns, clock slew 101.3 ps at
-  typical, power 290.2 mW, IR drop 1.68 mV, antenna, electrical, DRC,
-  LVS, routing, gatesim, equivalence, crossings and levels (on the
-  channel's release).
-* The project's own checks all pass on the same databases, and the
-  hand-off views of both levels were written from them and checked as
-  integration reads them (35 and 43 checks).
+  at the release bars (30 checks). Setup +0.177 ns, hold +0.031 ns,
+  64.3 mW, IR drop 1.26 mV.
+* `corr_top` is **not signed off**. Its sign-off after the partition hold stage says SIGNOFF OPEN on its
+  mutants alone (25 of 30 caught against 26, the `tool:` row in
+  `signoff/pending`); every other check passed: setup +0.025 ns, hold
+  +0.032 ns, clock slew 95.7 ps at typical, power 289.9 mW, IR drop
+  1.68 mV, antenna, electrical, DRC, LVS, routing, gatesim, equivalence,
+  crossings and levels. Its first sign-off, before that stage, failed on
+  shift hold -0.105 ns at `u_channel3/smp_valid`, and the release run of
+  the chain failed on the same item and the mutants; no release run has
+  judged the stage's result.
+* The project's own checks, run by the chain before the hold stage, fail
+  on two items. The flat timing across the levels reads func setup
+  -0.046 ns at the slow corner from `u_channel_port0.smp_valid` into
+  `u_channel0`, a `clk_smp` to `clk_core` crossing, because the ECO left
+  the `clk_smp` port registers 0.505 ns after the partitions' registers,
+  outside its 0.3 ns window. The strict antenna check reads 225.4 at the
+  channel's memory clock input, as in release_10. Floorplan, reset, scan
+  shift, alignment and the hand-off (35 and 43 checks) pass.
 
-After release 1.0, run antenna_01 (`runs/antenna_01.rst`) ran the kit's
-antenna deck made strict about the layer at which a diffusion joins a
-gate's net, as the sign-off command's help gives it, on release_10's GDS.
-Sign-off and the kit's deck pass the layout, but the strict deck read
-ratios up to 2,071 against 200 at the inputs of delay cells that the top's
-ECO had put behind partition outputs. The top's flow now has a stage that
-puts a diode beside every gate that a partition output drives, and
-`make checks` runs the strict check (`scripts/antenna_check.py`). On
-release_10's databases with that stage, the strict deck reads no gate of the top over 220, and the top's sign-off
-says SIGNOFF OPEN on its mutants alone (setup +0.508 ns, hold
-+0.056 ns). The check still fails on one gate of the channel, the clock
-input of a coherent accumulator memory (225.4 against 220), which stands
-in all four placements: a listed miss until the channel's own flow puts a
-diode there and both levels are built again.
+Release 1.0 (commit e86aaab, run release_10, `runs/release_10.rst`) is the
+last release. It holds the four RTL faults, and no release is cut from
+release_11, since its top is not signed off and the project's checks fail.
 
 The mutant check reads 25 or 26 of 30 on the unchanged RTL, bench and draw
 from run to run: the analysis that sets mutant 29 aside
@@ -82,9 +68,10 @@ specification's section "RTL freeze").
 
 ## Targets and results
 
-Every figure is that of run release_10 at e86aaab, where a row names no
-other run. The flow repeats itself at a fixed thread count, so the layout
-figures are those of runs clean_04, clean_04b and clean_05 again.
+Every figure is that of run release_11 on the RTL of 17afe17, where a
+row names no other run. The top's layout figures are those of its
+sign-off after the partition hold stage; the project's checks ran on the
+chain's databases before that stage.
 
 | Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
@@ -93,30 +80,30 @@ figures are those of runs clean_04, clean_04b and clean_05 again.
 | Testbench runs | all pass | top 12 of 12 at 6246abb (`signoff run signoff/corr_top.toml --only lock,design,bench,coverage`), channel 10 of 10 | both sign-off runs | met |
 | Coverage | 90% of lines and branches | channel 100% of lines and branches with its own bench, top 98.8% of lines and 98.2% of branches | both sign-off runs | met |
 | Mutants, channel | 26 of 30 over all modules, 14 of 20 in control | 28 of 30 and 14 of 20 with its own bench alone, at the release bars | the channel's sign-off and release runs | met, control at the bar |
-| Mutants, top | the same | 25 of 30 in the sign-off and 25 in the release run, 16 of 20 in control; survivors 2, 11, 18, 29, 32 | the top's sign-off and release runs | open (`tool:` row) |
+| Mutants, top | the same | 25 of 30 in the sign-off and in the release run, 16 of 20 in control; survivors 2, 11, 18, 29, 32 | the top's sign-off and release runs | open (`tool:` row) |
 | Lags per channel | 64 to 128, nearest 16,000 cells | 96 (11,747 cells at 64, 15,892 at 96, 20,342 at 128) | first Yosys count of `corr_channel`, 168e8f7 | met |
 | Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | channel sign-off | met |
 | Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | top sign-off | met |
 | Channels between partitions | 40 um at most | 39.84 um | `scripts/check_floorplan.py` | met |
-| Setup, both modes, slow corner with 5% OCV | no negative slack | channel +0.193 ns, top +0.513 ns, flat +0.193 ns | both sign-off runs, `scripts/timing_checks.py` | met |
-| Hold, slow and fast corners | no negative slack | channel +0.032 ns, top +0.053 ns, flat +0.032 ns | the same | met |
-| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (1 h 18 min of detailed routing) | `make top-gds` | met |
-| Top closing ECO | stage checks clean | functional pass setup +0.111 ns, hold +0.027 ns; shift pass hold +0.053 ns with the partition inputs' 0.12 ns, `clk_smp` spread 0.614 ns; functional check setup +0.315 ns | `make top-eco` | met |
+| Setup, both modes, slow corner with 5% OCV | no negative slack | channel +0.177 ns, top +0.025 ns; flat -0.046 ns (`u_channel0`, from `u_channel_port0.smp_valid`) | both sign-off runs, `scripts/timing_checks.py` | open (flat) |
+| Hold, slow and fast corners | no negative slack | channel +0.031 ns, top +0.032 ns after the partition hold stage; flat -0.092 ns before the partition hold stage (`u_channel3`, from `u_channel_port3.smp_valid`) | the same | +0.032 ns after the partition hold stageSTATE |
+| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (34 min of detailed routing) | `make top-gds` | met |
+| Top closing ECO | stage checks clean | functional check after the shift pass setup +0.296 ns, hold +0.021 ns; shift pass left hold -0.163 ns at `u_channel3/smp_valid` with the partition inputs' 0.12 ns, `clk_smp` spread 0.392 ns; `clk_smp` port registers 0.505 ns after the partitions', against a 0.3 ns window; partition hold stage +0.032 ns after the partition hold stageSTAGE | `make top-eco` | met |
 | Channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks | `signoff run signoff/corr_channel.toml` | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, mutants open; release run SIGNOFF FAIL on mutants alone | `signoff run signoff/corr_top.toml` | open (`tool:` row) |
-| Clock slew | 150 ps | 101.3 ps at typical | top sign-off | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, mutants open (after the partition hold stage); the chain's release run SIGNOFF FAIL on slack and mutants, before it | `signoff run signoff/corr_top.toml` | open |
+| Clock slew | 150 ps | 95.7 ps at typical | top sign-off | met |
 | Static IR drop | 2.0% in a partition, 1.0% in the top | channel 1.26 mV (0.105%), top 1.68 mV (0.140%) | both sign-off runs | met |
-| Insertion delay, block port to any sink | 5.1 ns | 3.823 ns (`clk_core`), 3.764 ns (`clk_half`), 3.747 ns (`clk_smp`), 1.890 ns (`clk_fab`) at slow | `scripts/timing_checks.py` | met |
-| Skew within a domain | 0.7 ns | `clk_core` 0.655 ns, `clk_half` 0.665 ns, `clk_smp` 0.597 ns, `clk_fab` 0.320 ns at slow | the same | met |
-| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` -0.198 ns (slow) and -0.187 ns (fast), `clk_smp` -0.366 and -0.234 ns, 22 items pass | `scripts/alignment_report.py` | met |
-| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, nothing cut or untimed; worst setup +1.036 ns, worst hold +0.294 ns, 43 of 43 items pass | `scripts/crossing_report.py` | met |
-| Flat timing across the levels | no negative slack | 32 passed, 0 failed | `scripts/timing_checks.py` | met |
+| Insertion delay, block port to any sink | 5.1 ns | 3.696 ns (`clk_core`), 3.728 ns (`clk_half`), 4.117 ns (`clk_smp`), 2.030 ns (`clk_fab`) at slow, before the partition hold stage | `scripts/timing_checks.py` | met |
+| Skew within a domain | 0.7 ns | `clk_core` 0.556 ns, `clk_half` 0.626 ns, `clk_smp` 0.347 ns, `clk_fab` 0.398 ns at slow | the same | met |
+| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.231 ns (slow) and -0.129 ns (fast), `clk_smp` +0.604 and -0.131 ns, 22 items pass | `scripts/alignment_report.py` | met |
+| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, nothing cut or untimed; `clk_smp` to `clk_core` setup -0.046 ns at slow, 41 of 43 items pass | `scripts/crossing_report.py` | open |
+| Flat timing across the levels | no negative slack | 29 passed, 3 failed (the setup and hold misses above) | `scripts/timing_checks.py` | open |
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `scripts/reset_check.py` | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` | met |
-| Scan shift, top | every chain shifts | 10 chains through 32,143 flops, 13 passed | `scripts/scan_shift.py --level corr_top` | met |
-| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43 | `make handoff-files` in `make release` | met, on a top that is not signed off |
-| Antenna ratio of every gate, kit's deck made strict about the layer at which a diffusion joins | the kit's 200; up to 220 stands, as the sign-off command's help allows | run antenna_01: top's own gates at most 205.3 (2,071.1 in release_10 before the partition antenna stage); channel 225.4 at one memory clock input, six more gates 200.4 to 219.2 | `scripts/antenna_check.py`, run antenna_01 | open (channel 225.4) |
-| Power | reported | channel 64.3 mW (its own workload), top 290.2 mW | both sign-off runs | reported |
+| Scan shift, top | every chain shifts | 10 chains through 32,150 flops, 13 passed | `scripts/scan_shift.py --level corr_top` | met |
+| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43, before the partition hold stage | `make handoff-files` in `make release` | met, on a top that is not signed off |
+| Antenna ratio of every gate, kit's deck made strict about the layer at which a diffusion joins | the kit's 200; up to 220 stands, as the sign-off command's help allows | top's own gates at most 201.9; channel 225.4 at one memory clock input | `scripts/antenna_check.py`, before the partition hold stage | open (channel 225.4) |
+| Power | reported | channel 64.3 mW (its own workload), top 289.9 mW | both sign-off runs | reported |
 
 ## Using the repository
 
