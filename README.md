@@ -12,8 +12,8 @@ the hub.
 
 <img src="doc/images/corr_top_route.png" alt="corr_top routed" width="600">
 
-The routed top of run release_10 after its closing ECO, as sign-off judged
-it. Runs clean_04b and clean_05 built the same database file.
+The routed top of run release_11 after its closing ECO and the partition
+hold stage, as sign-off judged it.
 
 ## Status
 
