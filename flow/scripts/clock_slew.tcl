@@ -255,6 +255,12 @@ proc repair_clock_skew { roots limit target corner buffer_cell } {
 # with both corners loaded the divided clock took the fast corner's latency
 # up to its mux at the slow corner too (1.151 ns at both; clk_smp at
 # u_channel_port0.smp_q[1] read 2.779 ns against 3.195 ns alone).
+# The clock tree stage sets its delay cells from the placement's estimate,
+# and the routed tree can come out later than that estimate: in run
+# release_11 its one clk_smp delay cell left the ports' registers 0.505 ns
+# after the partitions' (FLW-0948). A late tree therefore loses the delay
+# cells in front of its root buffer one at a time, the clock tree stage's
+# as well as this step's own.
 proc align_measure { clock pattern } {
   set ::env(ALIGN_DB) $::env(ECO_WORK_DIR)/align.odb
   set ::env(ALIGN_CLOCK) $clock
@@ -267,6 +273,12 @@ proc align_measure { clock pattern } {
     utl::error FLW 945 "The alignment session printed no edges:\n$output"
   }
   return [list $target $arrival]
+}
+
+# A delay cell of the library, the kind that the clock tree stage and this
+# alignment put in front of a divided clock's root buffer
+proc delay_cell { inst } {
+  return [string match sg13g2_dlygate* [[$inst getMaster] getName]]
 }
 
 proc align_divided_clocks { } {
@@ -307,8 +319,10 @@ proc align_divided_clocks { } {
         $stage setLocation {*}[$root getLocation]
         $stage setPlacementStatus PLACED
         incr added
-      } elseif { $arrival - $target > $window && $driver ne "" && [string match eco_align_* [$driver getName]] && $added == 0 } {
-        # Take out a delay cell that an earlier round put in
+      } elseif { $arrival - $target > $window && $driver ne "" && [delay_cell $driver]
+                && [llength [$ahead getITerms]] == 2 && [llength [$ahead getBTerms]] == 0 && $added == 0 } {
+        # Take out the delay cell in front of the root buffer, whether an
+        # earlier round or the clock tree stage put it in
         set input [[$driver findITerm A] getNet]
         set held [$root isDoNotTouch]
         $root setDoNotTouch 0
