@@ -256,11 +256,9 @@ proc repair_clock_skew { roots limit target corner buffer_cell } {
 # up to its mux at the slow corner too (1.151 ns at both; clk_smp at
 # u_channel_port0.smp_q[1] read 2.779 ns against 3.195 ns alone).
 # The clock tree stage sets its delay cells from the placement's estimate,
-# and the routed tree can come out later than that estimate: in run
-# release_11 its one clk_smp delay cell left the ports' registers 0.505 ns
-# after the partitions' (FLW-0948). A late tree therefore loses the delay
-# cells in front of its root buffer one at a time, the clock tree stage's
-# as well as this step's own.
+# and the routed tree can come out later than that estimate, so a late tree
+# loses the delay cells in front of its root buffer one at a time, the clock
+# tree stage's as well as this step's own.
 proc align_measure { clock pattern } {
   set ::env(ALIGN_DB) $::env(ECO_WORK_DIR)/align.odb
   set ::env(ALIGN_CLOCK) $clock
@@ -329,6 +327,8 @@ proc align_divided_clocks { } {
         [$root findITerm A] disconnect
         [$root findITerm A] connect $input
         $root setDoNotTouch $held
+        $driver setDoNotTouch 0
+        $ahead setDoNotTouch 0
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $ahead
         incr removed
