@@ -201,7 +201,10 @@ $(TOP_FINAL)/5_route_func.odb: $(TOP_RESULTS)/6_final.odb
 # constraints, so a session with the functional ones first writes every
 # endpoint within 3 ns of functional setup, and the pass keeps 0.2 ns of
 # that slack, leaving at least 0.06 ns, just over the electrical repair's
-# setup margin; another session checks its result against them.
+# setup margin; another session checks its result against them. The pass
+# leaves the slew and capacitance misses of its last reroute to a session
+# that upsizes their drivers, or buffers those with no larger size, and
+# fails on any miss left, as after the partition hold stage.
 TOP_PARTITION_HOLD_UNCERTAINTY ?= 0.12
 # It also holds the spread of the clk_smp tree under 0.66 ns at the slow
 # corner, 0.04 ns inside the specification's 0.7, by putting a buffer in
@@ -220,9 +223,12 @@ $(TOP_FINAL)/5_route_shift.odb: $(TOP_FINAL)/5_route_func.odb
 	  ECO_MODE=shift ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  ECO_PARTITION_HOLD_UNCERTAINTY=$(TOP_PARTITION_HOLD_UNCERTAINTY) ECO_PARTITION_CLOCK_PINS='u_channel*/clk_core' \
 	  ECO_SKEW_ROOTS='$(TOP_SKEW_ROOTS)' ECO_SKEW_LIMIT=$(TOP_SKEW_LIMIT) ECO_SKEW_TARGET=$(TOP_SKEW_TARGET) ECO_SKEW_BUFFER=sg13g2_buf_2 \
-	  ECO_CLOCK_SOURCE_PINS='$(TOP_CLOCK_SOURCE_PINS)' \
+	  ECO_CLOCK_SOURCE_PINS='$(TOP_CLOCK_SOURCE_PINS)' ECO_ELECTRICAL_AFTER=1 \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_shift.log -exit flow/scripts/eco_route.tcl
+	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$(TOP_FINAL)/5_route.odb ECO_SDC=$(TOP_FINAL)/5_route.sdc \
+	  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
+	  $(OPENROAD) -log $(TOP_REPORTS)/eco_shift_electrical.log -exit flow/scripts/electrical_upsize.tcl
 	FLOW_VARS=$(TOP_VARS) ECO_INPUT=$(TOP_FINAL)/5_route.odb ECO_SDC=$(TOP_FINAL)/5_route.sdc ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_func_check.log -exit flow/scripts/check_func.tcl

@@ -1,10 +1,11 @@
-# Slew and capacitance after the partition hold stage
+# Slew and capacitance after the shift pass and after the partition hold stage
 
-# The hold stage's reroute can lengthen a neighbouring net. In run
-# release_11 sign-off then read 306.4 fF against 300 at the output of
-# u_hub.u_engine.nco_carrier[88], which had passed before the stage. This
-# session times both corners with the ECO's capacitance margin, gives each
-# driver over its limit the next drive strength, and routes the changed nets.
+# A reroute can lengthen a neighbouring net past its slew or capacitance
+# limit, and the shift pass's last reroute and the hold stage's have no
+# repair round after them. This session times both corners with the ECO's
+# capacitance margin, gives each driver over its limit the next drive
+# strength, or a buffer beside it where it has none, routes the changed
+# nets, and fails on any miss left.
 source [file dirname [info script]]/flow_vars.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -23,6 +24,14 @@ if { [info exists ::env(OR_SEED)] } {
 read_sdc $::env(ECO_SDC)
 read_routed_parasitics electrical_before
 set_propagated_clock [all_clocks]
+
+# New cells' names go on from the ECO passes' own
+set ::eco_buffer_index 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [regexp {^eco_\w+?_(\d+)$} [$inst getName] -> index] && $index > $::eco_buffer_index } {
+    set ::eco_buffer_index $index
+  }
+}
 
 # Upsize each driver over its slew or capacitance limit
 set resized {}
@@ -43,6 +52,9 @@ foreach line [split $report "\n"] {
   }
   if { [upsize [$pin instance] resized] } {
     utl::info FLW 1011 "Upsized [get_full_name [$pin instance]] to [dict get $resized [get_full_name [$pin instance]]] for [get_full_name $pin]"
+  } elseif { [buffer_beside $pin resized] } {
+    # A driver with no larger size gets a buffer beside it for its loads
+    utl::info FLW 1015 "Buffered [get_full_name $pin], which has no larger size, by [dict get $resized [get_full_name $pin]]"
   }
 }
 
@@ -65,7 +77,7 @@ write_db $::env(ECO_RESULTS_DIR)/5_route.odb
 with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
 set left [llength [regexp -all -inline {\(VIOLATED\)} $report]]
 set violations [expr {[dict size $resized] > 0 ? [detailed_route_num_drvs] : 0}]
-utl::info FLW 1012 "Stage checks: [dict size $resized] cells upsized, $left slew and capacitance violations, $violations routing violations"
+utl::info FLW 1012 "Stage checks: [dict size $resized] cells upsized or buffered, $left slew and capacitance violations, $violations routing violations"
 if { $left > 0 || $violations > 0 } {
   puts $report
   utl::error FLW 1013 "Slew, capacitance or routing violations remain after upsizing"
