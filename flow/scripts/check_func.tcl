@@ -16,30 +16,17 @@ read_sdc $::env(ECO_SDC)
 read_routed_parasitics func_check
 set_propagated_clock [all_clocks]
 
-# Take the worst path of each group. Recovery and removal at the reset pins
-# are left out: with both corners loaded the clk_smp reset synchronizer's
-# recovery path reads -0.37 ns where one corner alone, and sign-off, read
-# it positive (run clean_01).
+# Take the worst path of each group at each corner, in a session of its own
+# (corner_worst). Recovery and removal at the reset pins are left out: with
+# both corners loaded the clk_smp reset synchronizer's recovery path reads
+# -0.37 ns where one corner alone, and sign-off, read it positive (run
+# clean_01); sign-off judges them.
 set misses 0
-foreach {delay name} {max setup min hold} {
-  set worst ""
-  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    if { [regexp {/(RESET_B|SET_B)$} [get_full_name $pin]] } {
-      continue
-    }
-    set slack [get_property $path_end slack]
-    if { $worst eq "" || $slack < [lindex $worst 0] } {
-      set worst [list $slack $pin]
-    }
-  }
-  if { $worst eq "" } {
-    utl::error FLW 998 "No $name path was found"
-  }
-  lassign $worst slack pin
-  utl::info FLW 996 "Functional $name: worst [format %.3f $slack] ns at [get_full_name $pin]"
+set worst [corner_worst]
+foreach name {setup hold} {
+  lassign [dict get $worst $name] slack pin corner
+  utl::info FLW 996 "Functional $name: worst [format %.3f $slack] ns at $pin ($corner)"
   if { $slack < 0 } {
-    report_checks -path_delay $delay -to $pin -format full_clock_expanded -fields {slew cap fanout}
     incr misses
   }
 }

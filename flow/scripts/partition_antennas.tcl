@@ -50,21 +50,11 @@ proc partition_gate_pins { } {
   return $wanted
 }
 
-# The worst functional hold slack, leaving out the reset pins as the
-# functional check does
+# The worst functional hold slack over the corners, each timed alone
+# (corner_worst), leaving out the reset pins as the functional check does
 proc worst_hold { } {
-  set worst ""
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    if { [regexp {/(RESET_B|SET_B)$} [get_full_name $pin]] } {
-      continue
-    }
-    set slack [get_property $path_end slack]
-    if { $worst eq "" || $slack < [lindex $worst 0] } {
-      set worst [list $slack [get_full_name $pin]]
-    }
-  }
-  return $worst
+  lassign [dict get [corner_worst] hold] slack pin corner
+  return [list $slack "$pin ($corner)"]
 }
 
 # One round: with every placed cell locked, so that only new cells move,

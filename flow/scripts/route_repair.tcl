@@ -22,6 +22,38 @@ proc read_routed_parasitics { name } {
   file delete $::env(EXTRACT_DB)
 }
 
+# The worst functional setup and hold over the corners, each corner timed
+# in a session of its own on the parasitics last read, as sign-off times
+# them. With both corners loaded a divided clock takes the fast corner's
+# latency up to its mux at the slow corner too, and a check in that session
+# read -0.009 ns of hold at u_hub.lag_q[21] where each corner alone read
+# +0.67 ns (fast) and +1.77 ns (slow) (runs/release_11b.rst). Returns
+# {setup {slack pin corner} hold {slack pin corner}}.
+proc corner_worst { } {
+  set ::env(CORNER_DB) $::env(ECO_WORK_DIR)/corner_worst.odb
+  set ::env(CORNER_SDC) $::env(ECO_SDC)
+  write_db $::env(CORNER_DB)
+  set result [dict create]
+  foreach corner $::env(CORNERS) {
+    set ::env(CORNER_NAME) $corner
+    set ::env(CORNER_SPEF) $::routed_spef($corner)
+    set output [exec openroad -no_init -no_splash -exit $::env(FLOW_SCRIPTS)/corner_worst.tcl 2>@ stderr]
+    foreach name {setup hold} {
+      if { ![regexp "CORNER_WORST $name (\\S+) (\\S+)" $output -> slack pin] || ![string is double -strict $slack] } {
+        utl::error FLW 1017 "The $corner corner's session printed no worst $name:\n$output"
+      }
+      if { ![dict exists $result $name] || $slack < [lindex [dict get $result $name] 0] } {
+        dict set result $name [list $slack $pin $corner]
+      }
+    }
+    if { [regexp {VIOLATED} $output] } {
+      puts $output
+    }
+  }
+  file delete $::env(CORNER_DB)
+  return $result
+}
+
 # Note each net's pins and where they stand, to find the nets that repair touches
 proc net_signatures { } {
   set signatures {}
