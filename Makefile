@@ -260,6 +260,7 @@ TOP_HOLD_MARGIN ?= 0.07
 $(TOP_FINAL)/5_route_hold.odb: $(TOP_FINAL)/5_route_antenna.odb
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$< ECO_SDC=$(CURDIR)/constraints/corr_top.shift.sdc \
 	  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_HOLD_CORNER=fast ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 \
+	  ECO_ANTENNA_ROUNDS=$(TOP_ECO_ANTENNA_ROUNDS) \
 	  ECO_WORK_DIR=$(BUILD)/corr_top/objects/ihp-sg13g2/corr_top/eco \
 	  $(OPENROAD) -log $(TOP_REPORTS)/eco_hold.log -exit flow/scripts/partition_hold.tcl
 	FLOW_VARS=$(TOP_VARS) ECO_RESULTS_DIR=$(TOP_FINAL) ECO_INPUT=$(TOP_FINAL)/5_route.odb ECO_SDC=$(TOP_FINAL)/5_route.sdc \

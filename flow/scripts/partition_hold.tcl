@@ -103,7 +103,13 @@ foreach pin [dict keys $failing] {
 global_connect
 detailed_placement
 check_placement -verbose
-route_changes $before [env_var_equals ROUTE_REROUTE_NDR 1]
+# The delay cell's small output diffusion can leave the long wire to the
+# partition pin over the antenna ratio, so the changed nets get the ECO's
+# antenna rounds, diodes beside the gates, as in its passes
+if { [info exists ::env(ECO_ANTENNA_ROUNDS)] } {
+  set ::env(MAX_REPAIR_ANTENNAS_ITER_DRT) $::env(ECO_ANTENNA_ROUNDS)
+}
+reroute_changed $before
 foreach inst $locked {
   if { [$inst getPlacementStatus] eq "LOCKED" } {
     $inst setPlacementStatus PLACED
