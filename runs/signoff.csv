@@ -16,17 +16,17 @@ corr_channel,timed_endpoints,27464
 corr_channel,wire_length_um,2.51544e+06
 corr_top,bench_cycles_per_sample,4
 corr_top,bench_loop_latency_cycles,1976
-corr_top,cell_area_um2,762730
+corr_top,cell_area_um2,764216
 corr_top,core_area_um2,8.83562e+06
 corr_top,die_area_um2,9.11346e+06
 corr_top,die_aspect,1.99803
 corr_top,excepted_endpoints,216
 corr_top,exceptions,15
-corr_top,hold_slack_ns,0.032436
+corr_top,hold_slack_ns,0.028187
 corr_top,max_delays_ns,7
 corr_top,period_ns,7.1428
-corr_top,power_mw,289.862
-corr_top,setup_slack_ns,0.024584
+corr_top,power_mw,289.885
+corr_top,setup_slack_ns,0.182255
 corr_top,synth_cells,43453
 corr_top,timed_endpoints,26767
-corr_top,wire_length_um,4.57463e+06
+corr_top,wire_length_um,4.58109e+06
