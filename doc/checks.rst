@@ -285,13 +285,11 @@ figures say nothing about the design.
 Results
 -------
 
-These are the results of ``make checks`` in run release_10 (commit
-e86aaab, ``runs/release_10.rst``), the release 1.0 chain, which runs every
-command above on the final databases of both levels with sign-off's
-extraction, after building both levels in one chain from an empty folder.
-Runs clean_04 (ce07662, up to the top's routed database), clean_04b
-(c4f149f, the top's ECO onward) and clean_05 (15f2a98) gave the same
-figures on the same layouts.
+These are the results of ``make checks`` in run release_11b (commit 6534ee3,
+``runs/release_11b.rst``) on the final databases of both levels: the
+channel of run release_11 and the top after its whole closing ECO, the
+partition antenna stage and the partition hold stage, with sign-off's
+extraction. The results of earlier runs are in their records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +301,8 @@ figures on the same layouts.
      - 0 failures: utilization 53.0%, macros on their edges and turned as
        planned, keep-outs, channels of 39.8 um, ports on their edges,
        ``clk_core`` at the SW corner, routing layers, every flop on a chain,
-       chains 8 and 9 of 2,831 and 2,832 flops ending on no synchronizer's
-       first stage.
+       chains 8 and 9 of 2,835 flops each ending on no synchronizer's first
+       stage.
    * - ``reset_check.py``
      - 22 passed, 0 failed: every control output stays known through the
        three resets.
@@ -313,64 +311,40 @@ figures on the same layouts.
        ``scan_out`` with no unknown bit and no reset, and no flop is left off
        a chain.
    * - ``scan_shift.py --level corr_top``
-     - 13 passed: ten chains through all 32,143 flops, the longest 3,310, in
-       3,438 shift cycles, chains 8 and 9 through the lockup latches.
+     - 13 passed: ten chains, eight of 3,310 flops through the partitions
+       and two of 2,835 through the top, with no unknown bit, no wrong bit
+       and no reset, and no flop left off a chain.
    * - ``timing_checks.py``, flat
-     - 32 passed, 0 failed. ``func`` setup +0.193 ns at slow
-       (``u_channel0/g_correlator[22].u_correlator.sum_q[50]``) and
-       +2.232 ns at fast, ``func`` hold +0.032 ns at fast (``A_DIN[4]`` of
-       ``u_channel1``'s in-phase accumulator memory) and +0.146 ns at slow
-       (``A_DIN[16]`` of ``u_channel0``'s code memory), ``shift`` hold
-       +0.032 ns at fast (``A_DIN[4]`` of ``u_channel0``'s in-phase
-       accumulator memory) and +0.107 ns at slow (``scan_out[9]``).
+     - 32 passed, 0 failed. ``func`` setup +0.177 ns at slow
+       (``u_channel1/u_snapshot.read_i[8]``) and +2.007 ns at fast,
+       ``func`` hold +0.028 ns at fast (``u_channel_port0.smp_q[0]``, scan
+       input) and +0.146 ns at slow (``A_DIN[16]`` of ``u_channel0``'s code
+       memory), ``shift`` hold +0.027 ns at fast
+       (``u_channel3/u_registers.code_data[26]``) and +0.063 ns at slow
+       (``u_config_decoder.entry_word[15]``).
    * - ``timing_checks.py``, crossing
      - Every group timed, nothing cut, no multicycle path. The worst setup
-       is +1.036 ns (``clk_core`` to ``clk_half``, slow) and the worst hold
-       +0.294 ns (``clk_smp`` to ``clk_core``, fast).
+       is +0.501 ns (``clk_smp`` to ``clk_core``, slow) and the worst hold
+       +0.331 ns (``clk_half`` to ``clk_core``, fast).
    * - ``timing_checks.py``, alignment
-     - Pass: ``clk_half`` -0.198 ns (slow) and -0.187 ns (fast), ``clk_smp``
-       -0.366 ns (slow) and -0.234 ns (fast) at the crossing registers,
+     - Pass: ``clk_half`` +0.236 ns (slow) and -0.103 ns (fast), ``clk_smp``
+       -0.394 ns (slow) and -0.435 ns (fast) at the crossing registers,
        against 0.7 ns, over 1,046 and 455 register pairs.
    * - ``timing_checks.py``, clocks
-     - Pass: insertion at slow ``clk_core`` 3.823 ns, ``clk_half`` 3.764 ns,
-       ``clk_smp`` 3.747 ns, ``clk_fab`` 1.890 ns, each within 5.1 ns; skew
-       at slow ``clk_core`` 0.655 ns, ``clk_half`` 0.665 ns, ``clk_smp``
-       0.597 ns, ``clk_fab`` 0.320 ns. The dividers feed clock sources and
-       are left out of the ``clk_core`` skew (arrival 0.354 ns).
+     - Pass: insertion at slow ``clk_core`` 3.732 ns, ``clk_half`` 3.771 ns,
+       ``clk_smp`` 3.550 ns, ``clk_fab`` 2.033 ns, each within 5.1 ns; skew
+       at slow ``clk_core`` 0.559 ns, ``clk_half`` 0.633 ns, ``clk_smp``
+       0.430 ns, ``clk_fab`` 0.377 ns. The dividers feed clock sources and
+       are left out of the ``clk_core`` skew (arrival 0.359 ns).
    * - ``crossing_report.py``
      - 43 passed, 0 failed.
    * - ``alignment_report.py``
      - 22 passed, 0 failed.
+   * - ``antenna_check.py``
+     - 32 passed, 4 failed: the ``A_CLK`` input of the channel's quadrature
+       coherent accumulator memory (``u_accumulate.u_memory_q``) reads 225.4
+       against the tolerance of 220, two fingers, once in the channel's
+       layout and once in the top's; a listed miss in ``signoff/pending``.
+       Every other gate over 200 is marginal: seven more of the channel's
+       (200.4 to 219.2) and two of the top's own (200.9 and 200.1).
 
-The strict antenna check joined ``make checks`` after release_10. In run
-antenna_01 (``runs/antenna_01.rst``), on release_10's channel and a top
-built from release_10's databases through the partition antenna stage, it
-gave 36 passed and 4 failed: the clock input of one coherent accumulator
-memory in the channel reads 225.4 against the tolerance of 220, two
-fingers, once in the channel's layout and once in the top's. Every other
-gate over 200 is marginal: six more in the channel (200.4 to 219.2) and
-four of the top's own (200.0 to 205.3). On release_10's top, before the
-stage, four inputs of delay cells behind partition outputs read 244.4 to
-2,071.1. The other checks of that run passed with the figures the record
-gives.
-
-Run clean_02 (commit 835706f) gave 30 passed and 2 failed in the flat check
-and 41 and 2 in the crossing report, on one ``clk_smp`` path into
-``u_channel3`` that its shift pass had slowed (``func`` setup -0.938 ns at
-slow); the shift pass now keeps its hold repair inside each path's
-functional setup slack. Run clean_01 (commit ba9441c) gave 30 passed and 2
-failed in the flat check on its own top: ``shift`` hold at three inputs of
-``u_channel0`` at fast (worst -0.018 ns) and the ``clk_smp`` spread at
-0.714 ns. The shift pass repairs the partition inputs against 0.12 ns of
-hold uncertainty and holds the ``clk_smp`` spread under 0.66 ns, and both
-passed in clean_02, clean_02b and clean_03. Run clean_02b (commits 7b7283b
-and 8466c75) passed the same checks with ``func`` setup +0.177 ns,
-``shift`` hold +0.030 ns at fast and the ``clk_smp`` to ``clk_core``
-crossing at +0.413 ns.
-Run clean_04 (commit ce07662, the same databases before clean_04b's ECO)
-failed the flat check (``func`` setup -0.165 ns), the crossing report
-(40 of 43) and the alignment report (``clk_smp`` +0.734 ns): two of the
-resizer's hold cells stood between the ``clk_smp`` divider and its clock
-mux. Run clean_03 (commit 8466c75) passed with ``func`` setup +0.177 ns
-and the ``clk_smp`` to ``clk_core`` crossing at +0.707 ns.
-The earlier runs on hand-built layouts are described in ``runs/``.

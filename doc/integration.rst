@@ -10,17 +10,16 @@ protocol are given in :doc:`interface`, the constraints in
 :doc:`constraints`.
 
 Unless a row names another run, the figures here are those of run
-release_10 (``runs/release_10.rst``), the release 1.0 chain, which built
-both levels with ``make release`` from an empty folder. The channel signed
-off, at the release bars too. The top passed every sign-off check but its
-mutants, which stay open, so these views are not yet those of a signed-off
-block. Pin positions, supply straps and clock arrivals were read from those
-databases with ``scripts/handoff_views.py`` in the same chain's hand-off
-(``make handoff-files CHANNEL_RUN=release_10 TOP_RUN=release_10``).
-Run release_11 (``runs/release_11.rst``) built both levels again on the
-mended RTL of 17afe17, and its hand-off passed the same checks, but its
-top is not signed off, and the figures here other than the scan chains'
-are still release_10's.
+release_11b (``runs/release_11b.rst``) on the RTL of 17afe17: the channel
+of run release_11, which built both levels with ``make release`` from an
+empty folder, and the top after its closing ECO, partition antenna stage
+and partition hold stage, run again on that chain's routed top. The
+channel signed off, at the release bars too. The top passed every sign-off
+check but its mutants, which stay open, so these views are not yet those
+of a signed-off block. Pin positions, supply straps and clock arrivals
+were read from those databases with ``scripts/handoff_views.py`` in the
+run's hand-off (``make handoff-files CHANNEL_RUN=release_11
+TOP_RUN=release_11b``).
 
 Placement and layers
 --------------------
@@ -66,7 +65,7 @@ registers. The mean is that of the top's own registers of the clock,
 midway between each one's earliest and latest arrival, as the hand-off
 constraints count the port budgets from the register nearest it. The
 latest sink counts the partitions' registers too, and is that of
-``scripts/timing_checks.py`` in run release_10 at the slow corner, against the
+``scripts/timing_checks.py`` at the slow corner, against the
 specification's 5.1 ns. ``clk_smp`` has no port budget, so the hand-off
 does not measure its mean.
 
@@ -83,37 +82,37 @@ does not measure its mean.
    * - ``clk_core``
      - west
      - 7.1428
-     - 3.452
-     - 2.235
-     - 1.549
-     - 3.823
+     - 3.367
+     - 2.166
+     - 1.491
+     - 3.732
    * - ``clk_half``
      - divided
      - 14.2857
-     - 3.604
-     - 2.317
-     - 1.578
-     - 3.764
+     - 3.639
+     - 2.355
+     - 1.610
+     - 3.771
    * - ``clk_smp``
      - divided
      - 28.5714
      -
      -
      -
-     - 3.747
+     - 3.550
    * - ``clk_fab``
      - north
      - 20.0
-     - 1.785
-     - 1.167
-     - 0.806
-     - 1.890
+     - 1.813
+     - 1.194
+     - 0.835
+     - 2.033
    * - ``scan_clk``
      - south
      - 40.0, shift only
-     - 3.168
-     - 2.064
-     - 1.447
+     - 3.153
+     - 2.058
+     - 1.445
      -
 
 The Liberty views carry this latency inside their arcs, so balance your own
@@ -137,9 +136,9 @@ them. Connect every strap.
 
 The specification's 3% static drop on each rail is shared between the block's
 levels: 1.0% in the top and 2.0% inside each partition. At sign-off the top
-dropped 1.68 mV (0.140%, VSS; VDD 1.54 mV) in run release_10 and each
-partition 1.26 mV (0.105%, VDD; VSS 1.23 mV) against its 2.0% in the same
-run. Sign-off holds every TopMetal2 strap at
+dropped 1.68 mV (0.140%, VSS; VDD 1.54 mV) and each
+partition 1.26 mV (0.105%, VDD; VSS 1.23 mV) against its 2.0% in run
+release_11. Sign-off holds every TopMetal2 strap at
 the supply along its whole length. The drop of your grid up to the straps,
 and along the straps if you feed them only at their ends, comes on top of the
 block's figure.
@@ -205,22 +204,22 @@ takes its latency through that arc. With the block placed as ``u_corr``:
 The ``adc_clk`` edges leave the block after the edge at the ``clk_core`` pin
 as below, earliest to latest, with ``clk_core`` driven by ``sg13g2_buf_4``,
 20 fF on ``adc_clk`` and the 5% derates. ``scripts/handoff_views.py`` timed
-the first two rows on the database of run release_10 with the hand-off
+the first two rows on the final database with the hand-off
 parasitics and the project's constraints, and the last two through the top's
 Liberty views in the same conditions, with the clock created as above.
 
 ===================== ============== ============== ==============
 ``adc_clk`` edge      Slow (ns)      Typical (ns)   Fast (ns)
 ===================== ============== ============== ==============
-rising, database      3.181 to 3.546 2.040 to 2.283 1.388 to 1.550
-falling, database     3.226 to 3.603 2.084 to 2.333 1.418 to 1.586
-rising, view          3.178 to 3.513 2.054 to 2.270 1.401 to 1.549
-falling, view         3.227 to 3.566 2.097 to 2.318 1.432 to 1.583
+rising, database      3.220 to 3.583 1.960 to 2.184 1.237 to 1.377
+falling, database     3.094 to 3.449 1.872 to 2.088 1.203 to 1.340
+rising, view          3.208 to 3.546 1.963 to 2.170 1.245 to 1.376
+falling, view         3.084 to 3.409 1.873 to 2.071 1.210 to 1.337
 ===================== ============== ============== ==============
 
 ``make handoff`` writes the views on the flow's own extraction scaled as
 sign-off scales it (by 1.12 at the slow corner and 0.88 at the fast one),
-so view and database agree within 0.037 ns on ``adc_clk``.
+so view and database agree within 0.040 ns on ``adc_clk``.
 
 Resets
 ------
@@ -265,16 +264,16 @@ mode. Hold both reset pins high and shift at 25 MHz or less.
 Chain Ports            Runs through      Flops        Measured on
 ===== ================ ================= ============ ========================================
 0, 1  ``scan_in[0:1]`` ``u_channel0``    3,310 each   ``scan_shift.py --level corr_channel``,
-                                                      release_11
+                                                      release_11b
 2, 3  ``scan_in[2:3]`` ``u_channel1``    3,310 each   same
 4, 5  ``scan_in[4:5]`` ``u_channel2``    3,310 each   same
 6, 7  ``scan_in[6:7]`` ``u_channel3``    3,310 each   same
 8     ``scan_in[8]``   the top           2,835        ``scan_shift.py --level corr_top``,
-                                                      release_11
+                                                      release_11b
 9     ``scan_in[9]``   the top           2,835        same
 ===== ================ ================= ============ ========================================
 
-Each chain runs from ``scan_in[k]`` to ``scan_out[k]``, 32,143 flops in all.
+Each chain runs from ``scan_in[k]`` to ``scan_out[k]``, 32,150 flops in all.
 Chain 8 holds the two divider registers, then the ``clk_core``, ``clk_smp``
 and western ``clk_half`` flops, and chain 9 the eastern ``clk_half`` flops and
 the ``clk_fab`` flops. A lockup latch sits wherever a chain changes clock
@@ -315,7 +314,7 @@ with a comment that names the run. Set ``sdc_corner`` before you read them::
     set sdc_corner slow
     read_sdc corr_top.func.sdc
 
-On run release_10 every port's worst setup and hold slack under the hand-off
+Every port's worst setup and hold slack under the hand-off
 constraints, on the written netlist, matched that under the project's
 constraints on the database within 0.1 ps, in both modes at all three
 corners, for both levels, and neither level's constraints gave a warning.
@@ -353,14 +352,14 @@ within 0.05 ns.
 Views                             Read warnings Arcs unchanged Pin groups alike ``adc_clk``, largest
                                                                                 difference (ns)
 ================================= ============= ============== ================ ====================
-``corr_top``, release_10          none          137 of 137     110 of 110       0.037 (slow, fall)
-``corr_channel``, release_10      none          328 of 328     223 of 223       no forwarded clock
+``corr_top``, release_11b         none          138 of 138     110 of 110       0.040 (slow, fall)
+``corr_channel``, release_11      none          328 of 328     223 of 223       no forwarded clock
 ================================= ============= ============== ================ ====================
 
 The same figures hold at all three corners. On the top, the arc from
 ``adc_clk`` to itself was dropped and the one from ``clk_core`` added, and no
 other arc came or went. ``make handoff`` built and checked both levels'
-views from the final databases of run release_10 (35 of 35 checks on the
+views from the final databases of run release_11b (35 of 35 checks on the
 channel, 43 of 43 on the top).
 
 Crossing and alignment reports
@@ -388,17 +387,17 @@ crossing with its ``clk_core`` partner and gives the divided edge minus the
 ``clk_core`` edge, by the partner's level, against the specification's
 0.7 ns at both corners.
 
-On run release_10, with sign-off's extraction:
+On run release_11b, with sign-off's extraction:
 
 ================================ ============ ========= ========= ========= =========
 Clock pair                       Endpoints    Setup,    Hold,     Setup,    Hold,
                                  (paths)      slow (ns) slow (ns) fast (ns) fast (ns)
 ================================ ============ ========= ========= ========= =========
-``clk_core`` to ``clk_half``     314 (314)    +1.036    +1.644    +4.408    +0.672
-``clk_core`` to ``clk_smp``      3 (3)        +1.084    +3.763    +2.232    +1.551
-``clk_half`` to ``clk_core``     476 (732)    +2.047    +1.321    +5.161    +0.368
-``clk_smp`` to ``clk_core``      452 (452)    +1.187    +1.074    +4.697    +0.294
-``clk_smp`` to ``clk_half``      65 (271)     +2.135    +2.062    +9.061    +0.808
+``clk_core`` to ``clk_half``     314 (314)    +1.184    +1.760    +4.715    +0.634
+``clk_core`` to ``clk_smp``      3 (3)        +1.381    +3.352    +2.007    +1.452
+``clk_half`` to ``clk_core``     476 (732)    +1.956    +1.180    +5.197    +0.331
+``clk_smp`` to ``clk_core``      452 (452)    +0.501    +2.191    +4.618    +0.559
+``clk_smp`` to ``clk_half``      65 (372)     +2.004    +2.364    +9.339    +0.755
 ================================ ============ ========= ========= ========= =========
 
 No path runs from ``clk_half`` to ``clk_smp``. Every path is timed as
@@ -406,19 +405,15 @@ synchronous at its default edge pair, which is one ``clk_core`` period for
 every pair but ``clk_smp`` to ``clk_half``, whose nearest edges lie one
 ``clk_half`` period apart. The constraints hold no multicycle path, none of
 their four false paths covers a crossing, and no endpoint is left
-unconstrained. The thinnest setup is ``clk_core`` to ``clk_half`` in the
-``u_channel1`` group (+1.036 ns, from ``u_dump.dump_i[4]`` to the hub's
-``i_q[36]``). The ``clk_smp`` to ``clk_core`` setup, the thinnest in run
-clean_03 (+0.707 ns), now reads +1.187 ns in the ``u_channel3`` group,
-from the port's ``smp_valid`` register to ``u_capture.samples_left[1]``,
-and +1.671 to +1.925 ns in the other three, since the ECO (from run clean_04b on) aligns
-the ports' ``clk_smp`` registers with the partitions' registers. In run
-clean_02b the ``u_channel1`` group of that pair read +0.413 ns, and in
-run clean_02 the ``u_channel3`` group failed at -0.938 ns. The divided
-edges lie within ``clk_half`` -0.198 ns (slow) and -0.187 ns (fast) and
-``clk_smp`` -0.366 ns (slow) and -0.234 ns (fast) of their partners, over
-1,046 and 455 register pairs. Both reports of that run are committed in
-``doc/reports/``, each naming its generator in its first line.
+unconstrained. The thinnest setup is ``clk_smp`` to ``clk_core`` in the
+``u_channel3`` group (+0.501 ns, from the port's ``smp_valid`` register to
+``u_capture.samples_left[1]``), then ``clk_core`` to ``clk_half`` in the
+``u_channel0`` group (+1.184 ns, from ``u_dump.dump_q[19]`` to the hub's
+``q_q[19]``). The divided edges lie within ``clk_half`` +0.236 ns (slow)
+and -0.103 ns (fast) and ``clk_smp`` -0.394 ns (slow) and -0.435 ns (fast)
+of their partners, over 1,046 and 455 register pairs. Both reports of that
+run are committed in ``doc/reports/``, each naming its generator in its
+first line.
 
 Run them with::
 

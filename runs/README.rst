@@ -87,6 +87,8 @@ release_11       corr_channel ECO, sign-off PASS   0.177             0.031     0
 release_11       corr_top     ECO functional pass  0.296             0.021     0        0
 release_11       corr_top     sign-off FAIL        0.024             -0.105    0        0   762,710
 release_11       corr_top     sign-off OPEN        0.025             0.032     0        0   762,730
+release_11b      corr_top     ECO functional pass  0.465             0.028     0        0
+release_11b      corr_top     sign-off OPEN        0.182             0.028     0        0   764,220
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -199,6 +201,14 @@ Records
   partition input, which a new partition hold stage mends, and the
   project's flat timing and crossing report fail on a ``clk_smp`` to
   ``clk_core`` setup miss of -0.046 ns into ``u_channel0``.
+* ``release_11b.rst``: the top's closing ECO, partition antenna stage and
+  partition hold stage again on release_11's routed top, after the ECO's
+  alignment learned to take out the clock tree stage's delay cell in front
+  of a late ``clk_smp`` root; the shift pass's electrical misses led to an
+  electrical session after that pass, and the ECO's functional checks
+  now time each corner alone; the top's sign-off says SIGNOFF OPEN on the
+  mutants alone, and the project's flat timing (32 of 32) and crossing
+  report (43 of 43) pass again.
 * ``top_mutants_01.rst``: four runs of the top's unchanged mutant check
   read 26, 26, 25 and 25 of 30, as the analysis that sets mutant 29 aside
   ends inside or outside its CPU limit; the pending row becomes a

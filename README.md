@@ -12,43 +12,37 @@ the hub.
 
 <img src="doc/images/corr_top_route.png" alt="corr_top routed" width="600">
 
-The routed top of run release_11 after its closing ECO and the partition
-hold stage, as sign-off judged it.
+The routed top of run release_11b after its closing ECO, the partition
+antenna stage and the partition hold stage, as sign-off judged it.
 
 ## Status
 
-The top's RTL was mended at commits 7c91dd0 and 17afe17 for four faults
-that the testbench now shows: the retracker at the last lag, the
-`clk_fab` side's view of `rst_n`, merged `LOOP_LOAD` writes and the output
-order of replacing waveform packets. Run release_11
-(`runs/release_11.rst`) built both levels again from an empty folder on
-the mended RTL with `make release`, and the top's partition hold stage,
-added after that chain, then ran on its databases.
+The RTL is frozen at commit 17afe17 (see the specification's section "RTL
+freeze"). Both levels' final databases are those of run release_11b
+(`runs/release_11b.rst`): the channel of run release_11, which built both
+levels from an empty folder with `make release`, and the top's closing
+ECO, partition antenna stage and partition hold stage run again at commit
+6534ee3 on that chain's routed top.
 
-* `corr_channel` is signed off: SIGNOFF PASS (29 checks), and SIGNOFF PASS
-  at the release bars (30 checks). Setup +0.177 ns, hold +0.031 ns,
-  64.3 mW, IR drop 1.26 mV.
-* `corr_top` is **not signed off**. Its sign-off after the partition hold stage says SIGNOFF OPEN on its
-  mutants alone (25 of 30 caught against 26, the `tool:` row in
-  `signoff/pending`); every other check passed: setup +0.025 ns, hold
-  +0.032 ns, clock slew 95.7 ps at typical, power 289.9 mW, IR drop
-  1.68 mV, antenna, electrical, DRC, LVS, routing, gatesim, equivalence,
-  crossings and levels. Its first sign-off, before that stage, failed on
-  shift hold -0.105 ns at `u_channel3/smp_valid`, and the release run of
-  the chain failed on the same item and the mutants; no release run has
-  judged the stage's result.
-* The project's own checks, run by the chain before the hold stage, fail
-  on two items. The flat timing across the levels reads func setup
-  -0.046 ns at the slow corner from `u_channel_port0.smp_valid` into
-  `u_channel0`, a `clk_smp` to `clk_core` crossing, because the ECO left
-  the `clk_smp` port registers 0.505 ns after the partitions' registers,
-  outside its 0.3 ns window. The strict antenna check reads 225.4 at the
-  channel's memory clock input, as in release_10. Floorplan, reset, scan
-  shift, alignment and the hand-off (35 and 43 checks) pass.
+* `corr_channel` is signed off: SIGNOFF PASS, and SIGNOFF PASS at the
+  release bars.
+* `corr_top` is **not signed off**: its sign-off says SIGNOFF OPEN on its
+  mutants alone, under the `tool:` row of `signoff/pending`, and its
+  release run fails on the mutants alone.
+* The project's own checks pass on both levels' final databases, but for
+  the strict antenna check, which fails on one memory clock input inside
+  the channel (225.4 against 220), listed in `signoff/pending`.
+* Release_11b is a resumed run, with two sessions of the shift pass's
+  recipe run by hand; no chain from an empty folder has yet run the flow
+  of 6534ee3 (`runs/release_11b.rst`).
+
+The table below gives each target's figure and state, and
+`signoff/pending` lists every open item with its figure and cause.
 
 Release 1.0 (commit e86aaab, run release_10, `runs/release_10.rst`) is the
-last release. It holds the four RTL faults, and no release is cut from
-release_11, since its top is not signed off and the project's checks fail.
+last release. It holds the four RTL faults that commits 7c91dd0 and
+17afe17 mend, and no release is cut after it, since the top is not
+signed off.
 
 The mutant check reads 25 or 26 of 30 on the unchanged RTL, bench and draw
 from run to run: the analysis that sets mutant 29 aside
@@ -62,48 +56,45 @@ every input sequence, so an own check that decides it would be a second
 proof of the same property on the same RTL, which repeats the command's
 own analysis, and a simulation cannot decide it.
 
-The status of every target is in the table below and every open item in
-`signoff/pending`. The RTL is frozen at commit 17afe17 (see the
-specification's section "RTL freeze").
-
 ## Targets and results
 
-Every figure is that of run release_11 on the RTL of 17afe17, where a
-row names no other run. The top's layout figures are those of its
-sign-off after the partition hold stage; the project's checks ran on the
-chain's databases before that stage.
+Each figure is that of run release_11b (`runs/release_11b.rst`) on the
+RTL of 17afe17, where a row names no other run. That run takes its
+channel from run release_11 (`runs/release_11.rst`), so the channel's own
+sign-off figures are release_11's; the top's are those of its final
+databases.
 
 | Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
 | Throughput | 4.0 `clk_core` cycles per sample | 4.000 at the top and at the channel | testbench `test=workload` of each level | met |
 | Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | the top's testbench | met |
-| Testbench runs | all pass | top 12 of 12 at 6246abb (`signoff run signoff/corr_top.toml --only lock,design,bench,coverage`), channel 10 of 10 | both sign-off runs | met |
-| Coverage | 90% of lines and branches | channel 100% of lines and branches with its own bench, top 98.8% of lines and 98.2% of branches | both sign-off runs | met |
-| Mutants, channel | 26 of 30 over all modules, 14 of 20 in control | 28 of 30 and 14 of 20 with its own bench alone, at the release bars | the channel's sign-off and release runs | met, control at the bar |
+| Testbench runs | all pass | top 17 of 17 items of the bench check, channel 10 of 10 (release_11) | both sign-off runs | met |
+| Coverage | 90% of lines and branches | channel 100% of lines and branches with its own bench, top 98.9% of lines and 98.3% of branches | both sign-off runs | met |
+| Mutants, channel | 26 of 30 over all modules, 14 of 20 in control | 28 of 30 and 14 of 20 with its own bench alone, at the release bars (release_11) | the channel's sign-off and release runs | met, control at the bar |
 | Mutants, top | the same | 25 of 30 in the sign-off and in the release run, 16 of 20 in control; survivors 2, 11, 18, 29, 32 | the top's sign-off and release runs | open (`tool:` row) |
 | Lags per channel | 64 to 128, nearest 16,000 cells | 96 (11,747 cells at 64, 15,892 at 96, 20,342 at 128) | first Yosys count of `corr_channel`, 168e8f7 | met |
 | Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | channel sign-off | met |
 | Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | top sign-off | met |
 | Channels between partitions | 40 um at most | 39.84 um | `scripts/check_floorplan.py` | met |
-| Setup, both modes, slow corner with 5% OCV | no negative slack | channel +0.177 ns, top +0.025 ns; flat -0.046 ns (`u_channel0`, from `u_channel_port0.smp_valid`) | both sign-off runs, `scripts/timing_checks.py` | open (flat) |
-| Hold, slow and fast corners | no negative slack | channel +0.031 ns, top +0.032 ns after the partition hold stage; flat -0.092 ns before the partition hold stage (`u_channel3`, from `u_channel_port3.smp_valid`) | the same | +0.032 ns after the partition hold stageSTATE |
-| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (34 min of detailed routing) | `make top-gds` | met |
-| Top closing ECO | stage checks clean | functional check after the shift pass setup +0.296 ns, hold +0.021 ns; shift pass left hold -0.163 ns at `u_channel3/smp_valid` with the partition inputs' 0.12 ns, `clk_smp` spread 0.392 ns; `clk_smp` port registers 0.505 ns after the partitions', against a 0.3 ns window; partition hold stage +0.032 ns after the partition hold stageSTAGE | `make top-eco` | met |
-| Channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks | `signoff run signoff/corr_channel.toml` | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, mutants open (after the partition hold stage); the chain's release run SIGNOFF FAIL on slack and mutants, before it | `signoff run signoff/corr_top.toml` | open |
-| Clock slew | 150 ps | 95.7 ps at typical | top sign-off | met |
-| Static IR drop | 2.0% in a partition, 1.0% in the top | channel 1.26 mV (0.105%), top 1.68 mV (0.140%) | both sign-off runs | met |
-| Insertion delay, block port to any sink | 5.1 ns | 3.696 ns (`clk_core`), 3.728 ns (`clk_half`), 4.117 ns (`clk_smp`), 2.030 ns (`clk_fab`) at slow, before the partition hold stage | `scripts/timing_checks.py` | met |
-| Skew within a domain | 0.7 ns | `clk_core` 0.556 ns, `clk_half` 0.626 ns, `clk_smp` 0.347 ns, `clk_fab` 0.398 ns at slow | the same | met |
-| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.231 ns (slow) and -0.129 ns (fast), `clk_smp` +0.604 and -0.131 ns, 22 items pass | `scripts/alignment_report.py` | met |
-| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, nothing cut or untimed; `clk_smp` to `clk_core` setup -0.046 ns at slow, 41 of 43 items pass | `scripts/crossing_report.py` | open |
-| Flat timing across the levels | no negative slack | 29 passed, 3 failed (the setup and hold misses above) | `scripts/timing_checks.py` | open |
+| Setup, both modes, slow corner with 5% OCV | no negative slack | channel +0.177 ns (release_11), top +0.182 ns, flat +0.177 ns (`u_channel1/u_snapshot.read_i[8]`) | both sign-off runs, `scripts/timing_checks.py` | met |
+| Hold, slow and fast corners | no negative slack | channel +0.031 ns (release_11), top +0.028 ns, flat +0.027 ns (`shift`, fast, `u_channel3/u_registers.code_data[26]`) | the same | met |
+| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (release_11, 34 min of detailed routing) | `make top-gds` | met |
+| Top closing ECO | stage checks clean | every stage's checks clean; `clk_smp` port registers 0.142 ns before the partitions' (0.3 ns window); functional check after the last stage setup +0.465 ns, hold +0.028 ns, each corner timed alone | `make top-eco` | met |
+| Channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks (release_11) | `signoff run signoff/corr_channel.toml` | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, mutants open; release run SIGNOFF FAIL, 30 passed, failed on mutants alone | `signoff run signoff/corr_top.toml` | open |
+| Clock slew | 150 ps | 98.8 ps at typical | top sign-off | met |
+| Static IR drop | 2.0% in a partition, 1.0% in the top | channel 1.26 mV (0.105%, release_11), top 1.68 mV (0.140%) | both sign-off runs | met |
+| Insertion delay, block port to any sink | 5.1 ns | 3.732 ns (`clk_core`), 3.771 ns (`clk_half`), 3.550 ns (`clk_smp`), 2.033 ns (`clk_fab`) at slow | `scripts/timing_checks.py` | met |
+| Skew within a domain | 0.7 ns | `clk_core` 0.559 ns, `clk_half` 0.633 ns, `clk_smp` 0.430 ns, `clk_fab` 0.377 ns at slow | the same | met |
+| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.236 ns (slow) and -0.103 ns (fast), `clk_smp` -0.394 and -0.435 ns, 22 items pass | `scripts/alignment_report.py` | met |
+| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, nothing cut or untimed; worst setup +0.501 ns (`clk_smp` to `clk_core`, slow), worst hold +0.331 ns (`clk_half` to `clk_core`, fast), 43 items pass | `scripts/crossing_report.py` | met |
+| Flat timing across the levels | no negative slack | 32 passed, 0 failed | `scripts/timing_checks.py` | met |
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `scripts/reset_check.py` | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` | met |
 | Scan shift, top | every chain shifts | 10 chains through 32,150 flops, 13 passed | `scripts/scan_shift.py --level corr_top` | met |
-| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43, before the partition hold stage | `make handoff-files` in `make release` | met, on a top that is not signed off |
-| Antenna ratio of every gate, kit's deck made strict about the layer at which a diffusion joins | the kit's 200; up to 220 stands, as the sign-off command's help allows | top's own gates at most 201.9; channel 225.4 at one memory clock input | `scripts/antenna_check.py`, before the partition hold stage | open (channel 225.4) |
-| Power | reported | channel 64.3 mW (its own workload), top 289.9 mW | both sign-off runs | reported |
+| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43; `adc_clk` through the view within 0.040 ns of the database | `make handoff-files CHANNEL_RUN=release_11 TOP_RUN=release_11b` | met, on a top that is not signed off |
+| Antenna ratio of every gate, kit's deck made strict about the layer at which a diffusion joins | the kit's 200; up to 220 stands, as the sign-off command's help allows | top's own gates at most 200.9; channel 225.4 at the `A_CLK` input of one accumulator memory, in both layouts | `scripts/antenna_check.py` | open (channel 225.4) |
+| Power | reported | channel 64.3 mW (its own workload, release_11), top 289.9 mW | both sign-off runs | reported |
 
 ## Using the repository
 
@@ -136,7 +127,7 @@ thread or core count and commit in `build/flow/stages.log`.
 | `make channel-eco` | the closing ECO on the routed channel, then its GDS (flow variant `eco`) |
 | `make channel-views` | the channel's LEF and Liberty views, one corner a session |
 | `make top-gds` | the top to GDS on the channel's views |
-| `make top-eco` | the top's closing ECO (functional pass, kept as `5_route_func.odb`, then shift pass), the partition antenna stage, then its GDS |
+| `make top-eco` | the top's closing ECO (functional pass, kept as `5_route_func.odb`, then shift pass and its electrical session), the partition antenna stage, the partition hold stage, then its GDS |
 | `make signoff-channel`, `make signoff-top` | `signoff run` of one level on its final layout, with `--record`; the verdict and log stay in `build/signoff/` |
 | `make signoff` | every level from a clean checkout to GDS, both levels' sign-off, then `make checks` |
 | `make checks` | the project's own checks, both integration reports and the strict antenna check on the final layouts |
@@ -169,6 +160,15 @@ The target fails unless all four sign-off runs say SIGNOFF PASS and the
 checks and hand-off pass, though every stage runs to its end first. While
 the top's mutants stay open it therefore exits non-zero, as `make signoff`
 does. Its summary and stage times are in `build/signoff/release.log`.
+
+## Scripts outside the chain
+
+Two scripts in `flow/scripts/` belong to no target, and neither the build
+nor CI runs them. `top_congestion_probe.tcl`, a global route of the placed
+top without rip-up, ran by hand in runs top_place_05, top_place_06 and
+top_route_02; top_place_06's record is at commit 6105c8c.
+`report_clocks.tcl`, the clock arrival at a routed level's sinks by kind,
+came with commit cefd953, and no run record since names it.
 
 ## Tools
 
