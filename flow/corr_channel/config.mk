@@ -56,7 +56,8 @@ export FLOW_SDC_FILES = $(CHANNEL_SDC) $(LEVEL_DIR)/scan_free.sdc
 export HOLD_SLACK_MARGIN = 0.03
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+# The routing layers, then antenna diodes at the memories
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/memory_diodes.tcl
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # Antennas
