@@ -116,7 +116,8 @@ export HOLD_SLACK_MARGIN = 0.03
 # than in the channel since the hub is filled to under 40%. Global routing
 # itself gets the whole of Metal3 and Metal5, the hub's horizontal layers,
 # because the hub's east-west traffic overflowed them with a reserve
-# (runs/top_route_02.rst). Diodes go beside the partitions' pins first.
+# (runs/top_route_02.rst). Diodes go beside the partitions' and the memories'
+# pins first.
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_route.tcl
 export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.5 Metal3 0.0 Metal4 0.15 Metal5 0.0

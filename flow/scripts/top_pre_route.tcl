@@ -69,6 +69,10 @@ foreach partition [$block getInsts] {
 }
 utl::info FLW 971 "Placed $diodes antenna diodes at the partitions' pins"
 
+# And beside the memories' inputs and the gates that their outputs drive
+source $::env(FLOW_SCRIPTS)/memory_diodes.tcl
+place_memory_diodes
+
 global_connect
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,106 @@
+# Antenna diodes at the memories
+#
+# A memory's own wire from its pin to its gates takes up to 41% of the
+# cumulative antenna ratio, and check_antennas with a ratio margin still
+# leaves such inputs over the rule in the layout. A diode beside the pin, past
+# the row cut, joins the net on the lowest layers, so that no layer's wires
+# reach a memory gate with no diffusion on them while they are etched. Inputs
+# tied to a constant are left out: their tie cells stand beside the pin and
+# are their diffusion. A gate that a memory output drives gets a diode beside
+# it, as a partition's outputs do at the top. The memories are the kit's
+# RM_IHPSG13_* macros; the caller legalizes the diodes.
+
+proc memory_tie_driven { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A diode at (x, y) that lands in a region joins the region's group, since
+# the regions hold their own cells only
+proc add_memory_diode { net x y } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diode [odb::dbInst_create $block $master memory_antenna_[incr ::memory_diode_index]]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if { $region eq "NULL" } {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        $group addInst $diode
+      }
+    }
+  }
+}
+
+proc place_memory_diodes { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  if { $master eq "NULL" } {
+    utl::error FLW 1020 "No sg13g2_antennanp cell for the memory diodes"
+  }
+  # Past the row cut on each side of the memory, as cut_rows.tcl takes it
+  set halo_x [expr {[info exists ::env(MACRO_HALO_X)] ? $::env(MACRO_HALO_X) : $::env(MACRO_HALO)}]
+  set out_x [expr {round(($halo_x + 2.0) * $dbu)}]
+  set out_y [expr {round(($::env(MACRO_HALO) + 2.0) * $dbu)}]
+  set ::memory_diode_index 0
+  set memories 0
+  set inputs 0
+  set gates 0
+  foreach memory [$block getInsts] {
+    if { ![string match RM_IHPSG13_* [[$memory getMaster] getName]] } {
+      continue
+    }
+    incr memories
+    set box [$memory getBBox]
+    foreach iterm [$memory getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] } {
+        continue
+      }
+      if { [$iterm isInputSignal] } {
+        if { [memory_tie_driven $net] } {
+          continue
+        }
+        # Out of the memory's edge nearest the pin's middle
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set edges [list \
+          [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $out_x - [$master getWidth]}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $out_x}] $y] \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $out_y - [$master getHeight]}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $out_y}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] distance diode_x diode_y
+        set diode_x [expr {min(max($diode_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set diode_y [expr {min(max($diode_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        add_memory_diode $net $diode_x $diode_y
+        incr inputs
+      } elseif { [$iterm isOutputSignal] } {
+        foreach sink [$net getITerms] {
+          set gate [$sink getInst]
+          if { [$sink isInputSignal] && ![[$gate getMaster] isBlock] } {
+            add_memory_diode $net {*}[$gate getLocation]
+            incr gates
+          }
+        }
+      }
+    }
+  }
+  if { $memories == 0 } {
+    utl::error FLW 1021 "No memory for the memory antenna diodes"
+  }
+  utl::info FLW 1022 "Placed $::memory_diode_index antenna diodes at $memories memories:\
+    $inputs inputs, $gates gates that their outputs drive"
+  return $::memory_diode_index
+}
