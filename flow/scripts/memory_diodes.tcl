@@ -1,22 +1,47 @@
 # Antenna diodes at the memories
 #
-# A memory's own wire from its pin to its gates takes up to 41% of the
-# cumulative antenna ratio, and check_antennas with a ratio margin still
-# leaves such inputs over the rule in the layout. A diode beside the pin, past
+# A memory's own wire from its pin to its gates takes a cumulative ratio of
+# up to 82.4, 41% of the kit's 200 (ANTENNAMAXAREACAR in the kit's LEFs), so
+# a route that check_antennas passes with its ratio margin can still put the
+# gate over the rule in the layout. A diode beside the pin, past
 # the row cut, joins the net on the lowest layers, so that no layer's wires
-# reach a memory gate with no diffusion on them while they are etched. Inputs
-# tied to a constant are left out: their tie cells stand beside the pin and
-# are their diffusion. A gate that a memory output drives gets a diode beside
+# reach a memory gate with no diffusion on them while they are etched. An
+# input tied to a constant whose tie cell drives that pin alone gets its tie
+# cell moved to that place instead, since the tie cell's output is a
+# diffusion too: the flow's tie repair places it by the memory's origin, up to
+# 600 um from the pin. A gate that a memory output drives gets a diode beside
 # it, as a partition's outputs do at the top. The memories are the kit's
-# RM_IHPSG13_* macros; the caller legalizes the diodes.
+# RM_IHPSG13_* macros; the caller legalizes the cells.
 
-proc memory_tie_driven { net } {
+# The tie cell that drives the net and nothing but the memory pin, or ""
+proc memory_own_tie { net } {
+  set tie ""
+  set loads 0
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] } {
-      return 1
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [$master getName]] } {
+      set tie [$iterm getInst]
+    } elseif { [$iterm isInputSignal] && [$master getType] ne "CORE_ANTENNACELL" } {
+      incr loads
     }
   }
-  return 0
+  return [expr {$loads == 1 ? $tie : ""}]
+}
+
+# The group whose region holds (x, y), or NULL
+proc memory_region_group { x y } {
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if { $region eq "NULL" } {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        return $group
+      }
+    }
+  }
+  return NULL
 }
 
 # A diode at (x, y) that lands in a region joins the region's group, since
@@ -28,16 +53,9 @@ proc add_memory_diode { net x y } {
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if { $region eq "NULL" } {
-      continue
-    }
-    foreach box [$region getBoundaries] {
-      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
-        $group addInst $diode
-      }
-    }
+  set group [memory_region_group $x $y]
+  if { $group ne "NULL" } {
+    $group addInst $diode
   }
 }
 
@@ -56,6 +74,7 @@ proc place_memory_diodes { } {
   set ::memory_diode_index 0
   set memories 0
   set inputs 0
+  set ties 0
   set gates 0
   foreach memory [$block getInsts] {
     if { ![string match RM_IHPSG13_* [[$memory getMaster] getName]] } {
@@ -69,9 +88,6 @@ proc place_memory_diodes { } {
         continue
       }
       if { [$iterm isInputSignal] } {
-        if { [memory_tie_driven $net] } {
-          continue
-        }
         # Out of the memory's edge nearest the pin's middle
         set pin [$iterm getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -84,8 +100,19 @@ proc place_memory_diodes { } {
         lassign [lindex [lsort -integer -index 0 $edges] 0] distance diode_x diode_y
         set diode_x [expr {min(max($diode_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
         set diode_y [expr {min(max($diode_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-        add_memory_diode $net $diode_x $diode_y
-        incr inputs
+        # A tie cell moves only within its own region, or outside all
+        set tie [memory_own_tie $net]
+        if { $tie ne "" && [$tie getGroup] ne [memory_region_group $diode_x $diode_y] } {
+          set tie ""
+        }
+        if { $tie ne "" } {
+          $tie setLocation $diode_x $diode_y
+          $tie setPlacementStatus PLACED
+          incr ties
+        } else {
+          add_memory_diode $net $diode_x $diode_y
+          incr inputs
+        }
       } elseif { [$iterm isOutputSignal] } {
         foreach sink [$net getITerms] {
           set gate [$sink getInst]
@@ -101,6 +128,6 @@ proc place_memory_diodes { } {
     utl::error FLW 1021 "No memory for the memory antenna diodes"
   }
   utl::info FLW 1022 "Placed $::memory_diode_index antenna diodes at $memories memories:\
-    $inputs inputs, $gates gates that their outputs drive"
+    $inputs inputs, $gates gates that their outputs drive; moved $ties tie cells beside their inputs"
   return $::memory_diode_index
 }
