@@ -131,3 +131,80 @@ proc place_memory_diodes { } {
     $inputs inputs, $gates gates that their outputs drive; moved $ties tie cells beside their inputs"
   return $::memory_diode_index
 }
+
+# Put each memory input's diode back on the net of its pin. A repair that
+# buffers a memory input leaves the diode on the driver's side, so the
+# driver's net runs to the pin's place for a diode alone while the pin's own
+# net has none. A diode is stray when no memory pin is on its net; it goes to
+# the nearest memory input within 80 um that has neither a diode nor its own
+# tie cell. Returns the number moved.
+proc move_memory_diodes { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stray {}
+  foreach inst [$block getInsts] {
+    if { ![string match memory_antenna_* [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set on_memory 0
+    foreach iterm [$net getITerms] {
+      if { [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]] } {
+        set on_memory 1
+      }
+    }
+    if { !$on_memory } {
+      lappend stray [list $inst {*}[[$inst findITerm A] getAvgXY]]
+    }
+  }
+  set moved 0
+  set bare 0
+  foreach memory [$block getInsts] {
+    if { ![string match RM_IHPSG13_* [[$memory getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$memory getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] } {
+        continue
+      }
+      set covered 0
+      foreach other [$net getITerms] {
+        set name [[$other getInst] getName]
+        if { [string match memory_antenna_* $name] \
+             || ([$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]) } {
+          set covered 1
+        }
+      }
+      if { $covered } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set best -1
+      set best_distance [expr {80 * $dbu}]
+      for {set index 0} {$index < [llength $stray]} {incr index} {
+        lassign [lindex $stray $index] inst found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if { $distance < $best_distance } {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      if { $best < 0 } {
+        incr bare
+        continue
+      }
+      set pin [[lindex $stray $best 0] findITerm A]
+      $pin disconnect
+      $pin connect $net
+      set stray [lreplace $stray $best $best]
+      incr moved
+    }
+  }
+  utl::info FLW 1023 "Moved $moved memory antenna diodes to the nets of their memory pins,\
+    [llength $stray] left elsewhere, $bare memory inputs with neither a diode nor a tie cell"
+  return $moved
+}

@@ -1,5 +1,7 @@
 # Repair procedures for a routed database
 
+source [file join [file dirname [info script]] memory_diodes.tcl]
+
 # Extract the routed wires in a session of its own, because
 # extract_parasitics rewrites the router's patches as wires that the router
 # then refuses (DRT-1010). Scale the capacitance for the slow and fast
@@ -538,6 +540,9 @@ proc route_detailed { } {
 # and with trunks set, the nets with a non-default rule
 proc route_changes { before trunks } {
   set block [ord::get_db_block]
+  # A repair that buffered a memory input left its diode on the driver's
+  # side (memory_diodes.tcl)
+  move_memory_diodes
   set rerouted 0
   dict for {name pins} [net_signatures] {
     if { [dict exists $before $name] && [dict get $before $name] eq $pins } {
