@@ -244,7 +244,13 @@ set source_cells [lindex [clock_source_paths] 1]
 if { [llength $source_cells] > 0 } {
   utl::error FLW 978 "Delay cells between a clock divider and its mux: [join $source_cells {, }]"
 }
-utl::info FLW 976 "Stage checks: $::electrical_misses slew and capacitance misses, $fanout_misses fanout misses, $antenna_nets antenna nets, $::clock_misses register clock pins over the slew limit"
+# A memory input without its diode breaks the strict antenna rule where
+# check_antennas passes (memory_diodes.tcl)
+set bare [bare_memory_inputs]
+if { [llength $bare] > 0 } {
+  utl::warn FLW 1024 "Memory inputs with neither a diode nor a tie cell: [join [lrange $bare 0 9] {, }]"
+}
+utl::info FLW 976 "Stage checks: $::electrical_misses slew and capacitance misses, $fanout_misses fanout misses, $antenna_nets antenna nets, $::clock_misses register clock pins over the slew limit, [llength $bare] memory inputs without a diode"
 # With ECO_ELECTRICAL_AFTER a session of its own (electrical_upsize.tcl)
 # follows the pass, upsizes each driver over its slew or capacitance limit
 # and fails on any miss left, so the pass leaves its slew and capacitance
@@ -254,6 +260,6 @@ if { [env_var_equals ECO_ELECTRICAL_AFTER 1] && $::electrical_misses > 0 } {
   utl::warn FLW 1014 "$::electrical_misses slew and capacitance misses left to the electrical session that follows"
   set electrical_failing 0
 }
-if { $electrical_failing + $fanout_misses + $antenna_nets + $::clock_misses > 0 } {
-  utl::error FLW 977 "The $mode pass ends with electrical, antenna or clock slew misses"
+if { $electrical_failing + $fanout_misses + $antenna_nets + $::clock_misses + [llength $bare] > 0 } {
+  utl::error FLW 977 "The $mode pass ends with electrical, antenna, memory diode or clock slew misses"
 }

@@ -208,3 +208,30 @@ proc move_memory_diodes { } {
     [llength $stray] left elsewhere, $bare memory inputs with neither a diode nor a tie cell"
   return $moved
 }
+
+# The memory inputs whose net has neither a memory diode nor a tie cell
+proc bare_memory_inputs { } {
+  set bare {}
+  foreach memory [[ord::get_db_block] getInsts] {
+    if { ![string match RM_IHPSG13_* [[$memory getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$memory getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] } {
+        continue
+      }
+      set covered 0
+      foreach other [$net getITerms] {
+        if { [string match memory_antenna_* [[$other getInst] getName]] \
+             || ([$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]) } {
+          set covered 1
+        }
+      }
+      if { !$covered } {
+        lappend bare "[$memory getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $bare
+}

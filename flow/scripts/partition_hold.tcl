@@ -125,7 +125,8 @@ write_db $::env(ECO_RESULTS_DIR)/5_route.odb
 read_routed_parasitics hold_after
 set_propagated_clock [all_clocks]
 set left [report_partition_hold "After" 0.0]
-utl::info FLW 1004 "Stage checks: [dict size $failing] delay cells, [dict size $left] partition pins under 0 ns, $antenna_nets antenna nets, [detailed_route_num_drvs] routing violations"
-if { [dict size $left] > 0 || $antenna_nets > 0 || [detailed_route_num_drvs] > 0 } {
-  utl::error FLW 1005 "The partition hold stage leaves [dict size $left] pins under 0 ns, $antenna_nets antenna nets and [detailed_route_num_drvs] routing violations"
+set bare [bare_memory_inputs]
+utl::info FLW 1004 "Stage checks: [dict size $failing] delay cells, [dict size $left] partition pins under 0 ns, $antenna_nets antenna nets, [detailed_route_num_drvs] routing violations, [llength $bare] memory inputs without a diode"
+if { [dict size $left] > 0 || $antenna_nets > 0 || [detailed_route_num_drvs] > 0 || [llength $bare] > 0 } {
+  utl::error FLW 1005 "The partition hold stage leaves [dict size $left] pins under 0 ns, $antenna_nets antenna nets, [detailed_route_num_drvs] routing violations and [llength $bare] memory inputs without a diode ([join [lrange $bare 0 9] {, }])"
 }
