@@ -519,6 +519,14 @@ ci-place: channel-place
 	$(MAKE) --no-print-directory channel-checks
 	$(MAKE) --no-print-directory check-floorplan-channel
 
+# The memory antenna diodes on the placed channel, and their check and repair
+# on a bad case made from it
+.PHONY: test-memory-diodes
+test-memory-diodes:
+	PLACED_DB=$(CHANNEL_RESULTS)/3_place.odb FLOW_SCRIPTS=$(CURDIR)/flow/scripts \
+	  MACRO_HALO=$$(sed -n 's/^export MACRO_HALO = //p' flow/corr_channel/config.mk) \
+	  openroad -no_init -no_splash -threads 1 -exit tests/cases/checks/memory_diodes_case.tcl
+
 # Floorplan and scan targets
 CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py --
 

@@ -262,6 +262,9 @@ Each check was seen to fail on a bad input kept in ``tests/cases/checks/``.
    * - ``antenna_case.py``, ``antenna_good``
      - A 2 x 10 um plate, as a case that must pass
      - No gate over any antenna rule, 1 passed
+   * - ``memory_diodes_case.tcl``
+     - On the placed channel with its memory diodes, the diode of ``u_code.u_code_memory.u_macro/A_DIN[21]`` moved to a net of its own, as a repair that buffers the input leaves it
+     - ``bare_memory_inputs`` names that one input, and ``move_memory_diodes`` moves 1 diode back onto the pin's net; before the fault, 0 inputs bare after 248 diodes placed and 618 tie cells moved
    * - ``timing_bad.sdc``
      - 5 ns of setup uncertainty on ``clk_core``, a false path and a multicycle inside the family, 1 ns of source latency on ``clk_half`` and 6 ns on ``clk_fab``
      - 476 ``clk_half`` to ``clk_core`` endpoints cut at both corners, and both exceptions fail the exceptions table. On a trial clock tree the ``clk_fab`` insertion read 9.1 ns, against 3.1 ns without the case
@@ -272,11 +275,16 @@ Run them with::
     python3 scripts/scan_shift.py --level corr_channel --netlist tests/cases/checks/scan_bad_channel.v --work build/checks/scan_bad
     python3 scripts/timing_checks.py --modes func --extra-sdc tests/cases/checks/timing_bad.sdc --work build/checks/timing_bad
     make test-antenna-check
+    make test-memory-diodes
 
 ``tests/cases/checks/antenna_case.py`` writes the three antenna layouts at
 run time from the kit's inverter, and ``make test-antenna-check``, which CI
 runs, fails unless the first two fail and the third passes. The kit's own
 deck reported 12 items on ``antenna_bad`` and none on ``antenna_late``.
+``make test-memory-diodes``, which CI also runs on the channel it places,
+fails unless the memory diodes leave no input bare and the check and its
+repair find and mend the fault. The same check fails the flow's ECO passes
+and the top's partition hold stage (FLW-0977, FLW-1005).
 
 Each must exit non-zero with the failures above. The trial clock tree was
 built outside the flow only to try the alignment and clock reports, and its

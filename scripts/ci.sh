@@ -48,10 +48,12 @@ step channel-function signoff_step "$out/channel-function.signoff" signoff/corr_
 step top-function signoff_step "$out/top-function.signoff" signoff/corr_top.toml \
     --only lock,design,bench,coverage -j "$jobs" --out "$out/signoff/top-function"
 
-# Channel through placement with its checks, and the floorplan check on its bad case
+# Channel through placement with its checks, the floorplan check on its bad
+# case, the antenna check's cases and the memory diodes on the placed channel
 step channel-place make ci-place NUM_CORES="$jobs"
 step floorplan-check-fails make test-check-floorplan
 step antenna-check-cases make test-antenna-check
+step memory-diodes make test-memory-diodes
 
 # Constraints and taps on the placed channel and the synthesized top
 step channel-early signoff_step "$out/channel-early.signoff" signoff/corr_channel.toml \

@@ -105,8 +105,9 @@ The test command, which CI runs, is:
 It runs the reference model's self-tests, the four-state reset check, the
 testbench and coverage of both levels and the channel's mutants through
 `signoff`, the channel's flow through placement with its floorplan and scan
-checks, the early sign-off of both levels, and the strict antenna check
-on its failing and passing cases. The top's mutants are not in
+checks, the early sign-off of both levels, the strict antenna check
+on its failing and passing cases, and the memory antenna diodes on the
+placed channel with their check on a bad case. The top's mutants are not in
 CI: their count on the unchanged design is 26 or 25 of 30 from run to run,
 so CI would pass or fail by chance; `make signoff` and `make release` run
 them. CI took 9 minutes at 8 jobs on the build machine.
@@ -132,6 +133,7 @@ thread or core count and commit in `build/flow/stages.log`.
 | `make signoff` | every level from a clean checkout to GDS, both levels' sign-off, then `make checks` |
 | `make checks` | the project's own checks, both integration reports and the strict antenna check on the final layouts |
 | `make antenna-check`, `make test-antenna-check` | the strict antenna check of both final layouts, and on its three cases |
+| `make test-memory-diodes` | the memory antenna diodes on the placed channel, and their check and repair on a bad case |
 | `make release` | the chain of `make signoff`, both levels' `signoff run --release`, `make checks` and the hand-off, with independent stages side by side |
 | `make reports` | the crossing and divider-alignment reports of both final layouts |
 | `make test-reports` | both reports and the hand-off check on their failing cases |
