@@ -1,0 +1,86 @@
+Release 12: the chain from an empty folder with the memory antenna diodes
+=========================================================================
+
+Run release_12 is one ``make release RELEASE_RUN=release_12`` at 10 flow
+threads (``NUM_CORES``) in a fresh clone whose ``build/`` links to an empty
+folder under ``/var/cache``, with the lock beside the clone. It builds both
+levels with the memory antenna diodes (``flow/scripts/memory_diodes.tcl``):
+a diode beside each memory input, past the row cut, the input's own tie
+cell moved there where a constant drives it, a diode beside each gate that
+a memory output drives, and, before every reroute, a buffered input's
+diode put back on its pin's net.
+
+Starts
+------
+
+The chain was started four times in the same folder, each time going on
+from the stages that the new commit left unchanged
+(``build/signoff/release.log``)::
+
+    2026-12-25 22:11:58 release: start at eba0ef5
+    2026-12-25 22:16:54 release: start at 326d5f0
+    2026-12-25 22:24:02 release: start at 0542d7e
+    2026-12-25 23:06:39 release: channel views done
+    2026-12-25 23:12:12 release: start at 545abe9
+
+* eba0ef5 (the channel's diodes alone, under their first script's own
+  names) reached the channel's detailed route; the shared script of
+  326d5f0 was in the tree before that route's hook read it, but its global
+  route had already read the first script, so the global route and every
+  stage after it were deleted and the chain started again.
+* 326d5f0 left the memories' tied inputs with their tie cells by each
+  memory's origin: a probe of its global route read 618 tie-driven memory
+  inputs, the farthest tie cell 593 um from its pin
+  (``u_accumulate.u_memory_i`` ``B_DIN[14]``). 0542d7e moves each such tie
+  cell beside its pin, and the global route ran again.
+* 0542d7e reached the channel's views. A probe of its final channel read
+  ``u_code.u_code_memory`` ``A_DIN[21]`` behind ``hold10977`` with its
+  diode ``memory_antenna_193`` left on the driver's net ``code_data[21]``,
+  25 um from the pin, and no diode on the pin's own net. 545abe9 puts such
+  a diode back before every reroute (``move_memory_diodes``); the channel's
+  route stage and everything after it were deleted, and the top, which had
+  only started its synthesis, with them.
+* f665c85 (the ECO passes and the partition hold stage fail on a bare
+  memory input) and 77d5a43 (the CI case and documents) were pulled into
+  the clone before the channel's route stage sourced its repair script, so
+  the channel's route stage onward ran at f665c85 or later;
+  ``build/flow/stages.log`` names the commit of each stage.
+
+Every stage before the channel's global route is the same in all four
+starts: synthesis, floorplan, placement and clock tree ran once, at
+eba0ef5, and no later commit changes a file that they read.
+
+Channel
+-------
+
+Global route placed the diodes and moved the tie cells::
+
+    [INFO FLW-1022] Placed 248 antenna diodes at 3 memories: 152 inputs, 96 gates that their outputs drive; moved 618 tie cells beside their inputs
+
+The route stage's repair and the ECO kept every memory input covered; the
+ECO's first reroute put one diode back::
+
+    [INFO FLW-1023] Moved 1 memory antenna diodes to the nets of their memory pins, 5 left elsewhere, 0 memory inputs with neither a diode nor a tie cell
+    [INFO FLW-0971] Worst setup 0.081 ns, worst hold 0.031 ns, 0 slew and capacitance violations
+    [INFO FLW-0976] Stage checks: 0 slew and capacitance misses, 0 fanout misses, 0 antenna nets, 0 register clock pins over the slew limit, 0 memory inputs without a diode
+
+The five left elsewhere are output-side diodes whose gates a wire or ECO
+buffer took over; they stay on the buffered memory output's net beside
+the gates. A probe of the final channel (``eco/6_final.odb``) read every
+one of the 152 signal inputs with its diode, the farthest 48.6 um from its
+pin (``u_accumulate.u_memory_q`` ``A_DIN[30]``), and every one of the 618
+tied inputs with its own tie cell, the farthest 50.5 um away
+(``A_BM[14]`` of the same memory).
+
+Strict antenna check on the channel
+-----------------------------------
+
+``python3 scripts/antenna_check.py --level corr_channel --threads 2`` on
+the channel's final GDS, run by hand beside the top's flow as soon as that
+GDS was written (23:50 to 23:59)::
+
+    corr_channel  -                -      -                       no gate over any antenna rule  pass
+    1 passed, 0 failed
+
+Runs release_10, release_11 and release_11b read the channel's
+``u_accumulate.u_memory_q`` ``A_CLK`` at 225.4 with this check.

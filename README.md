@@ -33,8 +33,12 @@ ECO, partition antenna stage and partition hold stage run again at commit
   the strict antenna check, which fails on one memory clock input inside
   the channel (225.4 against 220), listed in `signoff/pending`.
 * Release_11b is a resumed run, with two sessions of the shift pass's
-  recipe run by hand; no chain from an empty folder has yet run the flow
-  of 6534ee3 (`runs/release_11b.rst`).
+  recipe run by hand (`runs/release_11b.rst`).
+* Run release_12 (`runs/release_12.rst`) is a chain from an empty folder
+  with the memory antenna diodes (`flow/scripts/memory_diodes.tcl`). Its
+  channel says SIGNOFF PASS (setup +0.192 ns, hold +0.031 ns, 63.96 mW)
+  and passes the strict antenna check with no gate over any antenna rule.
+  Its top is not built yet, so the top's figures below stay release_11b's.
 
 The table below gives each target's figure and state, and
 `signoff/pending` lists every open item with its figure and cause.
@@ -93,7 +97,7 @@ databases.
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` | met |
 | Scan shift, top | every chain shifts | 10 chains through 32,150 flops, 13 passed | `scripts/scan_shift.py --level corr_top` | met |
 | Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43; `adc_clk` through the view within 0.040 ns of the database | `make handoff-files CHANNEL_RUN=release_11 TOP_RUN=release_11b` | met, on a top that is not signed off |
-| Antenna ratio of every gate, kit's deck made strict about the layer at which a diffusion joins | the kit's 200; up to 220 stands, as the sign-off command's help allows | top's own gates at most 200.9; channel 225.4 at the `A_CLK` input of one accumulator memory, in both layouts | `scripts/antenna_check.py` | open (channel 225.4) |
+| Antenna ratio of every gate, kit's deck made strict about the layer at which a diffusion joins | the kit's 200; up to 220 stands, as the sign-off command's help allows | release_12's channel: no gate over any antenna rule; release_11b: top's own gates at most 200.9, channel 225.4 at the `A_CLK` input of one accumulator memory, in both layouts | `scripts/antenna_check.py` | open until a top built on release_12's channel is checked |
 | Power | reported | channel 64.3 mW (its own workload, release_11), top 289.9 mW | both sign-off runs | reported |
 
 ## Using the repository
