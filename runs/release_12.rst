@@ -84,3 +84,25 @@ GDS was written (23:50 to 23:59)::
 
 Runs release_10, release_11 and release_11b read the channel's
 ``u_accumulate.u_memory_q`` ``A_CLK`` at 225.4 with this check.
+
+The kit's deck edited by ``sed`` as the sign-off command's help (section
+closing, ihp-sg13g2) gives it, run alone with ``klayout -b`` on the same
+GDS (00:07 to 00:16, at the deck's own 15 threads beside the top's flow),
+wrote a report with its 31 rule categories and 0 items.
+
+The channel's routed picture in ``doc/images/corr_channel_route.png`` is
+this run's, scaled from the flow's ``final_routing`` picture of the ``eco``
+variant as ``make images`` does.
+
+Channel sign-off
+----------------
+
+``signoff run signoff/corr_channel.toml -j 4 --record``, by the chain
+beside the top's flow::
+
+    PASS  antenna      1 of 1 items passed, 69 s
+    PASS  lvs          11 of 11 items passed, 576 s
+    PASS  drc          3 of 3 items passed, 621 s
+    PASS  mutants      2 of 2 items passed, 746 s
+    figures: ... cell_area_um2=7.3601e+05 wire_length_um=2.2302e+06 power_mw=63.96 period_ns=7.1428 setup_slack_ns=0.19192 hold_slack_ns=0.031144 ...
+    SIGNOFF PASS corr_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
