@@ -106,3 +106,65 @@ beside the top's flow::
     PASS  mutants      2 of 2 items passed, 746 s
     figures: ... cell_area_um2=7.3601e+05 wire_length_um=2.2302e+06 power_mw=63.96 period_ns=7.1428 setup_slack_ns=0.19192 hold_slack_ns=0.031144 ...
     SIGNOFF PASS corr_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Top
+---
+
+The top started on the channel's views at 23:51 and reached its global
+route at 23:59 with the memory diodes beside the partition diodes::
+
+    [INFO FLW-0971] Placed 824 antenna diodes at the partitions' pins
+    [INFO FLW-1022] Placed 154 antenna diodes at 2 memories: 90 inputs, 64 gates that their outputs drive; moved 222 tie cells beside their inputs
+
+Global routing ended with no overflow on any layer, and detailed routing
+with 0 violations after 48 min 32 s (23:59 to 00:49); its GDS was written
+at 00:53.
+
+The functional pass of the closing ECO ran from 00:53 to 02:28. Its first
+reroute, after 227 antenna diodes, stood on one router worker for about
+50 min (no line written from 01:06 to 02:00, one core busy). The
+alignment found no delay cell in front of the ``clk_smp`` root to take
+out, and the ports' ``clk_smp`` registers stayed 0.26 to 0.28 ns after
+the partitions'::
+
+    [INFO FLW-0948] clk_smp registers u_channel_port* at 3.575 ns and partition registers at 3.293 ns (slow, measured alone) after 0 delay cells added and 0 removed at clk_smp_root_buffer
+    [INFO FLW-0948] clk_smp registers u_channel_port* at 3.573 ns and partition registers at 3.315 ns (slow, measured alone) after 0 delay cells added and 0 removed at clk_smp_root_buffer
+    [INFO FLW-0971] Worst setup 0.108 ns, worst hold 0.043 ns, 0 slew and capacitance violations
+    [INFO FLW-0976] Stage checks: 0 slew and capacitance misses, 0 fanout misses, 0 antenna nets, 0 register clock pins over the slew limit, 0 memory inputs without a diode
+
+Every reroute of the pass found every memory input covered (``Moved 0
+memory antenna diodes ... 0 memory inputs with neither a diode nor a tie
+cell``); 26 output-side diodes stand on buffered memory outputs' nets.
+The remaining stages of the closing ECO ran without a stop, each with
+clean stage checks, and the top's flow ended at 03:13:34, 5 h 2 min after
+the chain's first start and 4 h 1 min after its last:
+
+=========================== ========== ==============================================
+Stage                       Ends       Notes
+=========================== ========== ==============================================
+functional budget           02:29      482 endpoints within 3 ns
+shift pass                  02:57      setup +0.468 ns, hold +0.026 ns (shift), 21
+                                       diodes in its antenna rounds
+electrical session          02:58      0 cells upsized or buffered
+functional check            02:58      setup +0.668 ns (slow), hold +0.070 ns (fast)
+partition antenna stage     03:04      219 diodes on 320 gate pins, hold +0.071 ns
+partition hold stage        03:11      0 delay cells, 0 pins under 0 ns
+top GDS (``eco``)           03:14
+=========================== ========== ==============================================
+
+::
+
+    [INFO FLW-0976] Stage checks: 0 slew and capacitance misses, 0 fanout misses, 0 antenna nets, 0 register clock pins over the slew limit, 0 memory inputs without a diode
+    [INFO FLW-0992] Stage checks: 219 diodes placed, 0 antenna nets, 0 routing violations, functional hold 0.071 ns
+    [INFO FLW-1004] Stage checks: 0 delay cells, 0 partition pins under 0 ns, 0 antenna nets, 0 routing violations, 0 memory inputs without a diode
+
+Strict antenna check on the routed top before its closing ECO
+-------------------------------------------------------------
+
+``python3 scripts/antenna_check.py --gds .../base/6_final.gds --topcell
+corr_top --threads 4`` on the routed top before its closing ECO (02:27 to
+03:07, beside the ECO) read 99 gate fingers within the tolerance and 389
+over it, every one in the top's own cells, the worst at 2,308.8. No gate
+inside a partition or at a memory was listed. The closing ECO's antenna
+rounds and the partition antenna stage act after this layout; the check
+on the final layout decides.
