@@ -293,11 +293,12 @@ figures say nothing about the design.
 Results
 -------
 
-These are the results of ``make checks`` in run release_11b (commit 6534ee3,
-``runs/release_11b.rst``) on the final databases of both levels: the
-channel of run release_11 and the top after its whole closing ECO, the
-partition antenna stage and the partition hold stage, with sign-off's
-extraction. The results of earlier runs are in their records in ``runs/``.
+These are the results of ``make checks`` in run release_12 (commit
+77d5a43, ``runs/release_12.rst``) on the final databases of both levels
+of that chain from an empty folder, with sign-off's extraction; the strict
+antenna check's figures are those of the same script run by hand on the
+same final GDS files as soon as each was written. The results of earlier
+runs are in their records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -323,36 +324,34 @@ extraction. The results of earlier runs are in their records in ``runs/``.
        and two of 2,835 through the top, with no unknown bit, no wrong bit
        and no reset, and no flop left off a chain.
    * - ``timing_checks.py``, flat
-     - 32 passed, 0 failed. ``func`` setup +0.177 ns at slow
-       (``u_channel1/u_snapshot.read_i[8]``) and +2.007 ns at fast,
-       ``func`` hold +0.028 ns at fast (``u_channel_port0.smp_q[0]``, scan
-       input) and +0.146 ns at slow (``A_DIN[16]`` of ``u_channel0``'s code
-       memory), ``shift`` hold +0.027 ns at fast
-       (``u_channel3/u_registers.code_data[26]``) and +0.063 ns at slow
-       (``u_config_decoder.entry_word[15]``).
+     - 32 passed, 0 failed. ``func`` setup +0.192 ns at slow
+       (``u_channel0/g_correlator[4].u_correlator.sum_i[49]``) and +2.198 ns
+       at fast, ``func`` hold +0.031 ns at fast (``A_DIN[7]`` of
+       ``u_channel0``'s in-phase coherent memory) and +0.132 ns at slow
+       (``A_DIN[16]`` of ``u_channel1``'s code memory), ``shift`` hold
+       +0.031 ns at fast (``A_DIN[7]`` of ``u_channel1``'s in-phase
+       coherent memory) and +0.132 ns at slow (``wav_valid``).
    * - ``timing_checks.py``, crossing
      - Every group timed, nothing cut, no multicycle path. The worst setup
-       is +0.501 ns (``clk_smp`` to ``clk_core``, slow) and the worst hold
-       +0.331 ns (``clk_half`` to ``clk_core``, fast).
+       is +0.878 ns (``clk_smp`` to ``clk_core``, slow) and the worst hold
+       +0.350 ns (``clk_half`` to ``clk_core``, fast).
    * - ``timing_checks.py``, alignment
-     - Pass: ``clk_half`` +0.236 ns (slow) and -0.103 ns (fast), ``clk_smp``
-       -0.394 ns (slow) and -0.435 ns (fast) at the crossing registers,
+     - Pass: ``clk_half`` +0.292 ns (slow) and -0.092 ns (fast), ``clk_smp``
+       +0.293 ns (slow) and -0.239 ns (fast) at the crossing registers,
        against 0.7 ns, over 1,046 and 455 register pairs.
    * - ``timing_checks.py``, clocks
-     - Pass: insertion at slow ``clk_core`` 3.732 ns, ``clk_half`` 3.771 ns,
-       ``clk_smp`` 3.550 ns, ``clk_fab`` 2.033 ns, each within 5.1 ns; skew
-       at slow ``clk_core`` 0.559 ns, ``clk_half`` 0.633 ns, ``clk_smp``
-       0.430 ns, ``clk_fab`` 0.377 ns. The dividers feed clock sources and
-       are left out of the ``clk_core`` skew (arrival 0.359 ns).
+     - Pass: insertion at slow ``clk_core`` 3.664 ns, ``clk_half`` 3.761 ns,
+       ``clk_smp`` 3.812 ns, ``clk_fab`` 1.929 ns, each within 5.1 ns; skew
+       at slow ``clk_core`` 0.558 ns, ``clk_half`` 0.662 ns, ``clk_smp``
+       0.457 ns, ``clk_fab`` 0.252 ns. The dividers feed clock sources and
+       are left out of the ``clk_core`` skew (arrival 0.355 ns).
    * - ``crossing_report.py``
      - 43 passed, 0 failed.
    * - ``alignment_report.py``
      - 22 passed, 0 failed.
    * - ``antenna_check.py``
-     - 32 passed, 4 failed: the ``A_CLK`` input of the channel's quadrature
-       coherent accumulator memory (``u_accumulate.u_memory_q``) reads 225.4
-       against the tolerance of 220, two fingers, once in the channel's
-       layout and once in the top's; a listed miss in ``signoff/pending``.
-       Every other gate over 200 is marginal: seven more of the channel's
-       (200.4 to 219.2) and two of the top's own (200.9 and 200.1).
+     - Channel: no gate over any antenna rule, 1 passed, 0 failed. Top:
+       2 passed, 0 failed, the only gate over 200 one of the top's own at
+       202.3 (two fingers), within the tolerance of 220; no gate inside a
+       partition or a memory is listed.
 

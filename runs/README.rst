@@ -90,6 +90,8 @@ release_11       corr_top     sign-off OPEN        0.025             0.032     0
 release_11b      corr_top     ECO functional pass  0.465             0.028     0        0
 release_11b      corr_top     sign-off OPEN        0.182             0.028     0        0   764,220
 release_12       corr_channel ECO, sign-off PASS   0.192             0.031     0        0   736,010
+release_12       corr_top     ECO functional pass  0.108             0.043     0        0
+release_12       corr_top     sign-off OPEN        0.316             0.053     0        0   766,930
 ================ ============ ==================== ======== ======== ========= ======== === ===============
 
 ``make ci-place`` on a clean copy of the repository reproduced channel_place_04
@@ -212,8 +214,10 @@ Records
   report (43 of 43) pass again.
 * ``release_12.rst``: both levels from an empty folder with an antenna
   diode or the input's own tie cell beside every memory input, kept there
-  through every repair; the channel says SIGNOFF PASS and passes the
-  strict antenna check with no gate over any antenna rule.
+  through every repair; the channel says SIGNOFF PASS, the top SIGNOFF
+  OPEN on the mutants alone, and the strict antenna check passes on both
+  final layouts (no gate of the channel over any rule, one of the top's
+  own at 202.3).
 * ``top_mutants_01.rst``: four runs of the top's unchanged mutant check
   read 26, 26, 25 and 25 of 30, as the analysis that sets mutant 29 aside
   ends inside or outside its CPU limit; the pending row becomes a

@@ -168,3 +168,99 @@ over it, every one in the top's own cells, the worst at 2,308.8. No gate
 inside a partition or at a memory was listed. The closing ECO's antenna
 rounds and the partition antenna stage act after this layout; the check
 on the final layout decides.
+
+Strict antenna check on the final top
+-------------------------------------
+
+``python3 scripts/antenna_check.py --level corr_top --threads 3`` on the
+top's final GDS, run by hand as soon as it was written (03:14 to 03:53),
+beside the chain's sign-off runs and checks::
+
+    corr_top  (2773.1,439.07;2773.1,439.49;2773.23,439.49;2773.23,439.07)      Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2  202.3  marginal, within the tolerance  pass
+    corr_top  (2773.1,441.035;2773.1,441.455;2773.23,441.455;2773.23,441.035)  Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2  202.3  marginal, within the tolerance  pass
+    2 passed, 0 failed
+
+No gate inside a partition or a memory is listed: the channel's cells
+inside the top carry none, as in the channel's own check. Of the 389 gate
+fingers over the tolerance on the routed top before the ECO, none is left.
+The two fingers at 202.3 belong to one of the top's own gates. The check
+inside ``make checks`` runs the same script on the same two files.
+
+Top sign-off
+------------
+
+``signoff run signoff/corr_top.toml -j 4 --record``, by the chain::
+
+    PASS  antenna      1 of 1 items passed, 110 s
+    PASS  slack        39 of 39 items passed, 620 s
+    PASS  lvs          11 of 11 items passed, 1186 s
+    PASS  drc          3 of 3 items passed, 1477 s
+    OPEN  mutants      1 of 2 items passed, 2449 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 1 set aside)
+    figures: ... cell_area_um2=7.6693e+05 wire_length_um=4.4997e+06 power_mw=288.44 period_ns=7.1428 setup_slack_ns=0.31587 hold_slack_ns=0.053161 ...
+    SIGNOFF OPEN corr_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+Clock slew 110.3 ps at typical, IR drop 1.671 mV (0.139%), coverage 98.9%
+of lines and 98.3% of branches, control mutants 16 of 20, survivors 2,
+11, 18, 29 and 32 as in release_11 and release_11b. The release run
+(``--release -j 4``) said ``SIGNOFF FAIL corr_top (not signed off): 30
+passed; failed: mutants``, with the same 25 of 30. The channel's release
+run said ``SIGNOFF PASS corr_channel: 30 passed``, 28 of 30 and 14 of 20
+in control.
+
+Project's checks
+----------------
+
+``make checks`` (4 jobs) on both final databases, with sign-off's
+extraction:
+
+============================== ===================================================
+Check                          Outcome
+============================== ===================================================
+floorplan, channel and top     0 failures each
+reset check                    22 passed, 0 failed
+scan shift, channel and top    4 and 13 passed, 0 failed
+flat timing                    32 passed, 0 failed: ``func`` setup +0.192 ns (slow),
+                               hold +0.031 ns (fast); ``shift`` hold +0.031 ns
+                               (fast)
+crossing report                43 passed, 0 failed; ``clk_smp`` to ``clk_core``
+                               setup +0.878 ns (slow)
+alignment report               22 passed, 0 failed; ``clk_smp`` +0.293 ns (slow),
+                               -0.239 ns (fast)
+============================== ===================================================
+
+Against release_11b
+-------------------
+
+============================== ================================ ===============
+Figure                         release_11b                      release_12
+============================== ================================ ===============
+channel setup / hold (ns)      +0.177 / +0.031 (release_11)     +0.192 / +0.031
+top setup (ns)                 +0.182                           +0.316
+top hold (ns)                  +0.028                           +0.053
+top power (mW)                 289.9                            288.4
+top cell area (um2)            764,220                          766,930
+clock slew (ps)                98.8                             110.3
+strict antenna check           channel 225.4, 4 failed          2 passed, 0 failed
+``clk_smp`` alignment, slow    -0.394 ns                        +0.293 ns
+============================== ================================ ===============
+
+The routed top's picture in the README (``doc/images/corr_top_route.png``)
+is this run's, scaled from the flow's ``final_routing`` picture of the
+``eco`` variant as ``make images`` does.
+
+What the run does not show
+--------------------------
+
+* The top is not signed off: its mutants stay open under the ``tool:``
+  row (25 of 30).
+* The chain was started four times in the same folder as the flow
+  changed (above); no single start ran every stage.
+* The top's routed database before its closing ECO fails the strict
+  antenna check at 389 gate fingers; only the final layout passes, so a
+  layout taken before the ECO's antenna rounds and partition antenna
+  stage is not clean.
+* The strict antenna check inside ``make checks`` and the hand-off
+  (``make handoff-files``) of this run had not ended when this record was
+  committed; the strict check's figures above are the same script's runs
+  by hand on the same final GDS files.

@@ -12,33 +12,28 @@ the hub.
 
 <img src="doc/images/corr_top_route.png" alt="corr_top routed" width="600">
 
-The routed top of run release_11b after its closing ECO, the partition
+The routed top of run release_12 after its closing ECO, the partition
 antenna stage and the partition hold stage, as sign-off judged it.
 
 ## Status
 
 The RTL is frozen at commit 17afe17 (see the specification's section "RTL
-freeze"). Both levels' final databases are those of run release_11b
-(`runs/release_11b.rst`): the channel of run release_11, which built both
-levels from an empty folder with `make release`, and the top's closing
-ECO, partition antenna stage and partition hold stage run again at commit
-6534ee3 on that chain's routed top.
+freeze"). Both levels' final databases are those of run release_12
+(`runs/release_12.rst`): one `make release` from an empty folder with an
+antenna diode or the input's own tie cell beside every memory input
+(`flow/scripts/memory_diodes.tcl`). The chain was started again in the
+same folder at each flow commit from eba0ef5 to 545abe9, and every stage
+that a commit changed ran again; the record says which stage ran at
+which commit.
 
 * `corr_channel` is signed off: SIGNOFF PASS, and SIGNOFF PASS at the
   release bars.
 * `corr_top` is **not signed off**: its sign-off says SIGNOFF OPEN on its
   mutants alone, under the `tool:` row of `signoff/pending`, and its
   release run fails on the mutants alone.
-* The project's own checks pass on both levels' final databases, but for
-  the strict antenna check, which fails on one memory clock input inside
-  the channel (225.4 against 220), listed in `signoff/pending`.
-* Release_11b is a resumed run, with two sessions of the shift pass's
-  recipe run by hand (`runs/release_11b.rst`).
-* Run release_12 (`runs/release_12.rst`) is a chain from an empty folder
-  with the memory antenna diodes (`flow/scripts/memory_diodes.tcl`). Its
-  channel says SIGNOFF PASS (setup +0.192 ns, hold +0.031 ns, 63.96 mW)
-  and passes the strict antenna check with no gate over any antenna rule.
-  Its top is not built yet, so the top's figures below stay release_11b's.
+* The project's own checks pass on both levels' final databases, the
+  strict antenna check included: no gate of the channel over any antenna
+  rule, and one gate of the top's own at 202.3, within the tolerance.
 
 The table below gives each target's figure and state, and
 `signoff/pending` lists every open item with its figure and cause.
@@ -62,43 +57,40 @@ own analysis, and a simulation cannot decide it.
 
 ## Targets and results
 
-Each figure is that of run release_11b (`runs/release_11b.rst`) on the
-RTL of 17afe17, where a row names no other run. That run takes its
-channel from run release_11 (`runs/release_11.rst`), so the channel's own
-sign-off figures are release_11's; the top's are those of its final
-databases.
+Each figure is that of run release_12 (`runs/release_12.rst`) on the
+RTL of 17afe17, where a row names no other run.
 
 | Target | Limit | Measured | Check | State |
 |---|---|---|---|---|
 | Throughput | 4.0 `clk_core` cycles per sample | 4.000 at the top and at the channel | testbench `test=workload` of each level | met |
 | Loop latency, four intervals ending together, peaks at the last lag | 3,000 `clk_core` cycles | 1,976 | the top's testbench | met |
-| Testbench runs | all pass | top 17 of 17 items of the bench check, channel 10 of 10 (release_11) | both sign-off runs | met |
+| Testbench runs | all pass | top 17 of 17 items of the bench check, channel 13 of 13 | both sign-off runs | met |
 | Coverage | 90% of lines and branches | channel 100% of lines and branches with its own bench, top 98.9% of lines and 98.3% of branches | both sign-off runs | met |
-| Mutants, channel | 26 of 30 over all modules, 14 of 20 in control | 28 of 30 and 14 of 20 with its own bench alone, at the release bars (release_11) | the channel's sign-off and release runs | met, control at the bar |
+| Mutants, channel | 26 of 30 over all modules, 14 of 20 in control | 28 of 30 and 14 of 20 with its own bench alone, at the release bars | the channel's sign-off and release runs | met, control at the bar |
 | Mutants, top | the same | 25 of 30 in the sign-off and in the release run, 16 of 20 in control; survivors 2, 11, 18, 29, 32 | the top's sign-off and release runs | open (`tool:` row) |
 | Lags per channel | 64 to 128, nearest 16,000 cells | 96 (11,747 cells at 64, 15,892 at 96, 20,342 at 128) | first Yosys count of `corr_channel`, 168e8f7 | met |
 | Partition outline | 1,657,200 um2 at most | 1,657,188 um2 (1,026.72 x 1,614.06 um, 53.0% at the floorplan) | channel sign-off | met |
 | Top outline | 9,113,500 um2 at most, width over height 1.98 to 2.02 | 9,113,459 um2 (4,267.20 x 2,135.70 um, 1.998), hub 476.3 um | top sign-off | met |
 | Channels between partitions | 40 um at most | 39.84 um | `scripts/check_floorplan.py` | met |
-| Setup, both modes, slow corner with 5% OCV | no negative slack | channel +0.177 ns (release_11), top +0.182 ns, flat +0.177 ns (`u_channel1/u_snapshot.read_i[8]`) | both sign-off runs, `scripts/timing_checks.py` | met |
-| Hold, slow and fast corners | no negative slack | channel +0.031 ns (release_11), top +0.028 ns, flat +0.027 ns (`shift`, fast, `u_channel3/u_registers.code_data[26]`) | the same | met |
-| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (release_11, 34 min of detailed routing) | `make top-gds` | met |
-| Top closing ECO | stage checks clean | every stage's checks clean; `clk_smp` port registers 0.142 ns before the partitions' (0.3 ns window); functional check after the last stage setup +0.465 ns, hold +0.028 ns, each corner timed alone | `make top-eco` | met |
-| Channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks (release_11) | `signoff run signoff/corr_channel.toml` | met |
+| Setup, both modes, slow corner with 5% OCV | no negative slack | channel +0.192 ns, top +0.316 ns, flat +0.192 ns (`u_channel0/g_correlator[4].u_correlator.sum_i[49]`) | both sign-off runs, `scripts/timing_checks.py` | met |
+| Hold, slow and fast corners | no negative slack | channel +0.031 ns, top +0.053 ns, flat +0.031 ns (both modes, fast, `A_DIN[7]` of an in-phase coherent memory) | the same | met |
+| Top global and detailed route | no overflow, no violations | 0 overflow, 0 violations (48 min of detailed routing) | `make top-gds` | met |
+| Top closing ECO | stage checks clean | every stage's checks clean, 0 memory inputs without a diode; `clk_smp` port registers 0.258 ns after the partitions' (0.3 ns window); functional check after the last stage setup +0.668 ns, hold +0.071 ns, each corner timed alone | `make top-eco` | met |
+| Channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks | `signoff run signoff/corr_channel.toml` | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, mutants open; release run SIGNOFF FAIL, 30 passed, failed on mutants alone | `signoff run signoff/corr_top.toml` | open |
-| Clock slew | 150 ps | 98.8 ps at typical | top sign-off | met |
-| Static IR drop | 2.0% in a partition, 1.0% in the top | channel 1.26 mV (0.105%, release_11), top 1.68 mV (0.140%) | both sign-off runs | met |
-| Insertion delay, block port to any sink | 5.1 ns | 3.732 ns (`clk_core`), 3.771 ns (`clk_half`), 3.550 ns (`clk_smp`), 2.033 ns (`clk_fab`) at slow | `scripts/timing_checks.py` | met |
-| Skew within a domain | 0.7 ns | `clk_core` 0.559 ns, `clk_half` 0.633 ns, `clk_smp` 0.430 ns, `clk_fab` 0.377 ns at slow | the same | met |
-| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.236 ns (slow) and -0.103 ns (fast), `clk_smp` -0.394 and -0.435 ns, 22 items pass | `scripts/alignment_report.py` | met |
-| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, nothing cut or untimed; worst setup +0.501 ns (`clk_smp` to `clk_core`, slow), worst hold +0.331 ns (`clk_half` to `clk_core`, fast), 43 items pass | `scripts/crossing_report.py` | met |
+| Clock slew | 150 ps | 110.3 ps at typical | top sign-off | met |
+| Static IR drop | 2.0% in a partition, 1.0% in the top | channel 1.26 mV (0.105%), top 1.67 mV (0.139%) | both sign-off runs | met |
+| Insertion delay, block port to any sink | 5.1 ns | 3.664 ns (`clk_core`), 3.761 ns (`clk_half`), 3.812 ns (`clk_smp`), 1.929 ns (`clk_fab`) at slow | `scripts/timing_checks.py` | met |
+| Skew within a domain | 0.7 ns | `clk_core` 0.558 ns, `clk_half` 0.662 ns, `clk_smp` 0.457 ns, `clk_fab` 0.252 ns at slow | the same | met |
+| Divided clocks against `clk_core` at crossing registers | 0.7 ns, both corners | `clk_half` +0.292 ns (slow) and -0.092 ns (fast), `clk_smp` +0.293 and -0.239 ns, 22 items pass | `scripts/alignment_report.py` | met |
+| Crossings among `clk_core`, `clk_half` and `clk_smp` | timed as synchronous, no false path, no slack below 0 | every group timed, nothing cut or untimed; worst setup +0.878 ns (`clk_smp` to `clk_core`, slow), worst hold +0.350 ns (`clk_half` to `clk_core`, fast), 43 items pass | `scripts/crossing_report.py` | met |
 | Flat timing across the levels | no negative slack | 32 passed, 0 failed | `scripts/timing_checks.py` | met |
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `scripts/reset_check.py` | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` | met |
 | Scan shift, top | every chain shifts | 10 chains through 32,150 flops, 13 passed | `scripts/scan_shift.py --level corr_top` | met |
 | Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43; `adc_clk` through the view within 0.040 ns of the database | `make handoff-files CHANNEL_RUN=release_11 TOP_RUN=release_11b` | met, on a top that is not signed off |
-| Antenna ratio of every gate, kit's deck made strict about the layer at which a diffusion joins | the kit's 200; up to 220 stands, as the sign-off command's help allows | release_12's channel: no gate over any antenna rule; release_11b: top's own gates at most 200.9, channel 225.4 at the `A_CLK` input of one accumulator memory, in both layouts | `scripts/antenna_check.py` | open until a top built on release_12's channel is checked |
-| Power | reported | channel 64.3 mW (its own workload, release_11), top 289.9 mW | both sign-off runs | reported |
+| Antenna ratio of every gate, kit's deck made strict about the layer at which a diffusion joins | the kit's 200; up to 220 stands, as the sign-off command's help allows | channel: no gate over any antenna rule; top: one of its own gates at 202.3 (two fingers), none inside a partition or a memory | `scripts/antenna_check.py` | met |
+| Power | reported | channel 63.96 mW (its own workload), top 288.4 mW | both sign-off runs | reported |
 
 ## Using the repository
 
