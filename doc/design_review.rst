@@ -52,7 +52,7 @@ that covers each row.
      - A divider balanced like any ``clk_core`` sink lags its partner edge by 1.8 ns or more.
      - high
      - The dividers are clocked early from the root and left out of the balancing. ``ch_phase`` comes from a separate counter on the balanced tree.
-     - RTL assertion ``phase_check`` in ``corr_top`` and the partition's port-timing assertions. The divider edge-alignment report (``scripts/alignment_report.py``) at both corners: on the final top of run release_11b, ``clk_half`` +0.236 / -0.103 ns and ``clk_smp`` -0.394 / -0.435 ns (slow / fast) against 0.7 ns.
+     - RTL assertion ``phase_check`` in ``corr_top`` and the partition's port-timing assertions. The divider edge-alignment report (``scripts/alignment_report.py``) at both corners: on the final top of run release_12, ``clk_half`` +0.292 / -0.092 ns and ``clk_smp`` +0.293 / -0.239 ns (slow / fast) against 0.7 ns.
    * - R8
      - ``fab_rst_n`` in the middle of a code load leaves the decoder counting, so the next header is written into the code memory.
      - high
@@ -72,7 +72,7 @@ that covers each row.
      - A stock tree over the 5.5 mm clock path takes 4.2 ns on the wire alone.
      - medium
      - The top's ``clk_core`` trunk is designed on wide Metal5 with large buffers at long spacing.
-     - Insertion delay and skew in ``scripts/timing_checks.py``: on the final top of run release_11b, ``clk_core`` reaches every sink within 3.732 ns at slow, with 0.559 ns of skew (sign-off's extraction). On the clock tree of run top_cts_05 it was 3.051 ns and 0.526 ns with wires estimated from placement.
+     - Insertion delay and skew in ``scripts/timing_checks.py``: on the final top of run release_12, ``clk_core`` reaches every sink within 3.664 ns at slow, with 0.558 ns of skew (sign-off's extraction). On the clock tree of run top_cts_05 it was 3.051 ns and 0.526 ns with wires estimated from placement.
    * - R12
      - Capture registers balanced to the partitions miss ADC hold by about 2 ns.
      - medium
@@ -92,7 +92,7 @@ that covers each row.
      - An asynchronous reset of one domain clears registers of the domain that keeps running between its clock edges.
      - high
      - Either reset clears the ``clk_fab`` side's view of the core as it asserts, and a reset synchronizer on ``clk_fab`` releases it, so ``cfg_ready`` and ``wav_valid`` fall at once. The ``clk_half`` side sees ``fab_rst_n`` through a synchronizer, as a synchronous clear, and restarts its FIFO pointers only after ``clk_fab`` has seen the core leave reset. Pointer synchronizers are one stage longer than the clear's.
-     - Testbench runs ``test=resets`` in mid-traffic at ``clk_fab`` periods of 20 and 50 ns, with ``cfg_ready`` and ``wav_valid`` checked low at every ``clk_fab`` edge while ``rst_n`` is low, and ``test=core_reset`` (``rst_n`` at ``clk_fab`` periods of 20.05, 40, 50 and 100 ns). The crossings check of the top's sign-off run (passed, runs clean_02, clean_02b, clean_03, clean_04, clean_04b, clean_05, release_10, release_11 and release_11b).
+     - Testbench runs ``test=resets`` in mid-traffic at ``clk_fab`` periods of 20 and 50 ns, with ``cfg_ready`` and ``wav_valid`` checked low at every ``clk_fab`` edge while ``rst_n`` is low, and ``test=core_reset`` (``rst_n`` at ``clk_fab`` periods of 20.05, 40, 50 and 100 ns). The crossings check of the top's sign-off run (passed, runs clean_02, clean_02b, clean_03, clean_04, clean_04b, clean_05, release_10, release_11, release_11b and release_12).
    * - N4
      - A channel stopped and restarted gets the loop update computed for its previous satellite.
      - high
