@@ -227,7 +227,25 @@ crossing report                43 passed, 0 failed; ``clk_smp`` to ``clk_core``
                                setup +0.878 ns (slow)
 alignment report               22 passed, 0 failed; ``clk_smp`` +0.293 ns (slow),
                                -0.239 ns (fast)
+strict antenna check           channel: no gate over any antenna rule; top: 2
+                               passed, 0 failed (one own gate at 202.3), the
+                               figures of the runs by hand above
 ============================== ===================================================
+
+``make checks`` ended at 04:18 with status 0. ``make handoff-files
+CHANNEL_RUN=release_12 TOP_RUN=release_12`` then wrote and checked both
+levels' views from the same databases: 35 of 35 checks on the channel and
+43 of 43 on the top, ``adc_clk`` through the view within 0.036 ns of the
+database (slow, fall). The chain ended at 04:26:47::
+
+    release: corr_channel: SIGNOFF PASS corr_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    release: corr_channel_release: SIGNOFF PASS corr_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    release: corr_top: SIGNOFF OPEN corr_top (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+    release: corr_top_release: SIGNOFF FAIL corr_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+    release: checks, exit status 0
+    release: handoff, exit status 0
+
+``make release`` therefore fails, on the top's mutants alone.
 
 Against release_11b
 -------------------
@@ -260,7 +278,6 @@ What the run does not show
   antenna check at 389 gate fingers; only the final layout passes, so a
   layout taken before the ECO's antenna rounds and partition antenna
   stage is not clean.
-* The strict antenna check inside ``make checks`` and the hand-off
-  (``make handoff-files``) of this run had not ended when this record was
-  committed; the strict check's figures above are the same script's runs
-  by hand on the same final GDS files.
+* The integration notes (``doc/integration.rst``) still give release_11b's
+  clock arrivals and views, naming that run; this run's hand-off is not
+  yet written into them.

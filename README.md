@@ -88,7 +88,7 @@ RTL of 17afe17, where a row names no other run.
 | Four-state reset check | no control output unknown | 22 passed, 0 failed | `scripts/reset_check.py` | met |
 | Scan shift, channel | every chain shifts | 2 chains of 3,310 flops, 4 passed | `scripts/scan_shift.py --level corr_channel` | met |
 | Scan shift, top | every chain shifts | 10 chains through 32,150 flops, 13 passed | `scripts/scan_shift.py --level corr_top` | met |
-| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43; `adc_clk` through the view within 0.040 ns of the database | `make handoff-files CHANNEL_RUN=release_11 TOP_RUN=release_11b` | met, on a top that is not signed off |
+| Hand-off views | load as integration reads them | channel 35 of 35 checks, top 43 of 43; `adc_clk` through the view within 0.036 ns of the database | `make handoff-files CHANNEL_RUN=release_12 TOP_RUN=release_12`, in `make release` | met, on a top that is not signed off |
 | Antenna ratio of every gate, kit's deck made strict about the layer at which a diffusion joins | the kit's 200; up to 220 stands, as the sign-off command's help allows | channel: no gate over any antenna rule; top: one of its own gates at 202.3 (two fingers), none inside a partition or a memory | `scripts/antenna_check.py` | met |
 | Power | reported | channel 63.96 mW (its own workload), top 288.4 mW | both sign-off runs | reported |
 
