@@ -77,7 +77,7 @@ that covers each row.
      - Capture registers balanced to the partitions miss ADC hold by about 2 ns.
      - medium
      - ``adc_clk`` is taken from the ``clk_smp`` branch that clocks the capture registers.
-     - ``func`` hold at the fast corner on ``adc_data``, timed on the top's final database with the project's constraints by ``scripts/handoff_views.py`` in ``make handoff``: +1.964 ns at worst (``adc_data[7]``, run release_11b).
+     - ``func`` hold at the fast corner on ``adc_data``, timed on the top's final database with the project's constraints by ``scripts/handoff_views.py`` in ``make handoff``: +1.982 ns at worst (``adc_data[1]``, run release_12).
    * - N1
      - A noise dip on the leading edge (lags 35 to 40 at 430, 560, 780, 760, 900 and 1000, fraction 128/256) stops the walk at lag 38 with nothing to interpolate, and no result is defined.
      - high

@@ -10,16 +10,16 @@ protocol are given in :doc:`interface`, the constraints in
 :doc:`constraints`.
 
 Unless a row names another run, the figures here are those of run
-release_11b (``runs/release_11b.rst``) on the RTL of 17afe17: the channel
-of run release_11, which built both levels with ``make release`` from an
-empty folder, and the top after its closing ECO, partition antenna stage
-and partition hold stage, run again on that chain's routed top. The
-channel signed off, at the release bars too. The top passed every sign-off
-check but its mutants, which stay open, so these views are not yet those
-of a signed-off block. Pin positions, supply straps and clock arrivals
-were read from those databases with ``scripts/handoff_views.py`` in the
-run's hand-off (``make handoff-files CHANNEL_RUN=release_11
-TOP_RUN=release_11b``).
+release_12 (``runs/release_12.rst``) on the RTL of 17afe17: one
+``make release`` from an empty folder that built both levels with an
+antenna diode or the input's own tie cell beside every memory input, the
+top through its closing ECO, partition antenna stage and partition hold
+stage. The channel signed off, at the release bars too. The top passed
+every sign-off check but its mutants, which stay open, so these views are
+not yet those of a signed-off block. Pin positions, supply straps and
+clock arrivals were read from those databases with
+``scripts/handoff_views.py`` in the run's hand-off (``make handoff-files
+CHANNEL_RUN=release_12 TOP_RUN=release_12``).
 
 Placement and layers
 --------------------
@@ -82,37 +82,37 @@ does not measure its mean.
    * - ``clk_core``
      - west
      - 7.1428
-     - 3.367
-     - 2.166
-     - 1.491
-     - 3.732
+     - 3.356
+     - 2.159
+     - 1.486
+     - 3.664
    * - ``clk_half``
      - divided
      - 14.2857
-     - 3.639
-     - 2.355
-     - 1.610
-     - 3.771
+     - 3.618
+     - 2.329
+     - 1.586
+     - 3.761
    * - ``clk_smp``
      - divided
      - 28.5714
      -
      -
      -
-     - 3.550
+     - 3.812
    * - ``clk_fab``
      - north
      - 20.0
-     - 1.813
-     - 1.194
-     - 0.835
-     - 2.033
+     - 1.837
+     - 1.199
+     - 0.833
+     - 1.929
    * - ``scan_clk``
      - south
      - 40.0, shift only
-     - 3.153
-     - 2.058
-     - 1.445
+     - 3.144
+     - 2.042
+     - 1.429
      -
 
 The Liberty views carry this latency inside their arcs, so balance your own
@@ -136,9 +136,9 @@ them. Connect every strap.
 
 The specification's 3% static drop on each rail is shared between the block's
 levels: 1.0% in the top and 2.0% inside each partition. At sign-off the top
-dropped 1.68 mV (0.140%, VSS; VDD 1.54 mV) and each
-partition 1.26 mV (0.105%, VDD; VSS 1.23 mV) against its 2.0% in run
-release_11. Sign-off holds every TopMetal2 strap at
+dropped 1.67 mV (0.139%, VSS; VDD 1.54 mV, 0.128%) and each
+partition 1.26 mV (0.105%, VDD; VSS 1.21 mV, 0.101%) against its 2.0%.
+Sign-off holds every TopMetal2 strap at
 the supply along its whole length. The drop of your grid up to the straps,
 and along the straps if you feed them only at their ends, comes on top of the
 block's figure.
@@ -167,7 +167,7 @@ Ports                                             Mode  Clock        Reference  
                                                                      mean
 ================================================= ===== ============ ====================== ================ =================
 
-At the slow corner the ``clk_fab`` reference lies 1.687 to 1.881 ns after the
+At the slow corner the ``clk_fab`` reference lies 1.739 to 1.935 ns after the
 edge at the ``clk_fab`` pin, so a fabric input must settle within about
 10.7 ns of that pin edge. The outputs are timed into 20 fF each.
 
@@ -211,15 +211,15 @@ Liberty views in the same conditions, with the clock created as above.
 ===================== ============== ============== ==============
 ``adc_clk`` edge      Slow (ns)      Typical (ns)   Fast (ns)
 ===================== ============== ============== ==============
-rising, database      3.220 to 3.583 1.960 to 2.184 1.237 to 1.377
-falling, database     3.094 to 3.449 1.872 to 2.088 1.203 to 1.340
-rising, view          3.208 to 3.546 1.963 to 2.170 1.245 to 1.376
-falling, view         3.084 to 3.409 1.873 to 2.071 1.210 to 1.337
+rising, database      3.423 to 3.809 2.120 to 2.364 1.380 to 1.537
+falling, database     3.373 to 3.756 2.086 to 2.327 1.375 to 1.534
+rising, view          3.416 to 3.776 2.127 to 2.351 1.389 to 1.536
+falling, view         3.366 to 3.720 2.091 to 2.312 1.385 to 1.531
 ===================== ============== ============== ==============
 
 ``make handoff`` writes the views on the flow's own extraction scaled as
 sign-off scales it (by 1.12 at the slow corner and 0.88 at the fast one),
-so view and database agree within 0.040 ns on ``adc_clk``.
+so view and database agree within 0.036 ns on ``adc_clk``.
 
 Resets
 ------
@@ -264,12 +264,12 @@ mode. Hold both reset pins high and shift at 25 MHz or less.
 Chain Ports            Runs through      Flops        Measured on
 ===== ================ ================= ============ ========================================
 0, 1  ``scan_in[0:1]`` ``u_channel0``    3,310 each   ``scan_shift.py --level corr_channel``,
-                                                      release_11b
+                                                      release_12
 2, 3  ``scan_in[2:3]`` ``u_channel1``    3,310 each   same
 4, 5  ``scan_in[4:5]`` ``u_channel2``    3,310 each   same
 6, 7  ``scan_in[6:7]`` ``u_channel3``    3,310 each   same
 8     ``scan_in[8]``   the top           2,835        ``scan_shift.py --level corr_top``,
-                                                      release_11b
+                                                      release_12
 9     ``scan_in[9]``   the top           2,835        same
 ===== ================ ================= ============ ========================================
 
@@ -352,14 +352,14 @@ within 0.05 ns.
 Views                             Read warnings Arcs unchanged Pin groups alike ``adc_clk``, largest
                                                                                 difference (ns)
 ================================= ============= ============== ================ ====================
-``corr_top``, release_11b         none          138 of 138     110 of 110       0.040 (slow, fall)
-``corr_channel``, release_11      none          328 of 328     223 of 223       no forwarded clock
+``corr_top``, release_12          none          138 of 138     110 of 110       0.036 (slow, fall)
+``corr_channel``, release_12      none          328 of 328     223 of 223       no forwarded clock
 ================================= ============= ============== ================ ====================
 
 The same figures hold at all three corners. On the top, the arc from
 ``adc_clk`` to itself was dropped and the one from ``clk_core`` added, and no
 other arc came or went. ``make handoff`` built and checked both levels'
-views from the final databases of run release_11b (35 of 35 checks on the
+views from the final databases of run release_12 (35 of 35 checks on the
 channel, 43 of 43 on the top).
 
 Crossing and alignment reports
@@ -387,17 +387,17 @@ crossing with its ``clk_core`` partner and gives the divided edge minus the
 ``clk_core`` edge, by the partner's level, against the specification's
 0.7 ns at both corners.
 
-On run release_11b, with sign-off's extraction:
+On run release_12, with sign-off's extraction:
 
 ================================ ============ ========= ========= ========= =========
 Clock pair                       Endpoints    Setup,    Hold,     Setup,    Hold,
                                  (paths)      slow (ns) slow (ns) fast (ns) fast (ns)
 ================================ ============ ========= ========= ========= =========
-``clk_core`` to ``clk_half``     314 (314)    +1.184    +1.760    +4.715    +0.634
-``clk_core`` to ``clk_smp``      3 (3)        +1.381    +3.352    +2.007    +1.452
-``clk_half`` to ``clk_core``     476 (732)    +1.956    +1.180    +5.197    +0.331
-``clk_smp`` to ``clk_core``      452 (452)    +0.501    +2.191    +4.618    +0.559
-``clk_smp`` to ``clk_half``      65 (372)     +2.004    +2.364    +9.339    +0.755
+``clk_core`` to ``clk_half``     314 (314)    +1.404    +1.746    +4.749    +0.697
+``clk_core`` to ``clk_smp``      3 (3)        +1.460    +3.525    +2.198    +1.478
+``clk_half`` to ``clk_core``     476 (732)    +1.769    +1.162    +5.096    +0.350
+``clk_smp`` to ``clk_core``      452 (452)    +0.878    +1.640    +4.646    +0.459
+``clk_smp`` to ``clk_half``      65 (338)     +2.847    +2.388    +9.605    +0.787
 ================================ ============ ========= ========= ========= =========
 
 No path runs from ``clk_half`` to ``clk_smp``. Every path is timed as
@@ -406,12 +406,15 @@ every pair but ``clk_smp`` to ``clk_half``, whose nearest edges lie one
 ``clk_half`` period apart. The constraints hold no multicycle path, none of
 their four false paths covers a crossing, and no endpoint is left
 unconstrained. The thinnest setup is ``clk_smp`` to ``clk_core`` in the
-``u_channel3`` group (+0.501 ns, from the port's ``smp_valid`` register to
-``u_capture.samples_left[1]``), then ``clk_core`` to ``clk_half`` in the
-``u_channel0`` group (+1.184 ns, from ``u_dump.dump_q[19]`` to the hub's
-``q_q[19]``). The divided edges lie within ``clk_half`` +0.236 ns (slow)
-and -0.103 ns (fast) and ``clk_smp`` -0.394 ns (slow) and -0.435 ns (fast)
-of their partners, over 1,046 and 455 register pairs. Both reports of that
+``u_channel0`` group (+0.878 ns, from the port's ``smp_valid`` register to
+``u_capture.samples_left[4]``), then ``clk_core`` to ``clk_half`` in the
+``u_channel0`` group (+1.404 ns, from ``u_dump.dump_q[21]`` to the hub's
+``q_q[21]``). The thinnest hold is ``clk_half`` to ``clk_core`` at the
+fast corner (+0.350 ns, from the hub's ``u_scheduler.dump_start[0]`` to
+``u_channel0``'s ``u_dump.dump_ready``). The divided edges lie within
+``clk_half`` +0.292 ns (slow) and -0.092 ns (fast) and ``clk_smp``
++0.293 ns (slow) and -0.239 ns (fast) of their partners, over 1,046 and
+455 register pairs. Both reports of that
 run are committed in ``doc/reports/``, each naming its generator in its
 first line.
 

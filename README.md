@@ -192,9 +192,12 @@ an empty folder (`runs/release_10.rst`):
 | `make handoff-files` | channel 35 of 35, top 43 of 43 |
 
 The channel is released at the release bars. The top is released as a
-block that is not signed off, on its mutants alone. Release 1.0's top layout
-still has the gates behind partition outputs that run antenna_01 later
-found over the strict antenna ratio, which sign-off and the kit's deck pass.
+block that is not signed off, on its mutants alone. Release 1.0's layouts,
+which are without the memory diodes, still have the gates that run
+antenna_01 later found over the strict antenna ratio, which sign-off and
+the kit's deck pass: in the top, the gates behind partition outputs, and in
+the channel, the memory clock input `A_CLK` of `u_accumulate.u_memory_q` at
+225.4 (run release_10).
 
 The hand-off manifest of that run (`build/handoff/`, sizes in bytes and the
 first 16 digits of each file's SHA-256; the GDS files carry their write
